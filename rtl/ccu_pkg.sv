@@ -1,0 +1,50 @@
+package ccu_pkg;
+
+  // sizing
+  localparam int ORT_ENTRIES = 24;
+  localparam int WCB_ENTRIES = 16;
+  localparam int SETS = 64;
+  localparam int WAYS = 4;
+
+  // cluster ops
+  localparam logic [1:0] CL_LOAD = 2'd0;
+  localparam logic [1:0] CL_STORE = 2'd1;
+  localparam logic [1:0] CL_RELEASE = 2'd2;
+  localparam logic [1:0] CL_ACQUIRE = 2'd3;
+
+  // L2 request ops
+  localparam logic [1:0] L2_GET = 2'd0;
+  localparam logic [1:0] L2_RENEW = 2'd1;
+  localparam logic [1:0] L2_WRITE = 2'd2;
+  localparam logic [1:0] L2_SYNC = 2'd3;
+
+  // L2 response ops
+  localparam logic [1:0] L2_FILL = 2'd0;
+  localparam logic [1:0] L2_GRANT = 2'd1;
+  localparam logic [1:0] L2_WACK = 2'd2;
+  localparam logic [1:0] L2_TIME = 2'd3;
+
+  // ring registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_BIST_FAIL = 8'h03;
+  localparam logic [7:0] REG_ADVANCE_PERIOD = 8'h04;
+  localparam logic [7:0] REG_DRAIN_LIMIT = 8'h05;
+  localparam logic [7:0] REG_PTS = 8'h06;
+  localparam logic [7:0] REG_BTS = 8'h07;
+  localparam logic [7:0] REG_MAX_SEEN = 8'h08;
+  localparam logic [31:0] ID_VALUE = 32'h0CC0_0001;
+
+  // serial-number order of 32-bit timestamps
+  function automatic logic ts_older(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] diff;
+    diff = a - b;
+    return diff[31];
+  endfunction
+
+  function automatic logic [31:0] ts_max(input logic [31:0] a, input logic [31:0] b);
+    return ts_older(a, b) ? b : a;
+  endfunction
+
+endpackage
