@@ -204,8 +204,9 @@ A STORE to a line whose entry has started its write-through takes a new entry.
 L2 answers every WRITE with one WACK, after its last beat. The WACK frees the
 entry and sets ``pts = max(pts, wts)`` in the same cycle.
 
-A STORE waits (``cl_req_ready`` low) while an earlier LOAD to the same line has
-not returned its data, so that the load cannot see the younger store.
+A STORE to a line with an earlier LOAD that has not returned its data is taken,
+but held ahead of the buffer until that LOAD returns, so that the load cannot see
+the younger store. No request after the held STORE is taken meanwhile.
 
 RELEASE
 ~~~~~~~
@@ -280,9 +281,9 @@ case                                             outcome
 ================================================ =========================================================
 two misses to one set                            each takes a different way; a way with a fill or renewal in flight is never chosen; when all four are busy the miss waits for one
 two LOADs to one line, the first still missing   the second waits for the first's fill and returns the same data, with no second GET
-STORE to a line whose fill or renewal is in flight  the STORE waits until that LOAD returns (see STORE)
+STORE to a line whose fill or renewal is in flight  the STORE is held until that LOAD returns (see STORE)
 LOAD to a line with a buffer entry               the entry drains; the LOAD returns data fetched after its WACK, so it sees the store
-STORE, LOAD, STORE to one line                   the LOAD returns the first store's bytes; the second STORE waits
+STORE, LOAD, STORE to one line                   the LOAD returns the first store's bytes; the second STORE is held
 fill beats and hits on one bank pair             hits keep their latency; the fill waits in a four-beat buffer
 beats for one partition from both links          never in one cycle (the top alternates)
 sweep and a fill completion on one set            the sweep wins the tag write; the fill validates afterwards, unless its ``rts`` is older than the new ``pts``
@@ -328,7 +329,7 @@ partition has these 32-bit registers:
 number name             access reset        meaning
 ====== ================ ====== ============ ==============================================
 0x00   ID               RO     0x0CC0_0001  block and version
-0x01   CTRL             W      0            bit 0: write 1 to start BIST
+0x01   CTRL             W      0            bit 0: write 1 to start BIST; reads return 0
 0x02   STATUS           RO     —            bit 0 BIST running, 1 BIST done, 2 BIST failed, 3 sweep running, 4 taking requests, 5 buffer empty, 6 request table empty
 0x03   BIST_FAIL        RO     0            bits 8:0: failing memory (banks 0 to 3, tag ways 0 to 3, buffer)
 0x04   ADVANCE_PERIOD   RW     0x0000_0400  bits 15:0: cycles between ``pts`` advances; 0 stops them

@@ -1,0 +1,221 @@
+Ongaret-CCU design review
+=========================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. The first review worked through ordinary operation,
+then limits, errors and mode changes, and then the budgets (DR-1 to DR-14). The
+second review worked six protocol cases through the plan by hand, with nothing
+run (R2-1 to R2-6). Every case below held for the plan as it then stood, and
+the plan and the interface specification have been corrected for all of them
+except DR-14.
+
+The test names are the testbench runs and the checks of "Ongaret-CCU plan",
+section Verification plan. The budget pass also recomputed the timing budgets,
+and its result is given in "Ongaret-CCU plan", section Timing budgets. No review
+looked at the routing of the tag band, clock skew across corners, utilization
+after clock tree synthesis and repair, or the Murphi models themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - DR-1
+     - serious
+     - A LOAD misses line A. While its fill is in flight a STORE to A enters
+       the WCB. The fill validates A with the old data, the WACK frees the
+       entry, and a later LOAD hits the stale copy because ``pts`` is still
+       inside its lease.
+     - Every WACK raises ``pts`` to the write's ``wts`` in the cycle that frees
+       the entry, so the copy has expired. A LOAD behind a WCB entry waits for
+       its WACK, and since R2-5 the STORE also waits for the LOAD.
+     - collide (store to a line with its fill in flight, then a load),
+       pipeline model and message model
+   * - DR-2
+     - serious
+     - Allocation clears the victim's valid bit, so a way with a fill or
+       renewal in flight looks free. Two misses to one set pick the same way
+       and the second fill overwrites the first. Two misses to one line cache
+       it in two ways.
+     - A busy bit per set and way. The victim choice skips busy ways, a miss
+       waits in the ORT when all four are busy, and a second LOAD to a line
+       with an ORT entry waits for that entry.
+     - collide (two misses to one set, two to one line, a miss beside a
+       renewal in one set), pipeline model
+   * - DR-3
+     - serious
+     - Fill beats won the banks and stalled accepted loads. With beats from
+       both links alternating on one bank pair, a load taken in cycle 1
+       responded in cycle 8.
+     - An accepted load never stalls. Fill beats wait in the fill buffer and a
+       registered drop of ``cl_req_ready`` opens free bank cycles (resized by
+       R2-2).
+     - hit latency assertion in every run, and workload with fills on both links
+       during the hit phase
+   * - DR-4
+     - serious
+     - A whole-line write drains and is acknowledged before the RELEASE. The
+       RELEASE finds the WCB empty and leaves ``pts`` alone, so the flag store
+       gets a timestamp below the data's lease at a reader, which then sees
+       the new flag and the old data.
+     - Covered by the rule of DR-1, since the WACK has already raised ``pts``.
+     - litmus (writes acknowledged before the release, flag read through
+       another cluster's ACQUIRE), message model
+   * - DR-5
+     - serious
+     - LOAD F sends a RENEW, and ACQUIRE reads ``max_seen`` before the reply
+       arrives. The sweep keeps the stale data line and the cluster later sees
+       the new flag with the old data.
+     - ACQUIRE waits until every earlier LOAD has its data, then advances
+       ``pts``. The sweep bound counts from that advance.
+     - litmus (load in flight at the acquire), sweep bound assertion
+   * - DR-6
+     - serious
+     - An idle partition stops its whole clock tree. A ring write that starts
+       BIST raises the ring-side request, but the core-side synchronizer gets
+       no clock and the access never completes.
+     - A small ungated branch holds the ring handshake synchronizer, the reset
+       synchronizer, the advance timer and the valid flops of both input
+       registers. Each raises the root gate's enable.
+     - ring_idle
+   * - DR-7
+     - serious
+     - The tag macros keep their contents through a core reset and power up
+       random. With ``pts`` and ``bts`` back at their start values, the first
+       LOAD to a line cached before the reset hits stale data.
+     - After ``rst_core_n`` rises, and after BIST, a sweep clears every valid
+       bit while ``cl_req_ready`` stays low.
+     - core_reset (access in the first cycle after the reset), core_reset on
+       the netlist from all ones
+   * - DR-8
+     - serious
+     - A core reset in mid-traffic leaves a FILL for ORT entry 0 at the slice.
+       After the reset entry 0 is reused for another line and the stale FILL
+       is written into it. A stale WACK frees a reused WCB entry in the same
+       way.
+     - The slice ends of both links are in the group's core reset domain, so a
+       core reset discards every request, reply and partial WRITE on them.
+       The integration notes state this.
+     - core_reset with misses and write-throughs outstanding, slice models
+       resetting their link ends with ``rst_core_n``
+   * - DR-9
+     - serious
+     - 32-bit timestamps wrap. Once L2 passes zero, a flag with a small
+       ``wts`` looks older than a ``pts`` just below the wrap, ACQUIRE leaves
+       ``pts`` alone, and a stale line survives.
+     - Timestamps are compared as serial numbers by the sign of their
+       difference, and L2 keeps live timestamps within half the number space
+       of each other.
+     - rollover (timestamps starting just below the wrap), message model
+       with wrap
+   * - DR-10
+     - serious
+     - With the register files at their single figure at every access rate,
+       six idle partitions draw too much for the two-of-eight target. The
+       plan had met it only with an invented deselected figure.
+     - No figure is invented. The target is carried as at risk, with idle
+       standard-cell power and the top's power as the levers. The wide data
+       fields of the input registers are kept off the ungated branch.
+     - power script on the partial and idle runs, and until then the clock gating
+       structure of the plan
+   * - DR-11
+     - moderate
+     - Each rail had its own bump grid offset by half a pitch, twice the bumps
+       that the array has. On a real checkerboard each rail's bumps are
+       farther apart, and single-point feeds put the top's drop above its
+       share.
+     - Checkerboard on one array, each bump fed as several points under its
+       pad, and the drop split moved between top and partition.
+     - sign-off check ir on both levels, bump map in the power grid script
+   * - DR-12
+     - moderate
+     - The channel between the banks of a pair, less two halos, left 11 um
+       rows that got no taps, and the middle of the channel was far from any
+       tap.
+     - The channel is widened so that its rows take taps.
+     - floorplan check script (bank spacing, taps)
+   * - DR-13
+     - moderate
+     - Port buffers, a four-stage request spine with two-entry stages and the
+       response spine bring the top to about 27,000 cells, over 1.5 times its
+       estimate.
+     - Credit flow control with one register a bit and staging every two
+       columns. The top is planned higher than the requirements' estimate and
+       the first synthesis settles it.
+     - first synthesis cell count of ``ccu_top`` in runs/
+   * - DR-14
+     - minor
+     - The locked ``cells`` limits are twice the estimates, so a much larger
+       netlist passes the size check.
+     - No change. The limit is only a ceiling for the size check, set high
+       because synthesis settings alone move the count by half. The size is
+       steered with ``ORT_ENTRIES`` and recorded at every synthesis, and growth
+       shows in the outline and utilization checks.
+     - cell counts of both levels in runs/, floorplan check script
+   * - R2-1
+     - serious
+     - Cluster A issues LOAD X, RELEASE, STORE F = 1. The load waits for a way
+       in a set whose four ways are busy, so its GET is not sent. The WCB is
+       empty, the RELEASE completes and F reaches L2. Cluster B sees F,
+       acquires and stores X = 2. A's GET then returns 2 instead of 0.
+     - RELEASE also waits until every earlier LOAD has its data, including
+       loads whose GET or RENEW has not been sent.
+     - litmus (load behind four busy ways before the release), pipeline
+       model, message model
+   * - R2-2
+     - serious
+     - Hits keep banks 0 and 1 busy every cycle while beats A0, A1, B0, B1, C0
+       of earlier misses arrive back to back on one link. A0 and B0 fill the
+       two-beat buffer, the free bank cycle opened by ``cl_req_ready`` comes
+       too late, and C0 is lost.
+     - Four-beat fill buffer. ``cl_req_ready`` falls after the first beat that
+       has to wait and stays low until the buffer is empty.
+     - collide (back-to-back fills on one link while hits use one bank
+       pair), fill buffer overflow assertion, pipeline model
+   * - R2-3
+     - serious
+     - A one-beat WRITE and the first beat of a two-beat WRITE look alike. If
+       L2 waits for a second beat the one-beat entry never gets its WACK and
+       the next RELEASE hangs. If L2 acknowledges each beat, a RELEASE can
+       complete with a beat still in the spine and a late WACK frees a reused
+       entry.
+     - ``l2_req_last`` marks the last beat and is carried through the spine to
+       both links. L2 sends one WACK per WRITE, after its last beat.
+     - collide (one-beat and two-beat writes from neighbouring entries, then
+       a RELEASE), one-WACK check in the slice models, random
+   * - R2-4
+     - serious
+     - After a core reset ``pts``, ``bts`` and ``max_seen`` restarted at zero
+       while L2, which keeps its state, was near 0x8000_0000. A flag written
+       there looks older than zero, ACQUIRE leaves ``pts`` alone and the
+       cluster hits a stale line. In an idle partition ``max_seen`` fell behind
+       the timer-driven ``pts`` in the same way.
+     - At the end of a core reset the partition sends SYNC to both slices and
+       starts from the younger TIME reply. ``max_seen`` is raised whenever
+       ``pts`` passes it.
+     - core_reset with slice models that keep their timestamps across the
+       reset, idle, rollover
+   * - R2-5
+     - serious
+     - STORE X = 1, LOAD X, STORE X = 2 from one cluster. The load drains the
+       first store and waits for its WACK, the second store enters a new WCB
+       entry meanwhile, and the load returns 2 instead of 1. A load waiting
+       for a way fails the same way.
+     - A STORE is held, with ``cl_req_ready`` low, while an earlier LOAD to
+       its line has not returned its data.
+     - collide (store, load, store to one line, and with the load waiting for
+       a way), pipeline model
+   * - R2-6
+     - serious
+     - A stores data, issues RELEASE, stores flag F and polls reply line R.
+       F sits in a partly filled WCB entry and nothing forces a drain, so B
+       never sees F and both clusters wait for ever.
+     - Every entry starts its write-through at most ``DRAIN_LIMIT`` cycles
+       after its first store, and the root clock gate stays open while any
+       entry is occupied.
+     - litmus (flag stored after a release, then polling with no further
+       release or store), drain limit assertion

@@ -1,0 +1,802 @@
+Ongaret-CCU plan
+================
+
+Ongaret-CCU is the coherence controller and L2 front end for one group of
+eight accelerator clusters. Every cluster has a 16 KB write-through cache that
+lives in its own partition (``ccu_part``), and the group top (``ccu_top``)
+places eight copies of the partition around a spine that carries their L2
+traffic to two L2 slice links and brings fills and acknowledgments back. The
+top also hosts the master of a register ring that reaches every partition. The
+chip holds 16 such groups. The kit is ASAP7, and ``ccu_part`` is hardened once
+and placed eight times.
+
+Coherence needs no sharer lists and no invalidation messages. Every cached line
+carries a write timestamp and a read lease granted by L2, and a cluster may hit
+on a line only while its own timestamp is inside the lease. The scheme follows
+"Tardis: Time Traveling Coherence Algorithm for Distributed Shared Memory",
+sections III and IV, adapted to write-through caches under release
+consistency. What a cluster, a slice and the host see at the ports and
+registers is specified in "Ongaret-CCU interface", which this page does not
+repeat. Here we describe how the design meets it and what it is built from.
+
+Protocol
+--------
+
+Timestamps and leases
+~~~~~~~~~~~~~~~~~~~~~
+
+L2 gives every line a write timestamp ``wts`` (when its current value was
+written) and a lease end ``rts`` (how long a reader may keep using it). Each
+partition keeps its cluster's timestamp ``pts``, the base ``bts`` of the short
+offsets in its tag store, and ``max_seen``, the youngest ``wts`` that has
+reached it. On the links every timestamp is 32 bits and two timestamps are
+compared by the sign of their difference, so the counters may wrap as long as
+L2 keeps all live values within half the number space of each other
+("Ongaret-CCU interface", section Terms).
+
+The tag word keeps ``wts - bts`` and ``rts - bts`` in 16 bits each. The
+partition also keeps ``pts - bts`` in a 16-bit register, so the lease compare
+in the tag read cycle is a plain 16-bit unsigned compare and never a 32-bit
+subtraction. Clipping rules for offsets that fall outside the window are given
+in "Ongaret-CCU interface", section Timestamps. They only shorten a lease or
+force an extra renewal, which is always safe.
+
+Loads
+~~~~~
+
+A load hits when the line is valid, the tag matches and ``pts <= rts``. A load
+that finds its line valid but expired sends RENEW with the copy's ``wts``, and
+L2 answers with a new lease alone (GRANT) or, if the line has been written
+since, with the whole line (FILL). A load that misses allocates an entry in the
+outstanding-request table (ORT) and a victim way, clears the victim's valid bit
+and sends GET.
+
+Every way with a fill or renewal in flight has a busy bit (one flop per set
+and way). The victim choice skips busy ways. When all four ways of the set are
+busy the miss stays in its ORT entry and sends its GET once a way frees. A
+second load to a line that already has an ORT entry takes an entry of its own
+that sends nothing and is answered from the first entry's fill. A load to a
+line that has an entry in the write-combining buffer (WCB) makes that entry
+drain, waits in the ORT for its WACK, and only then fetches the line. So in
+every case a waiting load sits in the ORT and the pipeline itself never stalls.
+
+A fill writes the banks as its beats arrive and validates the tag after the
+last one. Fill and grant completions update ``max_seen``.
+
+Stores and the write-combining buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stores are posted into the WCB and never merged into the banks. The buffer
+holds whole lines with a byte mask each and merges one 8-byte word a cycle.
+An entry drains as one WRITE of one or two beats, a beat per half that holds
+data, with ``l2_req_last`` on the final beat, and carries ``pts`` as its
+timestamp. The events that start a drain are listed in "Ongaret-CCU interface",
+section STORE. One of them is the drain limit (the ``DRAIN_LIMIT`` register),
+which bounds how long a partly written entry can sit. Without it a flag stored
+after a RELEASE could stay in the buffer for ever while its writer polls
+another line.
+
+L2 gives the write ``wts = max(ts, rts_L2 + 1)`` and answers with one WACK after
+the last beat. The WACK frees the entry and moves ``pts`` up to the write's
+``wts`` in the same cycle, as a Tardis store does. From then on every copy of
+that line that the partition holds is expired for it, whether it was cached
+before the store or filled while the store sat in the buffer.
+
+Two entries of one line can exist when a store arrives after the older entry
+has started its write-through. The older entry is always sent first, and the
+top keeps the order of one partition's beats to one slice, so L2 applies them
+in program order.
+
+A store to a line with a load still outstanding (missing, renewing, or waiting
+for a way or for a WACK) is held ahead of the WCB, and ``cl_req_ready``
+stays low until that load has its data. The load therefore cannot fetch a value
+that includes the younger store. Because ``cl_req_ready`` is registered, the
+store itself is taken and the requests behind it wait.
+
+Release and acquire
+~~~~~~~~~~~~~~~~~~~
+
+RELEASE starts a drain of every WCB entry. It completes when the buffer is
+empty, every WACK has arrived and every earlier load has its data, including
+loads that still wait in the ORT for a way or a WACK and have not sent their
+GET or RENEW. The release timestamp therefore covers every write-through
+before it, since each WACK has already moved ``pts``.
+
+ACQUIRE first waits until every earlier load has its data. It then sets
+``pts = max(pts, max_seen)``, reads the four ways of each set, one set a cycle,
+and clears every valid line whose ``rts`` is older than the new ``pts``. No
+request is taken while either fence is in progress. The sweep bound and the
+response deadline are in "Ongaret-CCU interface", section ACQUIRE. The sweep
+meets its bound with a few cycles to spare:
+
+============================================== ======
+step                                           cycle
+============================================== ======
+``pts`` advanced                               0
+read of set 0 presented to the tag macros      1
+read of set 63 presented                       64
+tag words of set 63 out, compare               65
+valid bits of set 63 cleared (bit mask write)  66
+============================================== ======
+
+Example. Cluster A stores data D and flag F with a RELEASE between them, and
+cluster B holds D with lease end 100. A's WRITE of D gets ``wts`` 101, so A's
+``pts`` becomes 101 with the WACK. F's lease at L2 has ended earlier, so F's
+WRITE, which carries ``ts`` 101, gets ``wts`` 101 as well.
+When B loads F its ``max_seen`` becomes 101. B's ACQUIRE moves its ``pts`` to
+101 and the sweep clears D, whose lease ended at 100, so B's next load of D
+fetches the new value.
+
+Timestamp advance and rollover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pts`` moves up by one every ``ADVANCE_PERIOD`` cycles of the ungated clock,
+so that a cluster that spins on a cached flag eventually renews it. Whenever
+``pts`` changes, ``max_seen`` is raised to at least ``pts``, so ``max_seen``
+never falls behind in an idle partition.
+
+When ``pts - bts`` would pass the 16-bit range, the partition clears every
+valid bit with the same set-by-set sweep and moves ``bts`` up to ``pts``. A fill
+that returns after the sweep with a lease already older than the new base
+serves its waiting load and leaves the line invalid.
+
+Start-up after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag macros keep their contents through a reset and power up random. After
+``rst_core_n`` rises the partition clears every valid bit with the sweep, sends
+SYNC to both slices (one with ``addr[6]`` 0, one with 1) and loads ``pts``,
+``bts`` and ``max_seen`` from the younger of the two TIME replies. Only then is
+``cl_req_ready`` raised. The slices keep their lines and timestamps through the
+reset, so restarting at zero would put the partition outside their comparison
+window. The same sweep follows BIST, which overwrites the tags.
+
+The slice ends of the links are in the group's core reset domain, so a core
+reset also discards every request, reply and partial WRITE on the links. No
+stale FILL or WACK can reach a reused ORT or WCB entry afterwards.
+
+Changes from the second review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second review changed six rules, all described above or in the interface
+specification: RELEASE waits for earlier loads, the fill buffer and its
+``cl_req_ready`` rule (section `Request pipeline`_), the last-beat bit with one
+WACK per WRITE, the start-up from the slices' time, stores held behind earlier
+loads to their line, and the drain limit together with the root gate rule
+(section `Clock gating`_). The cases and their tests are in "Ongaret-CCU design
+review".
+
+Partition units
+---------------
+
+================= ====================== ======================================================
+unit              module                 contents
+================= ====================== ======================================================
+request pipeline  ``ccu_req_pipe``       input register, tag and lease compare, bank read,
+                                         chunk select, response register, fill buffer,
+                                         output queue, busy bits
+line data         ``ccu_data_array``     four ``fakeram_256x128`` banks, bank ``b`` holding
+                                         16-byte chunk ``b`` of every line at row ``{set, way}``
+tags              ``ccu_tag_array``      four ``fakeregfile_64x64``, one per way, each word
+                                         holds valid, 28-bit tag, 16-bit ``wts`` and ``rts``
+                                         offsets, written with a bit mask
+write buffer      ``ccu_wcb``            16 line entries with their data in one
+                                         ``fakeregfile_128x64`` (entry ``e`` in rows ``8e`` to
+                                         ``8e+7``) and addresses, byte masks, drain timers and
+                                         state in flops
+request table     ``ccu_ort``            ``ORT_ENTRIES`` misses, renewals and waiting loads
+fence             ``ccu_fence``          RELEASE and ACQUIRE sequencing, sweeps, ``pts``,
+                                         ``bts``, ``max_seen``, advance timer
+ring node         ``ccu_ring_node``      ring registers, ring-to-core handshake
+memory test       ``ccu_mbist``          March test of the nine macros
+wrappers          ``ccu_sram_256x128``,  macro wrappers with the BIST multiplexers
+                  ``ccu_rf_64x64``,
+                  ``ccu_rf_128x64``
+clock and reset   ``ccu_clock_gate``,    clock gate, two-flop synchronizer, reset
+cells             ``ccu_sync``,          synchronizer with ``test_mode`` bypass
+                  ``ccu_reset_sync``
+================= ====================== ======================================================
+
+A 32-byte load of half ``h`` reads banks ``2h`` and ``2h+1``. The three macro
+models used in simulation are written by us from their Liberty and LEF views.
+
+Top units
+---------
+
+================= ==================== ======================================================
+unit              module               contents
+================= ==================== ======================================================
+request spine     ``ccu_req_spine``    per link, a chain of merge stages from the west column
+                                       to the east edge, registered every two columns and at
+                                       the east edge, with credit flow control and weighted
+                                       round-robin
+response spine    ``ccu_rsp_spine``    per link, a two-beat holding stage at the east edge,
+                                       after which both streams run west in lock step,
+                                       registered again between columns 1 and 2, and each
+                                       column hands its partitions the beats addressed to them
+ring master       ``ccu_ring_master``  host port in ``clk_ring``, ring through the eight
+                                       partitions and back
+================= ==================== ======================================================
+
+The east-edge stage takes a beat from each link only when the two beats are
+for different partitions and alternates between the links when they are for
+the same one. A partition therefore never receives two beats in a cycle, and no
+stall travels along the response spine. Between request stages, credits take
+the place of a ready signal, so a stage needs one register a bit and no
+combinational ready path is longer than one stage. WACKs ride in the response
+streams and never wait behind data for another partition.
+
+Request pipeline
+----------------
+
+A request is taken in cycle 0. Its set index goes straight from the port to the
+read address of the four tag macros, which are clocked at the end of cycle 0,
+and the request is captured in the input register at the same edge.
+
+===== ============================ ==============================================================
+cycle stage                        work
+===== ============================ ==============================================================
+0     accept                       set index to the tag read address, input register
+1     tag read and compare         four tag words out, tag, valid and lease compare, busy and WCB
+                                   lookup, hit way registered
+2     bank address                 row ``{set, way}`` and enables to banks ``2h`` and ``2h+1``
+3     bank read and chunk select   bank data out, 16-byte chunks selected (or fill data), response
+                                   register loaded
+4     response                     ``cl_rsp_valid`` high
+===== ============================ ==============================================================
+
+The latency of a hit is fixed because an accepted load never stalls. The bound
+that the testbench checks is in "Ongaret-CCU interface", section LOAD.
+
+Fill beats. A fill beat needs the bank pair of its half for one cycle. When the
+pair is in use by a hit, the beat waits in a four-beat fill buffer. The first
+beat that has to wait lowers ``cl_req_ready`` from the next cycle, and it stays
+low until the buffer is empty. The buffer cannot overflow:
+
+* a beat first waits in cycle ``t``, so ``cl_req_ready`` is low from ``t+1``;
+* the last load taken, in cycle ``t``, uses the banks in cycle ``t+2``, so the
+  banks are free from ``t+3``;
+* beats that arrive in cycles ``t``, ``t+1`` and ``t+2`` can all wait, three
+  beats at most, because a partition receives at most one beat a cycle;
+* from ``t+3`` at least one beat is written each cycle and at most one arrives.
+
+So three entries are enough and the fourth is spare. Miss data and fence
+completions take the response register in cycles that no hit uses, which the
+same ``cl_req_ready`` drop provides.
+
+Output queue. When the cluster holds ``cl_rsp_ready`` low, ``cl_req_ready``
+falls in the next cycle. The loads already taken, at most four, go into a
+four-entry output queue behind the response register.
+
+Tag write port. The port is shared in this order: sweep, miss allocation, fill
+and grant completion. A completion that loses waits in its ORT entry.
+
+Sizing
+------
+
+Miss bandwidth is set by ``ORT_ENTRIES``. With both links saturated each
+partition gets an eighth of 64 bytes a cycle, and one entry moves 64 bytes per
+L2 round trip of ``R`` cycles. Keeping up with that share needs
+``ORT_ENTRIES x 64 / R >= 8``, so ``R <= 8 x ORT_ENTRIES``. That is round
+trips up to 128 cycles at 16 entries, 192 at 24 and 256 at 32. The parameter
+may lie anywhere in that range. It is planned at 24 and is set
+after the first synthesis of ``ccu_part`` to the value whose cell count comes
+nearest the partition's estimate in the table below.
+
+The WCB sustains one 8-byte store a cycle. An entry is busy for 8 cycles of
+merging, 8 cycles of draining (one 64-bit word read a cycle) and one round trip,
+and a new entry starts every 8 cycles, so 16 entries cover ``16 + R <= 128``,
+round trips up to 112 cycles.
+
+======================================= ========================= ===================
+figure                                  plan                      measured
+======================================= ========================= ===================
+``ccu_part`` cells at first synthesis   26,000 (estimate)         not yet measured
+``ORT_ENTRIES`` after first synthesis   24 (planned)              not yet measured
+``ccu_part`` cells with that setting    nearest 26,000            not yet measured
+``ccu_top`` own cells                   about 20,000 (see below)  not yet measured
+======================================= ========================= ===================
+
+The requirements estimate 16,000 cells for the top. Our count is higher. Every
+switching top port needs a buffer (4,816 cluster signals, the L2 links of
+section `Top floorplan`_ and about 100 others, so about 6,400). The two spines
+add about 4,000 flops and 4,500 selects, and repeaters, arbiters, the ring
+master and the clock tree about 5,000 more. The first synthesis settles the figure and this section is
+corrected to it.
+
+Clocks and resets
+-----------------
+
+============= ========== =============== ===========================================
+clock         function   scan shift      domain
+============= ========== =============== ===========================================
+``clk_core``  1.0 GHz    50 MHz (20 ns)  pipeline, tables, macros, core side of the
+                                         ring handshake
+``clk_ring``  100 MHz    50 MHz (20 ns)  ring nodes and ring master
+============= ========== =============== ===========================================
+
+The core clock is one eighth of the 8.0 Gb/s HBM3E pin rate, so the fabric moves
+memory bursts in step. The ring clock is asynchronous to it. Ring registers
+cross into ``clk_core`` through a request and acknowledge handshake with
+two-flop synchronizers while the data is held stable, and every such crossing
+is constrained with ``set_max_delay`` and a written reason.
+
+``clk_core`` enters the top on the west edge and runs east along the centre
+line of the spine. Taps feed each partition's clock pin at the middle of its
+spine edge, and the top tree is balanced against each partition's own
+insertion delay taken from its timing view. ``clk_ring`` enters beside it and
+reaches every ring node.
+
+Resets. ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to
+both clocks. Each is synchronized by two flops in its own domain. ASAP7 scan
+flops have no asynchronous reset, so every register, the synchronizers
+included, is a plain flop with a synchronous reset, and the clocks must run
+while a reset is asserted. In ``test_mode`` the synchronizer outputs are
+replaced by the reset ports, so the tester controls reset directly.
+
+Reset of one domain alone. A core reset leaves the ring running. The ring side
+of each node sees a synchronized copy of the core reset and answers any access
+to the partition with ``err``, including an access whose handshake was in
+flight. A ring reset leaves the core running. The ring side drops its request,
+and the core side completes or abandons the access it holds, so a write in
+flight may or may not take effect. The port behaviour in both cases is given
+in "Ongaret-CCU interface", section Resets.
+
+Clock gating
+------------
+
+Gating is deep. Every pipeline stage, WCB entry and ORT entry, the BIST and the
+ring node's core registers have their own gates, and a root gate near the
+partition's clock pin stops the whole tree when the partition has no work.
+Gates are ``ICGx1_ASAP7_75t_R`` with ``SE`` tied to ``scan_en``, so every gate is
+open during shift.
+
+A few flops must see events while the tree is stopped, and they sit on a small
+ungated branch:
+
+* the valid, op and id flops of the L2 response input register;
+* the valid and op flops of the cluster request input register;
+* the core side of the ring handshake synchronizer;
+* the core reset synchronizer;
+* the ``ADVANCE_PERIOD`` timer.
+
+Each of them raises the root gate's enable. The data fields of both input
+registers (about 320 and 330 bits) sit behind a leaf gate enabled by the port's
+valid bit. Keeping them off the ungated branch leaves some tens of flops
+clocked in an idle partition rather than several hundred, which matters for the
+idle and two-of-eight ratios in section `Power estimate`_.
+
+The root enable is the OR of the work indicators (a valid stage, a busy ORT or
+fence, a sweep, BIST, a pending ring access, an occupied fill buffer or output
+queue) and of ``cl_req_valid``, ``l2_rsp_valid``, the synchronized ring request,
+the reset synchronizer output and a timer tick. The two port valids enter the
+enable directly, so the first request after sleep keeps the normal latency.
+The root gate also stays open while any WCB entry is occupied, because the
+entry's drain timer must count. An arriving WACK or fill therefore always
+reaches the fence counter, and a ring access or the end of a reset always
+reaches its logic.
+
+The top gates each spine stage on its valid bits. The top's trunk and the taps
+to the partitions run all the time.
+
+Scan and test
+-------------
+
+Every flop is on a scan chain. Each partition has four chains in ``clk_core``
+and one in ``clk_ring``, on ``scan_in[4:0]`` and ``scan_out[4:0]``. No chain mixes
+domains or ends on the first stage of a synchronizer. Scan flops replace the
+plain flops in the placed database after the floorplan, and the chains are
+stitched by location after the first global placement, so that their order
+follows the layout. The RTL declares the scan ports with outputs tied low.
+
+At the top, chain ``k`` runs from ``scan_in[k]`` on the west edge through the
+top's own flops of that domain and then through chain ``k`` of every partition
+in ring order (p0 to p3 eastward, then p7 to p4 westward) to ``scan_out[k]``. A
+lockup latch follows each partition's chain output, so that hold between
+partitions in shift does not depend on the skew between their trees.
+
+=========================================== ================== ====================
+figure                                      estimate           measured
+=========================================== ================== ====================
+scan flops per partition                    about 5,500        not yet measured
+flops per partition core chain              about 1,350        not yet measured
+flops per top core chain (8 partitions and  about 11,800       not yet measured
+a quarter of the spine flops)
+one chain load at the shift clock           about 240 us       not yet measured
+=========================================== ================== ====================
+
+``test_mode`` and ``scan_en`` are held low in function. The timing modes are
+``func`` and ``shift``, with case analysis on both signals.
+
+BIST
+----
+
+``ccu_mbist`` runs a March test on the four banks, the four tag macros and the
+WCB macro through the wrapper multiplexers. It is started by a ring write and
+read back over the ring. The registers and the start conditions are in
+"Ongaret-CCU interface", section Ring and registers. The test overwrites the
+tags, so a sweep follows it. The length depends on the March algorithm chosen
+in the RTL. With a 10N algorithm and the nine macros tested in parallel, the
+banks set it at 10 x 256 = 2,560 cycles, about 2.6 us (an estimate). The
+testbench runs BIST of all 72 macros over the ring, and the same run is
+repeated on the final netlist.
+
+Partition floorplan
+-------------------
+
+The partition is drawn here as placed in the north row. The cluster edge is
+north, the spine edge south, and the ring enters on the west short edge and
+leaves on the east.
+
+Area. The outline is a 3:2 rectangle at 56% utilization, counting standard
+cells, taps and macros against the core area.
+
+============================================== ============
+item                                           um2
+============================================== ============
+standard cells and taps (section `Sizing`_)    about 4,000
+four banks, 4 x 16.72 x 84                     5,618
+four tag macros, 4 x 8.36 x 28                 936
+WCB macro, 8.36 x 33.6                         281
+total                                          10,835
+core at 56%                                    19,350
+============================================== ============
+
+A 3:2 core of 19,350 um2 is 170.4 by 113.6 um. Snapped to the placement grid
+with an even number of rows it becomes 170.1 by 113.4 um (3,150 sites by 420
+rows), 56.2% full. The outline is fixed from the first placed cell area and
+joins the limits at RTL freeze.
+
+Banks. The banks stand upright in two facing pairs. Banks 0 and 2 form the
+west pair and feed response bytes 0 to 15 on the west half of the north edge.
+Banks 1 and 3 form the east pair for bytes 16 to 31. Each bank is mirrored so
+that its pins face the channel of its pair and its read-data pins sit at the
+north end. The channel between the banks of a pair is 19 um, so after the 2 um
+halos on both sides it keeps 15 um wide rows for the chunk select and write
+staging. Those rows get taps at both ends, so no cell in a channel is more than
+7.5 um from a tap. The outer banks sit on the core edge with no halo outside.
+
+Middle region. Across the width:
+
+===================================== =========
+item                                  um
+===================================== =========
+outline                               170.1
+two bank pairs, 2 x (16.72 + 19 +     108.9
+16.72 + 2 inner halo)
+middle region                         61.2
+four tag macros with halos,           49.4
+4 x (8.36 + 2 x 2)
+===================================== =========
+
+From north to south the middle region holds the request pipeline under the
+north edge, the row of four tag macros below it, the ORT, fence, ring node and
+BIST in the centre, and the WCB macro with its merge and drain logic above the
+south edge. The tag macros sit on the data flow between the set index arriving
+from the north edge and the bank address going out to both pairs.
+
+Vertically, the banks leave about 6 um of rows at the north edge for the
+response and input registers and about 19 um at the south edge
+(113.4 - 84 - 2 x 2 - 6) for the L2 link registers, the fill buffer and the
+write-through staging.
+
+Pins. Pins go by edge: the cluster link on the north edge (the long edge that
+faces out), the L2 link, clocks, resets and test ports on the south edge
+facing the spine, with the clocks at its middle, and the ring on the short
+edges.
+
+============================= ======= ==============
+edge                          signals pin layers
+============================= ======= ==============
+north, cluster link           602     M5, M3
+south, L2 link                726     M5, M3
+south, clocks, resets, test   16      M5
+west, ring in                 47      M4, M6
+east, ring out                47      M4, M6
+============================= ======= ==============
+
+The long edges take vertical layers. At two tracks per pin on M5 (0.096 um) a
+170 um edge holds about 1,770 pins, so both long edges have room.
+
+============================== ============== ====================
+figure                         plan           measured
+============================== ============== ====================
+placed standard-cell area      derived above  not yet measured
+utilization                    derived above  not yet measured
+outline                        derived above  not yet measured
+============================== ============== ====================
+
+Top floorplan
+-------------
+
+Two rows of four partitions face a spine that runs east and west. The north
+row is placed R0 (p0 to p3 from west to east) and the south row R180 (p4 to p7
+from west to east). Every cluster edge faces out, and the ring pins of
+neighbours line up for the ring order master, p0, p1, p2, p3, p7, p6, p5, p4,
+master. Channels between partitions and between a partition and the die edge
+are 10 um and hold the port buffers. The L2 links leave on the east edge, and
+the ring host port, clocks, resets and test ports enter on the west.
+
+Spine height. The top routes only M7 over the partitions, so every horizontal
+wire of the spine runs in the spine itself. Across the middle of the spine run
+the two links, 1,466 signals (400 request and 333 response bits each). With
+60% of the M4 and M6 tracks usable, the spine carries
+0.6 x (1/0.048 + 1/0.064) = 21.9 wires per um of height, so the links need
+67 um. With the clock trunk on the centre line and some M2 for local wiring,
+the spine is 70 um. The spine's own logic (about 14,000 cells without the port
+buffers) fills only a few percent of that area, so wires set the height.
+
+============================================= ============
+item                                          um
+============================================= ============
+width, 4 x 170.1 + 5 channels x 10            730.4
+height, 2 x 113.4 + 70 spine + 2 x 10         316.8
+die area                                      0.231 mm2
+============================================= ============
+
+East edge. The L2 pins use the horizontal layers. At two tracks per pin
+the spine's 70 um holds only 70/0.096 + 70/0.128 = 1,276 pins on M4 and M6, so
+the L2 pins spread over the spine and the east ends of both partition rows,
+and their buffers fill the east channel.
+
+The partition abstract for the top comes from an early placement. The rules
+for placing it are in "Ongaret-CCU integration notes", section Partition
+placement.
+
+Timing budgets
+--------------
+
+Every budget is set at the SS corner (0.63 V, 100 C) for the 1 ns cycle, with
+these terms:
+
+=========================================== ================================
+term                                        value
+=========================================== ================================
+setup and hold uncertainty                  30 ps, 10 ps
+on-chip variation                           5% on data and clock paths
+macro derate (typical-only views)           10%, so clock to output
+                                            218 -> 240 ps and setup 50 -> 55 ps
+flop clock to output, setup (SS library,    taken as 100 ps and 50 ps
+``SDFHx1``, moderate slew and load)
+=========================================== ================================
+
+The macro figures come from a typical-only view, so every budget below that
+contains a macro is an estimate.
+
+Partition paths. The logic-and-wire column is what is left once the fixed
+items are taken from the cycle, and the last column divides it by 1.05 for the
+on-chip variation.
+
+=============================== =============================================== ============== ==========
+path                            fixed items                                     logic and wire at 5% OCV
+=============================== =============================================== ============== ==========
+cluster input to tag address    1000 - 400 port - 30 - 55 macro setup           515 ps         490 ps
+(cycle 0)
+tag read and compare (cycle 1)  1000 - 30 - 240 macro out - 50 flop setup       680 ps         648 ps
+hit way to bank address         1000 - 30 - 100 flop out - 55 macro setup       815 ps         776 ps
+(cycle 2)
+bank read to response register  1000 - 30 - 240 macro out - 50 flop setup       680 ps         648 ps
+(cycle 3)
+spine, top flop to partition    1000 - 30 - 50 flop setup                       920 ps         876 ps
+input register
+=============================== =============================================== ============== ==========
+
+The first path is shared between the top (a port buffer and at most 20 um of
+wire in the channel) and the partition (the address select for sweep, BIST and
+port, and about 60 um of wire from the north edge to the tag row). Both
+spines are registered within two columns of every partition, so a spine path
+crosses at most about two columns of wire. The budget review recomputed these paths and found 100 to
+300 ps of margin on each.
+
+Top port budgets. The external delays are counted from the mean clock arrival
+at the registers.
+
+================================ ============ ==============================================
+port group                       external     inside the top
+================================ ============ ==============================================
+cluster links ``cl*_req_*``,      400 ps       no register, only a channel buffer and the wire to
+``cl*_rsp_*``                                 the partition pin, budget 30 ps
+L2 links ``l2s*``                550 ps       east-edge registers: 420 ps from clock to pin
+                                              (out), 370 ps from pin to setup (in)
+ring host port ``ring_*``        4 ns         ring master registers near the west edge
+================================ ============ ==============================================
+
+Partition port budgets, derived from the top's:
+
+=========================== ============= ============================================================
+port group                  input/output  derivation
+=========================== ============= ============================================================
+cluster link                460 ps        the top's 400 ps, 30 ps for its channel buffer and wire, and
+                                          30 ps for the offset between the top's clock reference and
+                                          the partition's registers
+L2 link inputs              300 ps        a spine register near the partition, its hand-off select,
+                                          up to about 180 um of repeated wire and a port buffer, which
+                                          leaves the partition 1000 - 300 - 30 - 50 = 620 ps from the
+                                          pin to its register
+L2 link outputs             350 ps        the same wire and the merge select ahead of the spine
+                                          register, so the partition's outputs must reach the pin by
+                                          1000 - 350 - 30 = 620 ps after the clock
+ring                        4 ns          as the top's, which leaves the top 10 - 4 - 4 = 2 ns for the
+                                          channel and the spine crossing between neighbouring nodes
+=========================== ============= ============================================================
+
+With these budgets the partition's L2 registers may sit anywhere in the band
+along its spine edge.
+
+========================================= ================= ====================
+figure                                    target            measured
+========================================= ================= ====================
+placed WNS of ``ccu_part`` at SS (scan     -50 ps or better  not yet measured
+flops, gates, OCV, uncertainty)
+========================================= ================= ====================
+
+Power grid and IR drop
+----------------------
+
+The design has one supply pair, ``VDD`` and ``VSS``. The partition grid uses M1
+rails, M5 and M6 straps and macro grids that reach the macros' M4 supply pins.
+Its supply pins are its M6 straps. The top grid uses M7 to M9. M7 joins the
+partitions' M6 straps, and M8 and M9 carry only power. Bumps sit on a 50 um
+array over the whole die with ``VDD`` and ``VSS`` alternating in a checkerboard,
+so the nearest bumps of one rail are 50 x 1.41 = 71 um apart. Each bump is
+given to sign-off as several feed points on the M9 straps under its pad, not
+as a single point.
+
+Drop budget. The static limit is 3% at 1.25 times full-load power, and the two
+levels' drops add:
+
+========================================== =========
+item                                       drop
+========================================== =========
+limit at 1.25 x full load                  3.0%
+same limit at full load, 3.0 / 1.25        2.4%
+top share                                  2.0%
+partition share                            0.4%
+========================================== =========
+
+Each level's limit holds its share. Inside the partition the drop is estimated
+at about 0.2%. The top mesh with pad-sized feeds is estimated at 0.8% for each
+ohm per square of effective sheet resistance, so the 2.0% share asks for at
+most 2.0 / 0.8 = 2.5 ohm per square, which M8 and M9 reach only when each rail
+takes close to half of their area.
+
+The die holds about 730.4 x 316.8 / 50^2 = 92 bump sites, 46 per rail. Taking
+the upper end of the full-load estimate (section `Power estimate`_), each
+``VDD`` bump carries about 1.25 x 0.6 W / 0.63 V / 46 = 26 mA.
+
+============================ ========= ====================
+figure                       limit     measured
+============================ ========= ====================
+drop in ``ccu_part``          0.4%      not yet measured
+drop in ``ccu_top``           2.0%      not yet measured
+============================ ========= ====================
+
+Power estimate
+--------------
+
+Full load is every cluster issuing a hit or a write-through every cycle, with
+fills on both links. For full-load power and drop each macro is taken at its
+accessed figure. For the partial and idle ratios a bank draws its deselected
+figure plus its access fraction of the difference, and the two register files,
+which have one figure each, are taken at that figure at every access rate. That
+is the conservative reading, and no other figure is assumed.
+
+================================= ======================== ==============================
+item                              full load                idle partition
+================================= ======================== ==============================
+four banks                        4 x 6 = 24 mW            4 x 0.3 = 1.2 mW
+four tag macros                   4 x 2.5 = 10 mW          10 mW
+WCB macro                         3 mW                     3 mW
+standard cells                    about 23 to 33 mW        target well under 1 mW
+partition                         about 60 to 70 mW        about 14.2 mW plus cells
+top (spine, tree, port buffers)   about 45 mW              depends on traffic
+group                             about 0.53 to 0.61 W
+================================= ======================== ==============================
+
+Over the die area this is about 2.3 to 2.6 W/mm2. All figures in this table are
+estimates.
+
+Two ratios are targets:
+
+* idle standard-cell power at most 15% of the full-load standard-cell figure;
+* two of eight clusters active, total power at most 40% of full load.
+
+The second is at risk. With partitions at 65 mW the full load is
+8 x 65 + 45 = 565 mW, and 40% of it is 226 mW. Two active partitions take
+130 mW and the macros of the six idle ones 6 x 14.2 = 85 mW, which leaves about
+11 mW for the six idle partitions' standard cells and the top's share. Across
+the 60 to 70 mW range, with about 1 mW of standard cells in each idle partition
+and 10 to 25 mW for the top, the ratio comes to about 40 to 45%. The levers are
+idle standard-cell power (deep gating and the small ungated branch in section
+`Clock gating`_) and the top's power. The power script measures both ratios
+from the testbench's own activity, and the result is reported as measured.
+
+===================================== ========== ====================
+figure                                target     measured
+===================================== ========== ====================
+full-load power of the group          estimate   not yet measured
+idle standard-cell power / full load  15%        not yet measured
+two of eight / full load              40%        not yet measured
+===================================== ========== ====================
+
+Verification plan
+-----------------
+
+Protocol models. Two Murphi models run under ``make model``, outside CI, each
+in under five minutes. They check ownership, data values, ordering and
+deadlock. Findings and the choices their writer had to make go into this plan
+and the interface specification, and each counterexample becomes a testbench
+case.
+
+========================= ============================================== ==========================================
+model                     scope                                          left out
+========================= ============================================== ==========================================
+message model             two clusters, two addresses, one L2,           data width and byte strobes, the top's
+                          timestamps bounded to reach rollover and       arbitration, ring, BIST, clock gating
+                          serial-number wrap, where an unexpected
+                          message in a state is an error
+pipeline model            one partition cycle by cycle with tags, busy   data values beyond a version number per
+                          bits, ORT, WCB, fill buffer and fence, with    line, the ring, BIST, the top
+                          only the stalls and bypasses stated here
+========================= ============================================== ==========================================
+
+The table gives the planned scope. Each model's final size and what it was cut
+down to are recorded here once the models run.
+
+Reference model. A Python model of the partition and the top, written from
+this plan and the interface specification, predicts every response. The
+testbench checks each response against it.
+
+Testbench. The testbench is written from the specification by an engineer who
+did not write the RTL. It drives eight cluster models and two L2 slice models
+that keep their own 32-bit timestamps and follow "Ongaret-CCU interface",
+section Required L2 behaviour. The slice models reset their link ends with
+``rst_core_n`` and keep their lines and timestamps. A watchdog ends a run that
+stops making progress.
+
+============= ==========================================================================
+run           content
+============= ==========================================================================
+workload      hit phase, store phase and a full-load window for power, printing
+              ``FIGURE hit_load_pct`` and ``FIGURE store_accept_pct``
+partial       two of eight clusters active, activity for power
+idle          no traffic, timer advances only, activity for power
+litmus        release and acquire message-passing tests
+rollover      ``pts`` rollover, timestamps starting near 0xFFFF_F000
+core_reset    core reset alone in mid-traffic, access in the first cycle after it
+ring_reset    ring reset alone during ring accesses, core traffic continues
+ring_idle     ring access to an idle, gated partition
+bist          BIST of all 72 macros over the ring
+random        random traffic of all request types
+collide       the collisions of "Ongaret-CCU interface", section Collisions
+============= ==========================================================================
+
+``hit_load_pct`` is the slowest cluster's accepted loads per cycle in the hit
+phase, in percent. ``store_accept_pct`` is the slowest storing cluster's
+accepted stores per cycle while clusters 0 to 3 stream 8-byte stores over whole
+lines and clusters 4 to 7 issue hits.
+
+Assertions, active in every run:
+
+* hit latency within the bound of "Ongaret-CCU interface", section LOAD;
+* last sweep invalidation within the bound of section ACQUIRE of that document,
+  counted from the advance of ``pts``;
+* no port takes a transfer while the logic behind it is in reset;
+* the fill buffer never overflows;
+* one WACK per WRITE, after its last beat (checked by the slice models);
+* every WCB entry is queued for its write-through within ``DRAIN_LIMIT`` cycles
+  of its first store, unless a fence, a load or a full buffer has queued it
+  earlier.
+
+Flow checks. A floorplan check script holds the placed design and the flow's
+settings to this plan (utilization, keep-outs and bank spacing, taps, pin
+sides, macro orientation, scan chains and routing layers). The sign-off
+check ``ir`` measures the drop at both levels. The power script
+computes full, partial and idle power and both ratios from the activity of the
+workload, partial and idle runs.
+
+Mutants run in CI once the testbench passes, and a surviving mutant gets a
+better test. Coverage is collected from RTL freeze on. On the netlist we run
+BIST over the ring, a short four-state simulation in which no control output is
+unknown after reset, the core reset run with every flop and memory starting at
+all ones, and a scan shift simulation through every chain.
