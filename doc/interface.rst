@@ -158,6 +158,7 @@ ring_rsp_err                  out   the access failed
 The top sends a beat from partition ``p`` on slice link ``addr[6]`` with
 ``src = p``, and hands a response beat to partition ``dst``. Beats from one
 partition to one slice leave in the order in which the partition sent them.
+The top takes at most one request beat every two cycles from each partition.
 Beats from different partitions leave in an order that the top chooses, and
 with both links saturated every partition gets an equal share of each link
 (within one beat in 16 over any window of 256 cycles). Response beats to one
@@ -295,7 +296,10 @@ LOAD and STORE from different clusters, one line order free; each load returns s
 Resets
 ------
 
-Each domain can be reset alone.
+Each domain can be reset alone. Each reset port passes through two flops of its
+own clock, so the logic behind a port is in reset from the second rising edge
+after the port falls until the second rising edge after it rises, and the rules
+below count from those edges.
 
 While ``rst_core_n`` is low, and until the partition has finished its start-up,
 ``cl_req_ready`` is low, ``cl_rsp_valid`` and ``l2_req_valid`` are low, response
@@ -309,7 +313,8 @@ While ``rst_ring_n`` is low, the ring and the host port are idle
 (``ring_req_ready`` and ``ring_rsp_valid`` low) and the core keeps working. A ring
 access in flight when either reset arrives gets no response (ring reset) or an
 ``err`` response (core reset). A write in flight at a ring reset may or may not
-take effect.
+take effect. An access answered with ``err`` leaves no effect that outlasts the
+core reset.
 
 Ring and registers
 ------------------
@@ -320,7 +325,8 @@ a time, sends it with ``hop`` set to the partition's place on the ring (0 to 7
 in that order), and returns the response to the host. A node takes a request
 whose ``hop`` is 0, passes any other request on with ``hop`` less one, passes
 responses unchanged, and sends its own response once the access is done. An
-access to an unlisted register completes with ``err`` set.
+access to an unlisted register, a read of a write-only register and a write to a
+read-only one complete with ``err`` set and have no effect.
 
 Registers cross into ``clk_core`` with a request and acknowledge handshake. Each
 partition has these 32-bit registers:
@@ -329,7 +335,7 @@ partition has these 32-bit registers:
 number name             access reset        meaning
 ====== ================ ====== ============ ==============================================
 0x00   ID               RO     0x0CC0_0001  block and version
-0x01   CTRL             W      0            bit 0: write 1 to start BIST; reads return 0
+0x01   CTRL             W      0            bit 0: write 1 to start BIST
 0x02   STATUS           RO     —            bit 0 BIST running, 1 BIST done, 2 BIST failed, 3 sweep running, 4 taking requests, 5 buffer empty, 6 request table empty
 0x03   BIST_FAIL        RO     0            bits 8:0: failing memory (banks 0 to 3, tag ways 0 to 3, buffer)
 0x04   ADVANCE_PERIOD   RW     0x0000_0400  bits 15:0: cycles between ``pts`` advances; 0 stops them
