@@ -1,0 +1,14 @@
+# Port buffers and global placement of the spine and channels
+
+source [file dirname [info script]]/read_design.tcl
+
+# Port buffers
+buffer_ports -inputs -outputs
+set own_cells [llength [get_cells -filter {ref_name != ccu_part}]]
+puts "cells of the top, with port buffers, taps and end caps: $own_cells"
+
+# The spine and channels are nearly empty, so a high target density keeps each group of port
+# buffers and spine stages near its pins instead of spreading it over the spine.
+global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
+
+write_db $::env(RESULTS_DIR)/5_gpl.odb

@@ -1,0 +1,3 @@
+# Placement settings of the bad top
+
+set_routing_layers -signal M2-M8 -clock M4-M7
