@@ -74,7 +74,7 @@ l2_req_beat        out   WRITE: the half that the beat carries
 l2_req_last        out   last beat of the request (always 1 but on the first beat of a two-beat WRITE)
 l2_req_data[255:0] out   WRITE data of the half
 l2_req_strb[31:0]  out   WRITE byte enables of the half
-l2_req_ts[31:0]    out   the partition's ``pts`` when the beat is sent
+l2_req_ts[31:0]    out   the partition's ``pts`` one cycle before the beat is sent
 l2_req_wts[31:0]   out   RENEW: the ``wts`` of the cached copy
 ================== ===== =====================================================
 
@@ -207,7 +207,9 @@ entry and sets ``pts = max(pts, wts)`` in the same cycle.
 
 A STORE to a line with an earlier LOAD that has not returned its data is taken,
 but held ahead of the buffer until that LOAD returns, so that the load cannot see
-the younger store. No request after the held STORE is taken meanwhile.
+the younger store. ``cl_req_ready`` falls while a STORE is held, and requests
+taken behind it keep their program order against it. A STORE with no strobe
+takes its cycle and changes nothing.
 
 RELEASE
 ~~~~~~~
@@ -247,11 +249,13 @@ any change of ``pts``                  ``max_seen = max(max_seen, pts)``
 end of core reset                      ``pts = bts = max_seen`` = the younger TIME of the two slices
 ====================================== ==========================================
 
-The tag store keeps ``wts - bts`` and ``rts - bts`` in 16 bits. An ``rts`` beyond
-``bts + 0xFFFF`` is kept as 0xFFFF, a ``wts`` older than ``bts`` as 0, and a line
-whose ``rts`` is older than ``bts`` when its fill or grant arrives serves its
-waiting load and is left invalid. A RENEW sends ``bts`` plus the kept offset as
-``wts``, so a copy whose ``wts`` was clipped gets its data again.
+The tag store keeps ``wts - bts`` and ``rts - bts`` in 16 bits. A timestamp
+beyond ``bts + 0xFFFF`` is kept as 0xFFFF and one older than ``bts`` as 0. A line
+whose ``rts`` is older than ``pts`` or ``bts`` when its fill or grant completes
+serves its waiting load and is left invalid. A RENEW sends ``bts`` plus the kept
+offset as ``wts``, so a copy whose ``wts`` was clipped gets its data again, and a
+RENEW not yet sent when a rollover sweep starts is sent as a GET. The ring
+registers PTS, BTS and MAX_SEEN may lag the partition's own values by two cycles.
 
 No request is taken while a sweep runs.
 
@@ -301,12 +305,13 @@ own clock, so the logic behind a port is in reset from the second rising edge
 after the port falls until the second rising edge after it rises, and the rules
 below count from those edges.
 
-While ``rst_core_n`` is low, and until the partition has finished its start-up,
-``cl_req_ready`` is low, ``cl_rsp_valid`` and ``l2_req_valid`` are low, response
-beats are ignored, and ring accesses to the partition complete with ``err`` set.
-After ``rst_core_n`` rises, the partition clears every tag (the tag memories keep
-their contents through a reset), sends SYNC on both slice links, sets its
-timestamps from the TIME replies, and then raises ``cl_req_ready``. Everything that
+While ``rst_core_n`` is low, ``cl_req_ready``, ``cl_rsp_valid`` and
+``l2_req_valid`` are low, response beats are ignored, and ring accesses to the
+partition complete with ``err`` set. After ``rst_core_n`` rises, the partition
+clears every tag (the tag memories keep their contents through a reset), sends
+SYNC on both slice links (slice 0 first, ``id`` 0), sets its timestamps from the
+TIME replies, and then raises ``cl_req_ready``. Until then it sends nothing but
+the two SYNCs and ignores every response beat but TIME. Everything that
 was in flight is lost: loads, fences and stores not yet acknowledged.
 
 While ``rst_ring_n`` is low, the ring and the host port are idle

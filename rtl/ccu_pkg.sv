@@ -47,4 +47,33 @@ package ccu_pkg;
     return ts_older(a, b) ? b : a;
   endfunction
 
+  // tag word fields
+  localparam int TAG_VALID = 63;
+  localparam int TAG_HI = 62;
+  localparam int TAG_LO = 35;
+  localparam int WTS_HI = 31;
+  localparam int WTS_LO = 16;
+  localparam int RTS_HI = 15;
+  localparam int RTS_LO = 0;
+
+  // partition queues
+  localparam int LOAD_SLOTS = 32;
+  localparam int RSP_QUEUE = 4;
+  localparam int STORE_QUEUE = 4;
+  localparam int FILL_QUEUE = 4;
+  localparam int ORT_IDX_W = 5;
+
+  // offset of a timestamp from the base, clipped to 0..0xFFFF
+  function automatic logic [15:0] ts_offset(input logic [31:0] ts, input logic [31:0] base);
+    logic [31:0] diff;
+    diff = ts - base;
+    if (diff[31]) begin
+      return 16'h0000;
+    end
+    if (diff[30:16] != 15'd0) begin
+      return 16'hFFFF;
+    end
+    return diff[15:0];
+  endfunction
+
 endpackage
