@@ -1,0 +1,69 @@
+# ccu_part, scan shift mode (times in ps, capacitance in fF)
+
+# Clocks
+create_clock -name clk_core -period 20000 [get_ports clk_core]
+create_clock -name clk_ring -period 20000 [get_ports clk_ring]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have a typical Liberty view only, so they get twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
+
+# Test controls
+# Shift: every scan flop takes its scan input, the clock gates are held open and the
+# reset ports drive the resets straight, bypassing the synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports -filter "direction == output" {cl_req_* cl_rsp_*}]
+set_load 10 [get_ports -filter "direction == output" {l2_req_* l2_rsp_*}]
+set_load 5 [get_ports {ring_out_* scan_out*}]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set ring_clock [at_mean_arrival clk_ring]
+
+# Scan chains
+# Chains 0 to 3 shift on clk_core and chain 4 on clk_ring. A quarter of the shift
+# period at each end leaves half of it for the hop to the next partition.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_clock -max 5000 $core_scan_in
+set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_output_delay {*}$core_clock -max 5000 $core_scan_out
+set_output_delay {*}$core_clock -min 0 $core_scan_out
+set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
+
+# Functional ports and resets
+# The tester holds them steady while it shifts. They keep the same quarter-period
+# budgets on their own clock, so that every path out of a flop stays timed.
+set core_inputs [get_ports -filter "direction == input" {cl_req_* cl_rsp_* l2_req_* l2_rsp_* rst_core_n}]
+set core_outputs [get_ports -filter "direction == output" {cl_req_* cl_rsp_* l2_req_* l2_rsp_*}]
+set_input_delay {*}$core_clock -max 5000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 5000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_input_delay {*}$ring_clock -max 5000 [get_ports {ring_in_* rst_ring_n}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* rst_ring_n}]
+set_output_delay {*}$ring_clock -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# Crossings between clk_core and clk_ring
+# No chain crosses between the domains. The functional crossings keep the bound and
+# reason of the functional mode: synchronizers or data held behind a synchronized
+# request, with no hold check between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,0 +1,44 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, macro pins on M4; the M6 straps are the pins
+
+source [file join [file dirname [info script]] load.tcl]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros
+# The core's M5 straps cross every macro and drop onto its M4 supply bars.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Supply check
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_pins
+        }
+    }
+}
+if {$open_pins} {
+    error "$open_pins supply pins are not connected"
+}
+check_power_grid -net VDD -error_file $::env(REPORTS)/pdn_vdd.rpt
+check_power_grid -net VSS -error_file $::env(REPORTS)/pdn_vss.rpt
+
+write_db $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

@@ -1,0 +1,87 @@
+# ccu_part: implementation keys, included by the partition's sign-off configuration
+
+[files]
+synth = "build/ccu_part/1_synth.v"
+def = "build/ccu_part/8_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccu_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccu_part_shift.sdc"]
+
+# Port budgets derived from the group top's: the cluster link's 400 ps plus a channel
+# buffer and the clock offset to the top, the spine's local hop on the L2 side, the
+# ring's 4 ns. The first entry binds every port and mode; the others tighten it.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cl_*"
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["func"]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped to its scan twin after the floorplan and the chains are stitched after the first global placement; the RTL only declares the scan ports"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in test mode the reset ports bypass their synchronizers and the tester holds them steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each synchronized by two flops in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_request*", "u_ring_node.core_ack*", "u_core_reset.stable*"]
+reason = "request and acknowledge of the ring handshake, and the core reset as the ring sees it, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_*", "u_ring_node.core_rdata*"]
+reason = "the ring access is held stable while its request is up, and the read data while the acknowledge is up; each side reads them only behind the synchronized handshake"
