@@ -101,13 +101,23 @@ module ccu_fence
   logic [31:0] seen_next;
   logic [31:0] seen_cand;
   logic [31:0] seen_cand_next;
-  logic [31:0] off_diff;
+  logic [16:0] gap_wts;
+  logic [16:0] gap_seen;
+  logic [16:0] gap;
+  logic [16:0] gap_next;
   logic [1:0]  ts_dirty;
 
   logic        ctl_clk;
   logic        ctl_en;
   logic        ts_clk;
   logic        ts_en;
+
+  // difference of two timestamps, with bit 16 set at 0x10000 and beyond
+  function automatic logic [16:0] clip_gap(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] diff;
+    diff = a - b;
+    return {diff[31:16] != 16'h0000, diff[15:0]};
+  endfunction
 
   // ------------------------------------------------------------------
   // The timer runs on the ungated clock and wakes the partition for each
@@ -151,6 +161,31 @@ module ccu_fence
     end
   end
 
+  // The gap pts - bts, clipped to 17 bits, moves with pts: it counts up with
+  // each tick and is taken afresh from the source whenever pts is set to a
+  // received wts or max_seen, so pts_off never waits on a subtraction from
+  // pts. A rebase measures from the old pts, which becomes the new bts. Both
+  // differences are formed and the rebase picks one, to keep it off the
+  // subtractors.
+  assign gap_wts = rebase ? clip_gap(l2_wts, pts) : clip_gap(l2_wts, bts);
+  assign gap_seen = rebase ? clip_gap(max_seen, pts) : clip_gap(max_seen, bts);
+
+  always_comb begin
+    gap_next = rebase ? 17'd0 : gap;
+    if (tick && !gap_next[16]) begin
+      gap_next = gap_next + 17'd1;
+    end
+    if (wack && ts_older(pts_base, l2_wts)) begin
+      gap_next = gap_wts;
+    end
+    if (apply_acquire && ts_older(pts, max_seen)) begin
+      gap_next = gap_seen;
+    end
+    if (finish) begin
+      gap_next = '0;
+    end
+  end
+
   // max_seen follows pts and the received wts two cycles late, one compare
   // a cycle
   always_comb begin
@@ -165,7 +200,6 @@ module ccu_fence
     end
   end
 
-  assign off_diff = pts - bts;
   assign rebase = sw_end & sw_cmp_all & roll_need;
   assign roll_need = started & pts_off[16];
 
@@ -185,9 +219,11 @@ module ccu_fence
       max_seen <= '0;
       seen_cand <= '0;
       pts_off <= '0;
+      gap <= '0;
       ts_dirty <= '0;
     end else begin
       pts <= pts_next;
+      gap <= gap_next;
       seen_cand <= seen_cand_next;
       max_seen <= seen_next;
       ts_dirty <= {ts_dirty[0], tick | l2_valid | apply_acquire | rebase | finish};
@@ -198,7 +234,7 @@ module ccu_fence
         bts <= time_val;
         pts_off <= '0;
       end else begin
-        pts_off <= {off_diff[31:16] != 16'h0000, off_diff[15:0]};
+        pts_off <= gap;
       end
     end
   end

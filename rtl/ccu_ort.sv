@@ -103,21 +103,43 @@ module ccu_ort
   logic [ORT_ENTRIES-1:0] entry_clk;
   logic [ORT_ENTRIES-1:0] static_clk;
 
-  logic                 pick;
-  logic [ORT_IDX_W-1:0] pick_idx;
-  logic                 pick_any;
-  logic                 cpl_any;
-  logic                 free_one;
-  logic [ORT_IDX_W-1:0] free_sel;
-  logic [15:0]          rsp_wts_off;
-  logic [15:0]          rsp_rts_off;
-  logic                 rsp_dead;
-  logic                 cpl_valid;
-  logic                 send_clk;
-  logic                 send_en;
-  logic                 busy_clk;
-  logic                 busy_en;
-  logic [3:0]           busy_bits [64];
+  logic                   pick;
+  logic [ORT_ENTRIES-1:0] send_grant;
+  logic [ORT_ENTRIES-1:0] grant_rest;
+  logic [ORT_ENTRIES-1:0] grant_next;
+  logic [ORT_IDX_W-1:0]   pick_idx;
+  logic [33:0]            pick_line;
+  logic [15:0]            pick_wts;
+  logic                   pick_renew;
+  logic                   grant_clk;
+  logic                   grant_en;
+  logic                   cpl_any;
+  logic                   cpl_move;
+  logic [ORT_ENTRIES-1:0] cpl_sel;
+  logic [ORT_ENTRIES-1:0] cpl_rest;
+  logic [ORT_IDX_W-1:0]   rest_idx;
+  logic [33:0]            rest_line;
+  logic [1:0]             rest_way;
+  logic [15:0]            rest_wts;
+  logic [15:0]            rest_rts;
+  logic [33:0]            cpl_line;
+  logic [15:0]            cpl_wts;
+  logic [15:0]            cpl_rts;
+  logic                   cpl_dead;
+  logic                   cpl_stale;
+  logic                   cpl_clk;
+  logic                   cpl_en;
+  logic                   free_one;
+  logic [ORT_IDX_W-1:0]   free_sel;
+  logic [15:0]            rsp_wts_off;
+  logic [15:0]            rsp_rts_off;
+  logic                   rsp_dead;
+  logic                   cpl_valid;
+  logic                   send_clk;
+  logic                   send_en;
+  logic                   busy_clk;
+  logic                   busy_en;
+  logic [3:0]             busy_bits [64];
 
   // lookups
   always_comb begin
@@ -134,8 +156,18 @@ module ccu_ort
   assign empty = ~(|live);
   assign busy = ~empty | send_valid;
   assign way_of_idx = way[way_idx];
-  assign rsp_row = {line[rsp_id][5:0], way[rsp_id]};
   assign busy_ways = busy_bits[busy_set];
+
+  // Row of the answered entry. The id is five bits wide whatever the table
+  // size, so it selects by compare and an id past the table gives zero.
+  always_comb begin
+    rsp_row = '0;
+    for (int i = 0; i < ORT_ENTRIES; i++) begin
+      if (rsp_id == 5'(i)) begin
+        rsp_row = rsp_row | {line[i][5:0], way[i]};
+      end
+    end
+  end
 
   // free entry for the next miss
   always_comb begin
@@ -149,46 +181,137 @@ module ccu_ort
     end
   end
 
-  // request to send
+  // The entry to send is chosen a cycle ahead as a one-hot grant, lowest
+  // pending entry first, so the send register sees only an AND-OR select. An
+  // entry allocated while none waits is granted at once, so a lone miss
+  // loses no cycle.
   always_comb begin
-    pick_any = 1'b0;
-    pick_idx = '0;
+    grant_rest = alloc_hit;
     for (int i = ORT_ENTRIES - 1; i >= 0; i--) begin
-      if (pend[i]) begin
-        pick_any = 1'b1;
-        pick_idx = ORT_IDX_W'(i);
+      if (pend[i] && !send_grant[i]) begin
+        grant_rest = ORT_ENTRIES'(1) << i;
       end
     end
   end
 
-  assign pick = pick_any & (~send_valid | send_taken);
+  assign pick = (|send_grant) & (~send_valid | send_taken);
+  assign grant_next = (pick || send_grant == '0) ? grant_rest : send_grant;
 
-  // completion to validate
   always_comb begin
-    cpl_any = 1'b0;
-    cpl_idx = '0;
-    for (int i = ORT_ENTRIES - 1; i >= 0; i--) begin
-      if (ready[i]) begin
-        cpl_any = 1'b1;
-        cpl_idx = ORT_IDX_W'(i);
+    pick_idx = '0;
+    pick_line = '0;
+    pick_wts = '0;
+    pick_renew = 1'b0;
+    for (int i = 0; i < ORT_ENTRIES; i++) begin
+      if (send_grant[i]) begin
+        pick_idx = pick_idx | ORT_IDX_W'(i);
+        pick_line = pick_line | line[i];
+        pick_wts = pick_wts | wts[i];
+        pick_renew = pick_renew | renew[i];
       end
+    end
+  end
+
+  assign grant_en = (|pend) | (|send_grant) | alloc | ~rst_n;
+
+  ccu_clock_gate u_grant_gate (
+    .clk(gclk),
+    .en(grant_en),
+    .test_en(scan_en),
+    .gclk(grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (!rst_n) begin
+      send_grant <= '0;
+    end else begin
+      send_grant <= grant_next;
+    end
+  end
+
+  // The completion is chosen a cycle ahead, lowest ready entry first, and
+  // its fields are registered with the choice, so the tag word is built from
+  // registers. dead and stale are read live, because a rebase can set stale
+  // while the completion waits for the tag port.
+  always_comb begin
+    cpl_rest = '0;
+    for (int i = ORT_ENTRIES - 1; i >= 0; i--) begin
+      if (ready[i] && !cpl_sel[i]) begin
+        cpl_rest = ORT_ENTRIES'(1) << i;
+      end
+    end
+  end
+
+  always_comb begin
+    rest_idx = '0;
+    rest_line = '0;
+    rest_way = '0;
+    rest_wts = '0;
+    rest_rts = '0;
+    for (int i = 0; i < ORT_ENTRIES; i++) begin
+      if (cpl_rest[i]) begin
+        rest_idx = rest_idx | ORT_IDX_W'(i);
+        rest_line = rest_line | line[i];
+        rest_way = rest_way | way[i];
+        rest_wts = rest_wts | wts[i];
+        rest_rts = rest_rts | rts[i];
+      end
+    end
+  end
+
+  always_comb begin
+    cpl_dead = 1'b0;
+    cpl_stale = 1'b0;
+    for (int i = 0; i < ORT_ENTRIES; i++) begin
+      if (cpl_sel[i]) begin
+        cpl_dead = cpl_dead | dead[i];
+        cpl_stale = cpl_stale | stale[i];
+      end
+    end
+  end
+
+  assign cpl_any = |cpl_sel;
+  assign cpl_move = cpl_grant | ~cpl_any;
+  assign cpl_en = (|ready) | ~rst_n;
+
+  ccu_clock_gate u_cpl_gate (
+    .clk(gclk),
+    .en(cpl_en),
+    .test_en(scan_en),
+    .gclk(cpl_clk)
+  );
+
+  always_ff @(posedge cpl_clk) begin
+    if (!rst_n) begin
+      cpl_sel <= '0;
+      cpl_idx <= '0;
+      cpl_line <= '0;
+      cpl_way <= '0;
+      cpl_wts <= '0;
+      cpl_rts <= '0;
+    end else if (cpl_move) begin
+      cpl_sel <= cpl_rest;
+      cpl_idx <= rest_idx;
+      cpl_line <= rest_line;
+      cpl_way <= rest_way;
+      cpl_wts <= rest_wts;
+      cpl_rts <= rest_rts;
     end
   end
 
   // A line whose lease ended before the current pts, or whose offsets were
   // taken against a base that a rollover has since replaced, serves its
   // waiting loads and is written back invalid.
-  assign cpl_valid = ~dead[cpl_idx] & ~stale[cpl_idx] & ~pts_off[16] & (rts[cpl_idx] >= pts_off[15:0]);
+  assign cpl_valid = ~cpl_dead & ~cpl_stale & ~pts_off[16] & (cpl_rts >= pts_off[15:0]);
   assign cpl_req = cpl_any & ~cpl_hold;
-  assign cpl_way = way[cpl_idx];
-  assign cpl_set = line[cpl_idx][5:0];
+  assign cpl_set = cpl_line[5:0];
 
   always_comb begin
     cpl_word = '0;
     cpl_word[TAG_VALID] = cpl_valid;
-    cpl_word[TAG_HI:TAG_LO] = line[cpl_idx][33:6];
-    cpl_word[WTS_HI:WTS_LO] = wts[cpl_idx];
-    cpl_word[RTS_HI:RTS_LO] = rts[cpl_idx];
+    cpl_word[TAG_HI:TAG_LO] = cpl_line[33:6];
+    cpl_word[WTS_HI:WTS_LO] = cpl_wts;
+    cpl_word[RTS_HI:RTS_LO] = cpl_rts;
   end
 
   // One entry leaves a cycle, so one busy bit clears a cycle. An entry
@@ -215,8 +338,8 @@ module ccu_ort
   always_comb begin
     for (int i = 0; i < ORT_ENTRIES; i++) begin
       alloc_hit[i] = alloc & (free_idx == ORT_IDX_W'(i));
-      pick_hit[i] = pick & (pick_idx == ORT_IDX_W'(i));
-      cpl_hit[i] = cpl_grant & (cpl_idx == ORT_IDX_W'(i));
+      pick_hit[i] = pick & send_grant[i];
+      cpl_hit[i] = cpl_grant & cpl_sel[i];
       free_hit[i] = free_one & (free_sel == ORT_IDX_W'(i));
       rsp_hit[i] = rsp_valid & (rsp_id == 5'(i));
       beat_hit[i] = beat_done & (beat_done_id == 5'(i));
@@ -369,10 +492,10 @@ module ccu_ort
       send_wts_off <= '0;
     end else if (pick) begin
       send_valid <= 1'b1;
-      send_op <= (renew[pick_idx] && !rebase) ? L2_RENEW : L2_GET;
+      send_op <= (pick_renew && !rebase) ? L2_RENEW : L2_GET;
       send_id <= 5'(pick_idx);
-      send_line <= line[pick_idx];
-      send_wts_off <= wts[pick_idx];
+      send_line <= pick_line;
+      send_wts_off <= pick_wts;
     end else if (send_taken) begin
       send_valid <= 1'b0;
     end else if (rebase) begin

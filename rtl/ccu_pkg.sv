@@ -1,7 +1,7 @@
 package ccu_pkg;
 
   // sizing
-  localparam int ORT_ENTRIES = 24;
+  localparam int ORT_ENTRIES = 16;
   localparam int WCB_ENTRIES = 16;
   localparam int SETS = 64;
   localparam int WAYS = 4;
@@ -36,11 +36,28 @@ package ccu_pkg;
   localparam logic [7:0] REG_MAX_SEEN = 8'h08;
   localparam logic [31:0] ID_VALUE = 32'h0CC0_0001;
 
-  // serial-number order of 32-bit timestamps
+  // Serial-number order of 32-bit timestamps: a is older than b when a - b is
+  // negative. The borrow into bit 31 is a compare of the low 31 bits, built
+  // as a tree of 4-bit groups, because a plain subtraction maps to a ripple
+  // chain that sets the pts and max_seen paths.
   function automatic logic ts_older(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] diff;
-    diff = a - b;
-    return diff[31];
+    logic [31:0] low_a;
+    logic [31:0] low_b;
+    logic [7:0]  less;
+    logic [7:0]  same;
+    low_a = {1'b0, a[30:0]};
+    low_b = {1'b0, b[30:0]};
+    for (int g = 0; g < 8; g++) begin
+      less[g] = low_a[4*g +: 4] < low_b[4*g +: 4];
+      same[g] = low_a[4*g +: 4] == low_b[4*g +: 4];
+    end
+    for (int step = 1; step < 8; step = step * 2) begin
+      for (int g = 0; g + step < 8; g = g + 2 * step) begin
+        less[g] = less[g + step] | (same[g + step] & less[g]);
+        same[g] = same[g + step] & same[g];
+      end
+    end
+    return a[31] ^ b[31] ^ less[0];
   endfunction
 
   function automatic logic [31:0] ts_max(input logic [31:0] a, input logic [31:0] b);
@@ -61,7 +78,7 @@ package ccu_pkg;
   localparam int RSP_QUEUE = 4;
   localparam int STORE_QUEUE = 4;
   localparam int FILL_QUEUE = 4;
-  localparam int ORT_IDX_W = 5;
+  localparam int ORT_IDX_W = $clog2(ORT_ENTRIES);
 
   // offset of a timestamp from the base, clipped to 0..0xFFFF
   function automatic logic [15:0] ts_offset(input logic [31:0] ts, input logic [31:0] base);

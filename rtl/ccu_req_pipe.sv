@@ -135,8 +135,14 @@ module ccu_req_pipe
   logic                   rsp_room;
   logic                   fence_room;
   logic                   store_room;
-  logic [3:0]             rsp_used;
-  logic [2:0]             store_used;
+  logic [3:0]             rsp_base;
+  logic                   fence_cand;
+  logic [2:0]             fence_room_at;
+  logic [2:0]             rsp_room_at;
+  logic [2:0]             store_base;
+  logic                   hold_done;
+  logic                   store_single;
+  logic                   pick_room;
   logic                   pick_en;
 
   // replay register
@@ -310,18 +316,81 @@ module ccu_req_pipe
   assign fence_block_next = accept_fence | (fence_block & ~fence_rsp_taken);
 
   // Everything that can still reach the response register must find room
-  // in it or in the queue behind it.
-  assign rsp_used = {3'd0, cl_rsp_valid} + {1'b0, oq_count} + {3'd0, s3_rsp} + {3'd0, s2_load} + {3'd0, s1_load}
-                  + {3'd0, accept_load | inject} - {3'd0, pop};
-  assign fence_room = rsp_used < 4'(RSP_SLOTS);
-  assign rsp_room = (rsp_used + {3'd0, fence_insert}) < 4'(RSP_SLOTS);
+  // in it or in the queue behind it. The count is formed from registers, and
+  // the cluster ports (a load taken, a response popped) only choose among the
+  // answers for a net change of -1, 0 and +1, to keep them off the adder.
+  // inject never meets a taken load, so both count as one.
+  assign rsp_base = {3'd0, cl_rsp_valid} + {1'b0, oq_count} + {3'd0, s3_rsp} + {3'd0, s2_load} + {3'd0, s1_load}
+                  + {3'd0, inject};
+  assign fence_cand = fence_rsp_valid & ~s3_rsp;
 
-  assign store_used = sq_count - {2'd0, sq_pop} + {2'd0, s1_store} + {2'd0, accept_store};
-  assign store_room = store_used < 3'(STORE_QUEUE);
+  always_comb begin
+    for (int d = 0; d < 3; d++) begin
+      fence_room_at[d] = rsp_base < 4'(RSP_SLOTS + 1 - d);
+      rsp_room_at[d] = fence_cand ? (rsp_base < 4'(RSP_SLOTS - d)) : fence_room_at[d];
+    end
+  end
 
-  assign pick_en = started & ~sweep_hold & ~bist_hold & ~fill_waiting & rsp_room;
+  always_comb begin
+    fence_room = fence_room_at[1];
+    rsp_room = rsp_room_at[1];
+    if (pop && !accept_load) begin
+      fence_room = fence_room_at[0];
+      rsp_room = rsp_room_at[0];
+    end
+    if (accept_load && !pop) begin
+      fence_room = fence_room_at[2];
+      rsp_room = rsp_room_at[2];
+    end
+  end
 
-  assign ready_next = started & ~sweep_hold & ~bist_hold & ~fence_block_next & (hold_next == 2'd0)
+  // The store queue count is handled the same way: sq_pop comes late from
+  // the buffer's merge decision and only selects the answer.
+  assign store_base = sq_count + {2'd0, s1_store};
+
+  always_comb begin
+    store_room = store_base < 3'(STORE_QUEUE);
+    if (sq_pop && !accept_store) begin
+      store_room = store_base < 3'(STORE_QUEUE + 1);
+    end
+    if (accept_store && !sq_pop) begin
+      store_room = store_base < 3'(STORE_QUEUE - 1);
+    end
+  end
+
+  // at most one word touched, so no hold cycles
+  always_comb begin
+    store_single = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (store_words[i] && store_words[j]) begin
+          store_single = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign hold_done = accept_store ? store_single : (hold <= 2'd1);
+
+  // A replay is picked with room for a load taken in the same cycle whenever
+  // cl_req_ready is high, whether or not one comes, so the pick never waits
+  // on cl_req_valid or the op. The pop stays exact, because a cluster that
+  // streams hits must still leave room for replays.
+  always_comb begin
+    pick_room = rsp_room_at[1];
+    if (pop && !cl_req_ready) begin
+      pick_room = rsp_room_at[0];
+    end
+    if (cl_req_ready && !pop) begin
+      pick_room = rsp_room_at[2];
+    end
+  end
+
+  // Replays go on while BIST waits for the partition to drain, because the
+  // loads parked in the table are part of what it waits for.
+  assign pick_en = started & ~sweep_hold & ~fill_waiting & pick_room;
+
+  assign ready_next = started & ~sweep_hold & ~bist_hold & ~fence_block_next & hold_done
                     & ~fill_waiting & ~pick_valid & rsp_room & store_room & ~sq_blocked;
 
   always_ff @(posedge clk) begin

@@ -123,7 +123,8 @@ module ccu_wcb
   logic [63:0]            word_data;
   logic [7:0]             word_strb;
   logic [63:0]            word_mask;
-  logic [33:0]            cand_line;
+  logic [WCB_ENTRIES-1:0] match_head;
+  logic [WCB_ENTRIES-1:0] match_next;
   logic                   same_next;
   logic                   merge_clk;
   logic                   merge_en;
@@ -133,9 +134,20 @@ module ccu_wcb
   logic                   oldest_valid;
   logic [3:0]             oldest_next;
   logic                   oldest_any;
+  logic [WCB_ENTRIES-1:0] cand_ok;
+  logic [7:0]             pair_hi;
+  logic [7:0]             pair_ok;
+  logic [3:0]             pair_idx  [8];
+  logic [7:0]             pair_age  [8];
+  logic [3:0]             group_hi;
   logic [3:0]             group_idx [4];
   logic                   group_ok  [4];
   logic [7:0]             group_age [4];
+  logic [1:0]             half_hi;
+  logic [1:0]             half_ok;
+  logic [3:0]             half_idx  [2];
+  logic [7:0]             half_age  [2];
+  logic                   top_hi;
   logic [3:0]             win_idx   [4];
   logic                   win_ok    [4];
   logic [7:0]             win_age   [4];
@@ -171,6 +183,19 @@ module ccu_wcb
   logic                   eng_en;
   logic                   beat_clk;
   logic                   beat_en;
+
+  // The right side wins only when it is valid and strictly older. The count
+  // compare is split into nibbles so that it cannot map to a ripple chain.
+  function automatic logic right_older(input logic left_ok, input logic [7:0] left_age,
+                                       input logic right_ok, input logic [7:0] right_age);
+    logic high_more;
+    logic high_same;
+    logic low_more;
+    high_more = right_age[7:4] > left_age[7:4];
+    high_same = right_age[7:4] == left_age[7:4];
+    low_more = right_age[3:0] > left_age[3:0];
+    return right_ok & (~left_ok | high_more | (high_same & low_more));
+  endfunction
 
   // ------------------------------------------------------------------
   // An entry stays visible to the load lookup for one cycle after its
@@ -291,13 +316,16 @@ module ccu_wcb
   end
 
   // The lookup for the next head is registered. An entry allocated in the
-  // same cycle is not in it yet, so it is added when the lines agree.
-  assign cand_line = sq_pop ? q_line[q_next] : q_line[q_head];
+  // same cycle is not in it yet, so it is added when the lines agree. The
+  // entries are compared with both the head and the slot behind it, and the
+  // pop only picks a result, because the pop comes late in the cycle.
   assign same_next = ~sq_pop | (q_line[q_next] == q_line[q_head]);
 
   always_comb begin
     for (int e = 0; e < WCB_ENTRIES; e++) begin
-      cam_next[e] = open_entry[e] & (line[e] == cand_line);
+      match_head[e] = line[e] == q_line[q_head];
+      match_next[e] = line[e] == q_line[q_next];
+      cam_next[e] = open_entry[e] & (sq_pop ? match_next[e] : match_head[e]);
       if (alloc && same_next && target == 4'(e)) begin
         cam_next[e] = 1'b1;
       end
@@ -407,33 +435,42 @@ module ccu_wcb
   end
 
   // ------------------------------------------------------------------
-  // Oldest open entry, by the largest count: each group of four picks one,
-  // the four group winners are registered, and one of them is picked in
-  // the next cycle. The choice is two cycles old, which only delays a drain.
+  // Oldest open entry, by the largest count. Each group of four picks one
+  // in a tournament of pairs that carries each winner's count with its
+  // index, the four group winners are registered, and the next cycle picks
+  // one of them the same way. A tie goes to the lower index. The choice is
+  // two cycles old, which only delays a drain.
   always_comb begin
+    for (int e = 0; e < WCB_ENTRIES; e++) begin
+      cand_ok[e] = open_entry[e] & ~drain[e];
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      pair_hi[p] = right_older(cand_ok[2*p], count[2*p], cand_ok[2*p + 1], count[2*p + 1]);
+      pair_ok[p] = cand_ok[2*p] | cand_ok[2*p + 1];
+      pair_idx[p] = pair_hi[p] ? 4'(2*p + 1) : 4'(2*p);
+      pair_age[p] = pair_hi[p] ? count[2*p + 1] : count[2*p];
+    end
+
     for (int q = 0; q < 4; q++) begin
-      group_idx[q] = 4'(4 * q);
-      group_ok[q] = 1'b0;
-      group_age[q] = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (open_entry[4*q + k] && !drain[4*q + k] && (!group_ok[q] || count[4*q + k] > group_age[q])) begin
-          group_idx[q] = 4'(4*q + k);
-          group_ok[q] = 1'b1;
-          group_age[q] = count[4*q + k];
-        end
-      end
+      group_hi[q] = right_older(pair_ok[2*q], pair_age[2*q], pair_ok[2*q + 1], pair_age[2*q + 1]);
+      group_ok[q] = pair_ok[2*q] | pair_ok[2*q + 1];
+      group_idx[q] = group_hi[q] ? pair_idx[2*q + 1] : pair_idx[2*q];
+      group_age[q] = group_hi[q] ? pair_age[2*q + 1] : pair_age[2*q];
     end
   end
 
   always_comb begin
-    oldest_next = win_idx[0];
-    oldest_any = win_ok[0];
-    for (int q = 1; q < 4; q++) begin
-      if (win_ok[q] && (!oldest_any || win_age[q] > win_age[oldest_next[3:2]])) begin
-        oldest_next = win_idx[q];
-        oldest_any = 1'b1;
-      end
+    for (int h = 0; h < 2; h++) begin
+      half_hi[h] = right_older(win_ok[2*h], win_age[2*h], win_ok[2*h + 1], win_age[2*h + 1]);
+      half_ok[h] = win_ok[2*h] | win_ok[2*h + 1];
+      half_idx[h] = half_hi[h] ? win_idx[2*h + 1] : win_idx[2*h];
+      half_age[h] = half_hi[h] ? win_age[2*h + 1] : win_age[2*h];
     end
+
+    top_hi = right_older(half_ok[0], half_age[0], half_ok[1], half_age[1]);
+    oldest_any = half_ok[0] | half_ok[1];
+    oldest_next = top_hi ? half_idx[1] : half_idx[0];
   end
 
   // ------------------------------------------------------------------
