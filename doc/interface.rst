@@ -31,30 +31,30 @@ synchronous to ``clk_ring``.
 Cluster request
 ~~~~~~~~~~~~~~~
 
-================== ===== =====================================================
-port               dir   meaning
-================== ===== =====================================================
-cl_req_valid       in    request present
-cl_req_ready       out   request taken (driven by a register)
-cl_req_op[1:0]     in    0 LOAD, 1 STORE, 2 RELEASE, 3 ACQUIRE
-cl_req_id[4:0]     in    tag returned with the response
-cl_req_addr[39:0]  in    byte address; LOAD and STORE use ``addr[39:5]``
-cl_req_wdata[255:0] in   STORE data; byte ``i`` of the half is ``wdata[8i+7:8i]``
-cl_req_wstrb[31:0] in    STORE byte enables, one per byte of the half
-================== ===== =====================================================
+=================== === ========================================================
+port                dir meaning
+=================== === ========================================================
+cl_req_valid        in  request present
+cl_req_ready        out request taken (driven by a register)
+cl_req_op[1:0]      in  0 LOAD, 1 STORE, 2 RELEASE, 3 ACQUIRE
+cl_req_id[4:0]      in  tag returned with the response
+cl_req_addr[39:0]   in  byte address; LOAD and STORE use ``addr[39:5]``
+cl_req_wdata[255:0] in  STORE data; byte ``i`` of the half is ``wdata[8i+7:8i]``
+cl_req_wstrb[31:0]  in  STORE byte enables, one per byte of the half
+=================== === ========================================================
 
 Cluster response
 ~~~~~~~~~~~~~~~~
 
-================== ===== =====================================================
-port               dir   meaning
-================== ===== =====================================================
-cl_rsp_valid       out   response present (driven by a register)
-cl_rsp_ready       in    response taken
-cl_rsp_op[1:0]     out   0 LOAD data, 2 RELEASE done, 3 ACQUIRE done
-cl_rsp_id[4:0]     out   the request's ``id``
-cl_rsp_data[255:0] out   LOAD: the 32 bytes of the half; fences: zero
-================== ===== =====================================================
+================== === ============================================
+port               dir meaning
+================== === ============================================
+cl_rsp_valid       out response present (driven by a register)
+cl_rsp_ready       in  response taken
+cl_rsp_op[1:0]     out 0 LOAD data, 2 RELEASE done, 3 ACQUIRE done
+cl_rsp_id[4:0]     out the request's ``id``
+cl_rsp_data[255:0] out LOAD: the 32 bytes of the half; fences: zero
+================== === ============================================
 
 STORE has no response. A cluster must not reuse an ``id`` while a LOAD or fence
 with that ``id`` is outstanding.
@@ -62,36 +62,36 @@ with that ``id`` is outstanding.
 L2 request
 ~~~~~~~~~~
 
-================== ===== =====================================================
-port               dir   meaning
-================== ===== =====================================================
-l2_req_valid       out   beat present
-l2_req_ready       in    beat taken
-l2_req_op[1:0]     out   0 GET, 1 RENEW, 2 WRITE, 3 SYNC
-l2_req_id[4:0]     out   GET and RENEW: request table entry; WRITE: buffer entry (0 to 15)
-l2_req_addr[39:6]  out   line address; ``addr[6]`` selects the slice link
-l2_req_beat        out   WRITE: the half that the beat carries
-l2_req_last        out   last beat of the request (always 1 but on the first beat of a two-beat WRITE)
-l2_req_data[255:0] out   WRITE data of the half
-l2_req_strb[31:0]  out   WRITE byte enables of the half
-l2_req_ts[31:0]    out   the partition's ``pts`` one cycle before the beat is sent
-l2_req_wts[31:0]   out   RENEW: the ``wts`` of the cached copy
-================== ===== =====================================================
+================== === =============================================================================
+port               dir meaning
+================== === =============================================================================
+l2_req_valid       out beat present
+l2_req_ready       in  beat taken
+l2_req_op[1:0]     out 0 GET, 1 RENEW, 2 WRITE, 3 SYNC
+l2_req_id[4:0]     out GET and RENEW: request table entry; WRITE: buffer entry (0 to 15)
+l2_req_addr[39:6]  out line address; ``addr[6]`` selects the slice link
+l2_req_beat        out WRITE: the half that the beat carries
+l2_req_last        out last beat of the request (always 1 but on the first beat of a two-beat WRITE)
+l2_req_data[255:0] out WRITE data of the half
+l2_req_strb[31:0]  out WRITE byte enables of the half
+l2_req_ts[31:0]    out the partition's ``pts`` one cycle before the beat is sent
+l2_req_wts[31:0]   out RENEW: the ``wts`` of the cached copy
+================== === =============================================================================
 
 L2 response
 ~~~~~~~~~~~
 
-================== ===== =====================================================
-port               dir   meaning
-================== ===== =====================================================
-l2_rsp_valid       in    beat present; there is no ready, so every beat is taken
-l2_rsp_op[1:0]     in    0 FILL, 1 GRANT, 2 WACK, 3 TIME
-l2_rsp_id[4:0]     in    the ``id`` of the request
-l2_rsp_beat        in    FILL: the half that the beat carries
-l2_rsp_data[255:0] in    FILL data of the half
-l2_rsp_wts[31:0]   in    FILL, GRANT: the line's ``wts``; WACK: the write's ``wts``; TIME: the slice's time
-l2_rsp_rts[31:0]   in    FILL, GRANT: the end of the lease
-================== ===== =====================================================
+================== === ==================================================================================
+port               dir meaning
+================== === ==================================================================================
+l2_rsp_valid       in  beat present; there is no ready, so every beat is taken
+l2_rsp_op[1:0]     in  0 FILL, 1 GRANT, 2 WACK, 3 TIME
+l2_rsp_id[4:0]     in  the ``id`` of the request
+l2_rsp_beat        in  FILL: the half that the beat carries
+l2_rsp_data[255:0] in  FILL data of the half
+l2_rsp_wts[31:0]   in  FILL, GRANT: the line's ``wts``; WACK: the write's ``wts``; TIME: the slice's time
+l2_rsp_rts[31:0]   in  FILL, GRANT: the end of the lease
+================== === ==================================================================================
 
 A partition receives at most one response beat a cycle. Fields that an op does
 not use are don't-care.
@@ -99,26 +99,26 @@ not use are don't-care.
 Ring, clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-========================== ===== ================================================
-port                       dir   meaning
-========================== ===== ================================================
-clk_core                   in    core clock, 1.0 GHz
-clk_ring                   in    ring clock, 100 MHz, asynchronous to ``clk_core``
-rst_core_n                 in    core reset, active low, asynchronous
-rst_ring_n                 in    ring reset, active low, asynchronous
-scan_en                    in    scan shift enable
-test_mode                  in    test mode: resets come straight from the ports
-scan_in[4:0]               in    chains 0 to 3 in ``clk_core``, chain 4 in ``clk_ring``
-scan_out[4:0]              out   chain outputs
-ring_in_valid              in    ring packet present
-ring_in_resp               in    0 request, 1 response
-ring_in_write              in    1 write, 0 read
-ring_in_hop[2:0]           in    hops still to go (requests)
-ring_in_addr[7:0]          in    register number
-ring_in_data[31:0]         in    write data, or read data in a response
-ring_in_err                in    response: the access failed
-ring_out_*                 out   the same fields, toward the next node
-========================== ===== ================================================
+================== === ======================================================
+port               dir meaning
+================== === ======================================================
+clk_core           in  core clock, 1.0 GHz
+clk_ring           in  ring clock, 100 MHz, asynchronous to ``clk_core``
+rst_core_n         in  core reset, active low, asynchronous
+rst_ring_n         in  ring reset, active low, asynchronous
+scan_en            in  scan shift enable
+test_mode          in  test mode: resets come straight from the ports
+scan_in[4:0]       in  chains 0 to 3 in ``clk_core``, chain 4 in ``clk_ring``
+scan_out[4:0]      out chain outputs
+ring_in_valid      in  ring packet present
+ring_in_resp       in  0 request, 1 response
+ring_in_write      in  1 write, 0 read
+ring_in_hop[2:0]   in  hops still to go (requests)
+ring_in_addr[7:0]  in  register number
+ring_in_data[31:0] in  write data, or read data in a response
+ring_in_err        in  response: the access failed
+ring_out_*         out the same fields, toward the next node
+================== === ======================================================
 
 Group top ports
 ---------------
@@ -128,32 +128,32 @@ and ``scan_out[4:0]``), eight cluster links ``cl0_*`` to ``cl7_*`` with the
 partition's cluster ports, two slice links and the ring host port. Cluster link
 ``k`` reaches partition ``k`` unchanged.
 
-============================= ===== ==============================================
-port (slice ``s`` = 0, 1)     dir   meaning
-============================= ===== ==============================================
-l2sS_req_valid, _ready        out/in beat handshake
-l2sS_req_op[1:0], _id[4:0]    out   as the partition's
-l2sS_req_src[2:0]             out   the partition that sent the beat
-l2sS_req_addr[39:6]           out   line address, with ``addr[6]`` equal to ``s``
-l2sS_req_beat, _last          out   as the partition's
-l2sS_req_data[255:0]          out
-l2sS_req_strb[31:0]           out
-l2sS_req_ts[31:0], _wts[31:0] out
-l2sS_rsp_valid, _ready        in/out beat handshake; the top may hold ``ready`` low
-l2sS_rsp_op[1:0], _id[4:0]    in    as the partition's
-l2sS_rsp_dst[2:0]             in    the partition that receives the beat
-l2sS_rsp_beat                 in
-l2sS_rsp_data[255:0]          in
-l2sS_rsp_wts[31:0], _rts[31:0] in
-ring_req_valid, _ready        in/out host request handshake (``clk_ring``)
-ring_req_write                in    1 write, 0 read
-ring_req_part[2:0]            in    partition number
-ring_req_addr[7:0]            in    register number
-ring_req_wdata[31:0]          in    write data
-ring_rsp_valid, _ready        out/in host response handshake
-ring_rsp_rdata[31:0]          out   read data (zero after a write or an error)
-ring_rsp_err                  out   the access failed
-============================= ===== ==============================================
+==================== ========== =========================================================
+port                 (slice     ``s`` = 0, 1) dir  meaning
+==================== ========== =========================================================
+l2sS_req_valid,      _ready     out/in     beat handshake
+l2sS_req_op[1:0],    _id[4:0]   out  as the partition's
+l2sS_req_src[2:0]    out        the partition that sent the beat
+l2sS_req_addr[39:6]  out        line address, with ``addr[6]`` equal to ``s``
+l2sS_req_beat, _last out        as the partition's
+l2sS_req_data[255:0] out
+l2sS_req_strb[31:0]  out
+l2sS_req_ts[31:0],   _wts[31:0] out
+l2sS_rsp_valid,      _ready     in/out     beat handshake; the top may hold ``ready`` low
+l2sS_rsp_op[1:0],    _id[4:0]   in  as the partition's
+l2sS_rsp_dst[2:0]    in         the partition that receives the beat
+l2sS_rsp_beat        in
+l2sS_rsp_data[255:0] in
+l2sS_rsp_wts[31:0],  _rts[31:0] in
+ring_req_valid,      _ready     in/out     host request handshake (``clk_ring``)
+ring_req_write       in         1 write, 0 read
+ring_req_part[2:0]   in         partition number
+ring_req_addr[7:0]   in         register number
+ring_req_wdata[31:0] in         write data
+ring_rsp_valid,      _ready     out/in     host response handshake
+ring_rsp_rdata[31:0] out        read data (zero after a write or an error)
+ring_rsp_err         out        the access failed
+==================== ========== =========================================================
 
 The top sends a beat from partition ``p`` on slice link ``addr[6]`` with
 ``src = p``, and hands a response beat to partition ``dst``. Beats from one
@@ -216,8 +216,11 @@ RELEASE
 
 A RELEASE completes when every earlier STORE has been acknowledged by its WACK
 and every earlier LOAD has returned its data, including loads whose GET or
-RENEW has not been sent yet. Its response is op 2 with its ``id``. No request
-after it is taken until it completes.
+RENEW has not been sent yet. It then sets ``pts = max(pts, max_seen)``, so that a
+write which this cluster has read is ordered before every store after the
+release (cluster A writes X, B reads the new X and releases, C acquires B's flag
+and must not hit its old copy of X). Its response is op 2 with its ``id``, sent
+after that advance. No request after it is taken until it completes.
 
 ACQUIRE
 ~~~~~~~
@@ -237,17 +240,17 @@ The partition keeps ``pts`` (the cluster's timestamp), ``bts`` (the base of the
 16-bit offsets in the tag store) and ``max_seen`` (the youngest ``wts`` that it has
 received). They change only as follows:
 
-====================================== ==========================================
-event                                  effect
-====================================== ==========================================
-WACK                                   ``pts = max(pts, wts)``; ``max_seen = max(max_seen, wts)``
-FILL, GRANT                            ``max_seen = max(max_seen, wts)``
-ACQUIRE, after older loads             ``pts = max(pts, max_seen)``
-every ``ADVANCE_PERIOD`` cycles         ``pts = pts + 1`` (counted on the ungated clock; 0 stops it)
-any change of ``pts``                  ``max_seen = max(max_seen, pts)``
-``pts - bts`` would exceed 0xFFFF      rollover sweep: every line cleared, then ``bts = pts``
-end of core reset                      ``pts = bts = max_seen`` = the younger TIME of the two slices
-====================================== ==========================================
+=============================== =============================================================
+event                           effect
+=============================== =============================================================
+WACK                            ``pts = max(pts, wts)``; ``max_seen = max(max_seen, wts)``
+FILL, GRANT                     ``max_seen = max(max_seen, wts)``
+RELEASE, ACQUIRE after waits    ``pts = max(pts, max_seen)``
+every ``ADVANCE_PERIOD`` cycles ``pts = pts + 1`` (counted on the ungated clock; 0 stops it)
+any change of ``pts``           ``max_seen = max(max_seen, pts)``
+``pts - bts`` would pass 0xFFFF ``bts = pts``, then a rollover sweep clears every line
+end of core reset               ``pts = bts = max_seen`` = the younger TIME of the two slices
+=============================== =============================================================
 
 The tag store keeps ``wts - bts`` and ``rts - bts`` in 16 bits. A timestamp
 beyond ``bts + 0xFFFF`` is kept as 0xFFFF and one older than ``bts`` as 0. A line
@@ -265,14 +268,14 @@ Required L2 behaviour
 These rules hold for the L2 slices, and the testbench's slice models follow
 them. ``LEASE`` is the slice's own choice of lease length (at least 1).
 
-========= ==================================================================
-request   slice action
-========= ==================================================================
-GET       ``rts_l2 = max(rts_l2, wts_l2 + LEASE, ts + LEASE)``; FILL both halves with ``wts_l2`` and ``rts_l2``
-RENEW     as GET, but when ``wts`` equals ``wts_l2``: GRANT with ``rts_l2`` and no data
-WRITE     after the last beat: ``wts_l2 = max(ts, rts_l2 + 1)``, ``rts_l2 = wts_l2``, bytes merged; WACK with ``wts_l2``
-SYNC      TIME with the youngest timestamp that the slice has issued
-========= ==================================================================
+======= ==============================================================================================================
+request slice action
+======= ==============================================================================================================
+GET     ``rts_l2 = max(rts_l2, wts_l2 + LEASE, ts + LEASE)``; FILL both halves with ``wts_l2`` and ``rts_l2``
+RENEW   as GET, but when ``wts`` equals ``wts_l2``: GRANT with ``rts_l2`` and no data
+WRITE   after the last beat: ``wts_l2 = max(ts, rts_l2 + 1)``, ``rts_l2 = wts_l2``, bytes merged; WACK with ``wts_l2``
+SYNC    TIME with the youngest timestamp that the slice has issued
+======= ==============================================================================================================
 
 A slice keeps its lines and timestamps through a core reset of the group, but
 its link end is in the group's core reset domain: a core reset discards every
@@ -281,21 +284,21 @@ request, response and partial WRITE on the link.
 Collisions
 ----------
 
-================================================ =========================================================
-case                                             outcome
-================================================ =========================================================
-two misses to one set                            each takes a different way; a way with a fill or renewal in flight is never chosen; when all four are busy the miss waits for one
-two LOADs to one line, the first still missing   the second waits for the first's fill and returns the same data, with no second GET
-STORE to a line whose fill or renewal is in flight  the STORE is held until that LOAD returns (see STORE)
-LOAD to a line with a buffer entry               the entry drains; the LOAD returns data fetched after its WACK, so it sees the store
-STORE, LOAD, STORE to one line                   the LOAD returns the first store's bytes; the second STORE is held
-fill beats and hits on one bank pair             hits keep their latency; the fill waits in a four-beat buffer
-beats for one partition from both links          never in one cycle (the top alternates)
-sweep and a fill completion on one set            the sweep wins the tag write; the fill validates afterwards, unless its ``rts`` is older than the new ``pts``
-RELEASE with loads outstanding                   completes after they return
-ACQUIRE with loads outstanding                   advances ``pts`` after they return
-LOAD and STORE from different clusters, one line order free; each load returns some value that L2 held within its lease
-================================================ =========================================================
+======================================= =================================================================================================================================
+case                                    outcome
+======================================= =================================================================================================================================
+two misses to one set                   each takes a different way; a way with a fill or renewal in flight is never chosen; when all four are busy the miss waits for one
+two                                     LOADs to one line, the first still missing the second waits for the first's fill and returns the same data, with no second GET
+STORE                                   to a line whose fill or renewal is in flight the STORE is held until that LOAD returns (see STORE)
+LOAD to a line with a buffer entry      the entry drains; the LOAD returns data fetched after its WACK, so it sees the store
+STORE, LOAD, STORE to one line          the LOAD returns the first store's bytes; the second STORE is held
+fill beats and hits on one bank pair    hits keep their latency; the fill waits in a four-beat buffer
+beats for one partition from both links never in one cycle (the top alternates)
+sweep and a fill completion on one set  the sweep wins the tag write; the fill validates afterwards, unless its ``rts`` is older than the new ``pts``
+RELEASE with loads outstanding          completes after they return
+ACQUIRE with loads outstanding          advances ``pts`` after they return
+LOAD                                    and STORE from different clusters, one line order free; each load returns some value that L2 held within its lease
+======================================= =================================================================================================================================
 
 Resets
 ------
@@ -336,19 +339,19 @@ read-only one complete with ``err`` set and have no effect.
 Registers cross into ``clk_core`` with a request and acknowledge handshake. Each
 partition has these 32-bit registers:
 
-====== ================ ====== ============ ==============================================
-number name             access reset        meaning
-====== ================ ====== ============ ==============================================
-0x00   ID               RO     0x0CC0_0001  block and version
-0x01   CTRL             W      0            bit 0: write 1 to start BIST
-0x02   STATUS           RO     —            bit 0 BIST running, 1 BIST done, 2 BIST failed, 3 sweep running, 4 taking requests, 5 buffer empty, 6 request table empty
-0x03   BIST_FAIL        RO     0            bits 8:0: failing memory (banks 0 to 3, tag ways 0 to 3, buffer)
-0x04   ADVANCE_PERIOD   RW     0x0000_0400  bits 15:0: cycles between ``pts`` advances; 0 stops them
-0x05   DRAIN_LIMIT      RW     0x0000_0040  bits 7:0: cycles an entry may wait before it drains
-0x06   PTS              RO     —            ``pts``
-0x07   BTS              RO     —            ``bts``
-0x08   MAX_SEEN         RO     —            ``max_seen``
-====== ================ ====== ============ ==============================================
+====== ============== ====== =========== =========================================================================================================================
+number name           access reset       meaning
+====== ============== ====== =========== =========================================================================================================================
+0x00   ID             RO     0x0CC0_0001 block and version
+0x01   CTRL           W      0           bit 0: write 1 to start BIST
+0x02   STATUS         RO     —           bit 0 BIST running, 1 BIST done, 2 BIST failed, 3 sweep running, 4 taking requests, 5 buffer empty, 6 request table empty
+0x03   BIST_FAIL      RO     0           bits 8:0: failing memory (banks 0 to 3, tag ways 0 to 3, buffer)
+0x04   ADVANCE_PERIOD RW     0x0000_0400 bits 15:0: cycles between ``pts`` advances; 0 stops them
+0x05   DRAIN_LIMIT    RW     0x0000_0040 bits 7:0: cycles an entry may wait before it drains
+0x06   PTS            RO     —           ``pts``
+0x07   BTS            RO     —           ``bts``
+0x08   MAX_SEEN       RO     —           ``max_seen``
+====== ============== ====== =========== =========================================================================================================================
 
 BIST starts once the partition has no buffer entry or request table entry, and
 holds ``cl_req_ready`` low until it ends. It runs a March test over every word
