@@ -18,34 +18,29 @@ foreach inst [$block getInsts] {
 }
 
 # Order
-# Core flops are cut into four strips west to east, one a chain, and each strip is walked
-# down and up in columns from its east end, so that it ends in the west next to u_part0.
-proc serpentine {insts columns} {
-  set placed [lsort -integer -decreasing -index 1 [lmap inst $insts {
+# The scan ports and u_part0 are both on the west side, so each chain runs out east along
+# the upper half of its band and back west along the lower half. The bands cut the top's
+# flops by height, four for the core chains and one for the ring chain.
+proc west_loop {insts} {
+  set by_height [lsort -integer -decreasing -index 2 [lmap inst $insts {
     list $inst {*}[$inst getLocation]
   }]]
-  set size [expr {max(1, int(ceil([llength $placed] / double($columns))))}]
-  set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set slice [lsort -integer -index 2 [lrange $placed [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
-    if {$column % 2} {
-      set slice [lreverse $slice]
-    }
-    lappend order {*}[lmap item $slice {lindex $item 0}]
-  }
-  return $order
+  set half [expr {[llength $by_height] / 2}]
+  set outward [lsort -integer -increasing -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 1 [lrange $by_height $half end]]
+  return [lmap item [concat $outward $back] {lindex $item 0}]
 }
 
-set core_sorted [lsort -integer -index 1 [lmap inst $core_flops {list $inst [lindex [$inst getLocation] 0]}]]
-set strip_size [expr {int(ceil([llength $core_sorted] / 4.0))}]
+set core_sorted [lsort -integer -decreasing -index 1 [lmap inst $core_flops {list $inst [lindex [$inst getLocation] 1]}]]
+set band_size [expr {int(ceil([llength $core_sorted] / 4.0))}]
 set chains {}
-for {set strip 0} {$strip < 4} {incr strip} {
-  set members [lmap item [lrange $core_sorted [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]] {
+for {set band 0} {$band < 4} {incr band} {
+  set members [lmap item [lrange $core_sorted [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]] {
     lindex $item 0
   }]
-  lappend chains [serpentine $members 8]
+  lappend chains [west_loop $members]
 }
-lappend chains [serpentine $ring_flops 2]
+lappend chains [west_loop $ring_flops]
 
 # Wiring
 # Each segment takes the net that fed u_part0's scan input and hands its last output to that pin.
