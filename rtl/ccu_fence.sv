@@ -1,7 +1,8 @@
-// Fence unit and timestamps. It holds pts, bts and max_seen, completes
-// RELEASE and ACQUIRE once older traffic is done, and runs the 64-set tag
-// sweep for an ACQUIRE, a rollover, BIST and the start-up after a core
-// reset, which also sends SYNC on both links and takes pts from the replies.
+// Fence unit and timestamps. It holds pts, bts and max_seen, and once a
+// RELEASE or ACQUIRE has seen its older traffic done it moves pts up to
+// max_seen before it completes. It runs the 64-set tag sweep for an ACQUIRE,
+// a rollover, BIST and the start-up after a core reset, which also sends
+// SYNC on both links and takes pts from the replies.
 module ccu_fence
   import ccu_pkg::*;
 (
@@ -95,7 +96,7 @@ module ccu_fence
   // timestamp update
   logic        wack;
   logic        seen;
-  logic        apply_acquire;
+  logic        apply_fence;
   logic [31:0] pts_base;
   logic [31:0] pts_next;
   logic [31:0] seen_next;
@@ -143,9 +144,9 @@ module ccu_fence
   assign wack = l2_valid & (l2_op == L2_WACK);
   assign seen = l2_valid & (l2_op != L2_TIME);
 
-  // The ACQUIRE advance waits for a cycle with no other change of pts, so
+  // The fence advance waits for a cycle with no other change of pts, so
   // that only one comparison sits in front of the register.
-  assign apply_acquire = f_advance & ~wack & ~tick;
+  assign apply_fence = f_advance & ~wack & ~tick;
   assign pts_base = tick ? pts + 32'd1 : pts;
 
   always_comb begin
@@ -153,7 +154,7 @@ module ccu_fence
     if (wack) begin
       pts_next = ts_max(pts_base, l2_wts);
     end
-    if (apply_acquire) begin
+    if (apply_fence) begin
       pts_next = ts_max(pts, max_seen);
     end
     if (finish) begin
@@ -178,7 +179,7 @@ module ccu_fence
     if (wack && ts_older(pts_base, l2_wts)) begin
       gap_next = gap_wts;
     end
-    if (apply_acquire && ts_older(pts, max_seen)) begin
+    if (apply_fence && ts_older(pts, max_seen)) begin
       gap_next = gap_seen;
     end
     if (finish) begin
@@ -200,10 +201,13 @@ module ccu_fence
     end
   end
 
-  assign rebase = sw_end & sw_cmp_all & roll_need;
+  // A rollover moves the base in the cycle its sweep starts, when no lookup
+  // is in flight and no completion may write, so every fill or grant that
+  // completes from then on is judged against the new base.
+  assign rebase = sw_go & roll_need;
   assign roll_need = started & pts_off[16];
 
-  assign ts_en = tick | l2_valid | apply_acquire | finish | rebase | (|ts_dirty) | ~rst_n;
+  assign ts_en = tick | l2_valid | apply_fence | finish | rebase | (|ts_dirty) | ~rst_n;
 
   ccu_clock_gate u_ts_gate (
     .clk(gclk),
@@ -226,7 +230,7 @@ module ccu_fence
       gap <= gap_next;
       seen_cand <= seen_cand_next;
       max_seen <= seen_next;
-      ts_dirty <= {ts_dirty[0], tick | l2_valid | apply_acquire | rebase | finish};
+      ts_dirty <= {ts_dirty[0], tick | l2_valid | apply_fence | rebase | finish};
       if (rebase) begin
         bts <= pts;
         pts_off <= '0;
@@ -308,16 +312,18 @@ module ccu_fence
         f_acquire <= fence_acquire;
         f_id <= fence_id;
       end
-      if (f_valid && !f_acquire && !f_respond && loads_done && stores_done) begin
-        f_respond <= 1'b1;
-      end
-      if (f_valid && f_acquire && !f_advance && !f_sweep && !f_respond && loads_done) begin
+      if (f_valid && !f_advance && !f_sweep && !f_respond && loads_done && (f_acquire || stores_done)) begin
         f_advance <= 1'b1;
       end
-      if (apply_acquire) begin
+      if (apply_fence) begin
         f_advance <= 1'b0;
+      end
+      if (apply_fence && f_acquire) begin
         f_sweep <= 1'b1;
         pend_acquire <= 1'b1;
+      end
+      if (apply_fence && !f_acquire) begin
+        f_respond <= 1'b1;
       end
       if (f_sweep && sw_end && sw_served_acquire) begin
         f_sweep <= 1'b0;
@@ -355,7 +361,7 @@ module ccu_fence
         if (sw_served_bist && !bist_sweep) begin
           pend_bist <= 1'b0;
         end
-        if (sw_served_acquire && !apply_acquire) begin
+        if (sw_served_acquire && !apply_fence) begin
           pend_acquire <= 1'b0;
         end
       end
@@ -375,5 +381,14 @@ module ccu_fence
   end
 
   assign busy = ctl_en | (|ts_dirty) | f_advance;
+
+  // A RELEASE answers only after its advance, and the base moves only with
+  // the pipeline and tag port idle.
+  a_release_after_advance : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($rose(f_respond) && !f_acquire) |-> $past(apply_fence));
+  a_fence_covers_seen : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    apply_fence |=> !ts_older(pts, $past(max_seen)));
+  a_rebase_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rebase |-> (tag_idle && !sweep_running));
 
 endmodule

@@ -530,5 +530,7 @@ module ccu_ort
 
   a_alloc_free : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) alloc |-> free_any);
   a_alloc_not_busy : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) alloc |-> !busy_ways[alloc_way]);
+  a_renew_rebased : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
+    (rebase && (pick || (send_valid && !send_taken))) |=> (send_op == L2_GET));
 
 endmodule

@@ -664,6 +664,10 @@ module ccu_part
 
   assign core_idle = sq_empty & wcb_empty & ort_empty & ~pipe_busy & ~fill_busy;
 
+  // Tags hold offsets from the old base until the rollover sweep has cleared them
+  a_no_lookup_in_sweep : assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+    !(pipe_tag_ren && sweep_running));
+
   ccu_mbist u_mbist (
     .clk(gclk),
     .rst_n(core_rst_n),

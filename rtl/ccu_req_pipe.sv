@@ -908,4 +908,9 @@ module ccu_req_pipe
   a_queue_room : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) !(oq_push && oq_count == 3'(RSP_QUEUE) && !oq_pop));
   a_one_source : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && inject));
 
+  // A load never joins an entry that has left, nor waits on one that has completed
+  a_attach_live : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1) attach |-> ort_live[ort_idx]);
+  a_wait_not_done : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
+    (park && park_state == WAIT_ORT) |-> !ort_done[park_dep]);
+
 endmodule

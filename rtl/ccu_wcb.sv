@@ -558,6 +558,10 @@ module ccu_wcb
         end
       end
     end
+
+    // visible for one cycle after its WACK
+    a_ack_visible : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
+      (wack && wack_id == 4'(g)) |=> occupied[g]);
   end
 
   // ------------------------------------------------------------------
