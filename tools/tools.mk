@@ -158,4 +158,11 @@ part-eqcheck: $(PART_DIR)/8_placed.v $(PART_DIR)/1_synth.v tools/eqcheck_job.py
 	  || { tail -30 eqcheck.log; exit 1; }
 	@tail -5 $(EQ_DIR)/eqcheck.log
 
+# Tools that the checks need on the machine
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
 .DEFAULT_GOAL := $(TOOLS_MK_GOAL)
