@@ -1,0 +1,52 @@
+# Ongaret-CCU: RTL to placed layout, checks and models
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+BUILD := build
+
+include tools/tools.mk
+include tools/top.mk
+include scripts/floorplan.mk
+-include mk/model.mk
+
+.PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
+
+all: part-place top-place
+
+# Sign-off groups that CI runs
+# Each run gets its own folder, since a run empties the folder that it writes.
+SIGNOFF_CI := lock,design,bench,mutants
+
+bench-top:
+	signoff run signoff/ccu_top.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci_top
+
+bench-part:
+	signoff run signoff/ccu_part.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci_part
+
+early-part: $(PART_DIR)/8_placed.def
+	signoff run signoff/ccu_part.toml --early $< --out $(BUILD)/signoff/early_part
+
+early-top: $(TOP_DIR)/1_synth.v
+	signoff run signoff/ccu_top.toml --early $< --out $(BUILD)/signoff/early_top
+
+refmodel-check:
+	python3 model/ccu_ref.py --check
+
+ci:
+	bash scripts/ci.sh
+
+# Layout pictures, drawn by OpenROAD's viewer without a display; the viewer leaves out
+# cells narrower than a pixel, so the picture is drawn wide and its colours reduced.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_png.tcl
+TOP_PICTURE_LEFS = $(filter-out %fakeram_256x128.lef %fakeregfile_64x64.lef %fakeregfile_128x64.lef,$(PART_LEFS)) $(PART_LEF)
+
+runs/ccu_part_placed.png: $(PART_DIR)/8_placed.def scripts/layout_png.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$(PART_DIR)/picture.png LAYOUT_WIDTH=900 LAYOUT_LEFS="$(PART_LEFS)" \
+	  $(PICTURE) > $(PART_DIR)/picture.log 2>&1
+	pngquant --quality 40-70 --speed 1 --force --output $@ $(PART_DIR)/picture.png
+
+runs/ccu_top_placed.png: $(TOP_DIR)/7_place.def $(PART_LEF) scripts/layout_png.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$(TOP_DIR)/picture.png LAYOUT_WIDTH=1800 LAYOUT_LEFS="$(TOP_PICTURE_LEFS)" \
+	  $(PICTURE) > $(TOP_DIR)/picture.log 2>&1
+	pngquant --quality 40-70 --speed 1 --force --output $@ $(TOP_DIR)/picture.png
+
+pictures: runs/ccu_part_placed.png runs/ccu_top_placed.png

@@ -1,0 +1,38 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C)
+with 5% derates, 10% on the macros, 30 ps setup and 10 ps hold uncertainty, and
+ideal clocks, since no run has reached the clock tree yet. Placement figures use
+placement parasitics. DRC has not been run on any layout.
+
+====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
+run    commit  level    stage reached        WNS ps   TNS ps   hold ps  overflow     DRC   cells             area
+====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
+P1     before  ccu_part detailed placement   -960     -21,900  --       not reported --    48,112 synth      not kept
+       22e3e4f
+P2     22e3e4f ccu_part detailed placement   +38.4    0        +16.0    not reported --    45,307 synth,     54% of the core
+                                                                                           50,088 placed
+P3     222cb3e ccu_part detailed placement   +47.7    0        +13.6    not reported --    43,812 synth,     --
+                                                                                           48,090 placed
+P4     c332bb0 ccu_part detailed placement   +50.1    0        +17.8    not reported --    43,431 synth,     53.6% of
+                                                                                           47,677 placed     202.7 x 135.3 um
+T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
+T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
+T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
+T4     c332bb0 ccu_top  detailed placement   +39.0    0        --       none         --    18,127 synth      73.2% of
+                                                                                                             868.1 x 363.2 um
+====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
+
+"--" means the figure was not measured in that run. Synthesis counts leave out
+macros and the partition black box. P1 ran on the partition RTL before its first
+commit, and its database was not kept.
+
+Records:
+
+* ``part_first_placement.rst``: P1 and P2, the first synthesis and placement of the partition
+* ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
+* ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
+
+The pictures ``ccu_part_placed.png`` and ``ccu_top_placed.png`` are from P4 and T4
+(``make pictures``).
