@@ -100,7 +100,12 @@ RELEASE starts a drain of every WCB entry. It completes when the buffer is
 empty, every WACK has arrived and every earlier load has its data, including
 loads that still wait in the ORT for a way or a WACK and have not sent their
 GET or RENEW. The release timestamp therefore covers every write-through
-before it, since each WACK has already moved ``pts``.
+before it, since each WACK has already moved ``pts``. Once those waits are over
+RELEASE also sets ``pts = max(pts, max_seen)``, like ACQUIRE, so that a write
+which this cluster has only read is ordered before the stores that follow the
+release. Without it a chain of writer, relay and reader breaks: the relay reads
+the new X, releases and sets a flag, and the reader acquires the flag and still
+hits its old X.
 
 ACQUIRE first waits until every earlier load has its data. It then sets
 ``pts = max(pts, max_seen)``, reads the four ways of each set, one set a cycle,
@@ -135,10 +140,12 @@ so that a cluster that spins on a cached flag eventually renews it. Whenever
 ``pts`` changes, ``max_seen`` is raised to at least ``pts``, so ``max_seen``
 never falls behind in an idle partition.
 
-When ``pts - bts`` would pass the 16-bit range, the partition clears every
-valid bit with the same set-by-set sweep and moves ``bts`` up to ``pts``. A fill
-that returns after the sweep with a lease already older than the new base
-serves its waiting load and leaves the line invalid.
+When ``pts - bts`` would pass the 16-bit range, the partition moves ``bts`` up
+to ``pts`` and then clears every valid bit with the same set-by-set sweep. The
+base moves first so that a fill completing during the sweep is stored against
+the new base. A fill whose lease is already older than the new base serves its
+waiting load and leaves the line invalid, and a RENEW not yet sent goes out as
+a GET, since its clipped ``wts`` could match a newer write.
 
 Start-up after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,6 +161,26 @@ window. The same sweep follows BIST, which overwrites the tags.
 The slice ends of the links are in the group's core reset domain, so a core
 reset also discards every request, reply and partial WRITE on the links. No
 stale FILL or WACK can reach a reused ORT or WCB entry afterwards.
+
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models ("Ongaret-CCU protocol models") found the two rules above
+(the release advance and the early base) and settled these pipeline rules,
+each stated by an assertion in the RTL:
+
+* a load that matches an ORT entry completing in its own lookup cycle replays;
+* waiting loads replay ahead of new requests, with ``cl_req_ready`` low, and
+  never while a sweep runs;
+* a miss with no free ORT entry waits, as one with all four ways busy does;
+* a lookup sees a WACK's freed entry and its ``pts`` update together;
+* the valid clear of an allocation is a tag write in the next cycle and waits
+  behind a sweep;
+* a rollover during an ACQUIRE's wait completes the ACQUIRE;
+* a GRANT for a line that a sweep cleared while the renewal was in flight
+  serves its load and validates the line again;
+* a STORE held behind an earlier load to its line waits ahead of the lookup
+  stage, so the load's replay can pass it.
 
 Changes from the second review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,13 +318,18 @@ round trips up to 112 cycles.
 ======================================= ========================= ===================
 figure                                  plan                      measured
 ======================================= ========================= ===================
-``ccu_part`` cells at first synthesis   26,000 (estimate)         not yet measured
-``ORT_ENTRIES`` after first synthesis   24 (planned)              not yet measured
-``ccu_part`` cells with that setting    nearest 26,000            not yet measured
-``ccu_top`` own cells                   about 20,000 (see below)  not yet measured
+``ccu_part`` cells at first synthesis   26,000 (estimate)         48,112 (run P1)
+``ORT_ENTRIES`` after first synthesis   24 (planned)              16 (run P3)
+``ccu_part`` cells with that setting    nearest 26,000            42,106 (run P3)
+``ccu_top`` own cells                   about 20,000 (see below)  18,129 (run T1)
 ======================================= ========================= ===================
 
-The requirements estimate 16,000 cells for the top. Our count is higher. Every
+The requirements estimate 16,000 cells for the top. Our count is higher.
+The partition is far above its estimate even with the smallest request table,
+because most of its cells are the registers of the write buffer, the load table
+and the queues, each with a synchronous reset, and the table is a small share
+of them (run record P3 in ``runs/``). Both counts stay
+under the size check's ceiling of 1.5 times the limits' ``cells``. Every
 switching top port needs a buffer (4,816 cluster signals, the L2 links of
 section `Top floorplan`_ and about 100 others, so about 6,400). The two spines
 add about 4,000 flops and 4,500 selects, and repeaters, arbiters, the ring
@@ -391,18 +423,20 @@ follows the layout. The RTL declares the scan ports with outputs tied low.
 
 At the top, chain ``k`` runs from ``scan_in[k]`` on the west edge through the
 top's own flops of that domain and then through chain ``k`` of every partition
-in ring order (p0 to p3 eastward, then p7 to p4 westward) to ``scan_out[k]``. A
-lockup latch follows each partition's chain output, so that hold between
-partitions in shift does not depend on the skew between their trees.
+in ring order (p0 to p3 eastward, then p7 to p4 westward) to ``scan_out[k]``, so
+that both ends of every chain lie on the west side. No lockup latch is placed
+between partitions yet. Hold in shift between partitions then rests on the
+shift mode's hold repair across the partitions' trees, which the clock tree
+stage has to show.
 
 =========================================== ================== ====================
 figure                                      estimate           measured
 =========================================== ================== ====================
-scan flops per partition                    about 5,500        not yet measured
-flops per partition core chain              about 1,350        not yet measured
-flops per top core chain (8 partitions and  about 11,800       not yet measured
+scan flops per partition                    about 5,500        11,339 (run P4)
+flops per partition core chain              about 1,350        2,808 to 2,810 (P4)
+flops per top core chain (8 partitions and  about 11,800       23,953 (P4, T4)
 a quarter of the spine flops)
-one chain load at the shift clock           about 240 us       not yet measured
+one chain load at the shift clock           about 240 us       about 480 us
 =========================================== ================== ====================
 
 ``test_mode`` and ``scan_en`` are held low in function. The timing modes are
@@ -501,9 +535,9 @@ The long edges take vertical layers. At two tracks per pin on M5 (0.096 um) a
 ============================== ============== ====================
 figure                         plan           measured
 ============================== ============== ====================
-placed standard-cell area      derived above  not yet measured
-utilization                    derived above  not yet measured
-outline                        derived above  not yet measured
+placed standard-cell area      derived above  7,854 um2 (run P4)
+utilization                    derived above  53.6% of the core (run P4)
+outline                        derived above  204.9 x 137.4 um die (run P4)
 ============================== ============== ====================
 
 Top floorplan
@@ -626,7 +660,7 @@ along its spine edge.
 ========================================= ================= ====================
 figure                                    target            measured
 ========================================= ================= ====================
-placed WNS of ``ccu_part`` at SS (scan     -50 ps or better  not yet measured
+placed WNS of ``ccu_part`` at SS (scan     -50 ps or better  +50.1 ps, ideal clocks (P4)
 flops, gates, OCV, uncertainty)
 ========================================= ================= ====================
 
