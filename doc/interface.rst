@@ -201,7 +201,9 @@ WRITE of one or two beats, one per half that has a strobe, the last with
 * ``DRAIN_LIMIT`` cycles have passed since its first STORE;
 * every entry is taken and a STORE to another line arrives (the oldest entry drains).
 
-A STORE to a line whose entry has started its write-through takes a new entry.
+When both halves are written through, half 0 goes first, and no other beat of
+the partition comes between the two. A STORE to a line whose entry has started its write-through takes
+a new entry.
 L2 answers every WRITE with one WACK, after its last beat. The WACK frees the
 entry and sets ``pts = max(pts, wts)`` in the same cycle.
 
@@ -336,7 +338,9 @@ responses unchanged, and sends its own response once the access is done. An
 access to an unlisted register, a read of a write-only register and a write to a
 read-only one complete with ``err`` set and have no effect.
 
-Registers cross into ``clk_core`` with a request and acknowledge handshake. Each
+Registers cross into ``clk_core`` with a request and acknowledge handshake. The
+registers live in the core domain, so ``rst_core_n`` returns ADVANCE_PERIOD and
+DRAIN_LIMIT to their reset values and ``rst_ring_n`` leaves them as they are. Each
 partition has these 32-bit registers:
 
 ====== ============== ====== =========== =========================================================================================================================
