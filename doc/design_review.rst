@@ -81,7 +81,7 @@ after clock tree synthesis and repair, or the Murphi models themselves.
      - A small ungated branch holds the ring handshake synchronizer, the reset
        synchronizer, the advance timer and the valid flops of both input
        registers. Each raises the root gate's enable.
-     - ring_idle
+     - idle (ring accesses to idle, gated partitions) and bist
    * - DR-7
      - serious
      - The tag macros keep their contents through a core reset and power up
@@ -120,7 +120,7 @@ after clock tree synthesis and repair, or the Murphi models themselves.
      - No figure is invented. The target is carried as at risk, with idle
        standard-cell power and the top's power as the levers. The wide data
        fields of the input registers are kept off the ungated branch.
-     - power script on the partial and idle runs, and until then the clock gating
+     - power script on the two_active and idle runs, and until then the clock gating
        structure of the plan
    * - DR-11
      - moderate
@@ -218,4 +218,17 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        after its first store, and the root clock gate stays open while any
        entry is occupied.
      - litmus (flag stored after a release, then polling with no further
-       release or store), drain limit assertion
+       release or store; a missed drain deadlocks the run and the watchdog
+       fails it)
+
+Changes after the reviews
+-------------------------
+
+The protocol models later found four holes in the corrected plan, described in
+"Ongaret-CCU protocol models": a RENEW sent after a rollover, the base moved
+after the rollover sweep instead of before it, a chain of writer, relay and
+reader across two releases, and a held STORE that blocked the replay of the load
+it waited for. The first three changed the protocol (a rollover turns pending
+RENEWs into GETs, ``bts`` moves before the sweep, and RELEASE advances ``pts`` to
+``max_seen``), and the fourth fixed where a held STORE waits. These changes have
+not had a review of their own yet.

@@ -793,15 +793,15 @@ run           content
 ============= ==========================================================================
 workload      hit phase, store phase and a full-load window for power, printing
               ``FIGURE hit_load_pct`` and ``FIGURE store_accept_pct``
-partial       two of eight clusters active, activity for power
-idle          no traffic, timer advances only, activity for power
+two_active    two of eight clusters active, activity for power
+idle          no traffic, timer advances only, activity for power, ring accesses
+              to idle, gated partitions
 litmus        release and acquire message-passing tests
 rollover      ``pts`` rollover, timestamps starting near 0xFFFF_F000
 core_reset    core reset alone in mid-traffic, access in the first cycle after it
 ring_reset    ring reset alone during ring accesses, core traffic continues
-ring_idle     ring access to an idle, gated partition
 bist          BIST of all 72 macros over the ring
-random        random traffic of all request types
+random        random traffic of all request types, two seeds
 collide       the collisions of "Ongaret-CCU interface", section Collisions
 ============= ==========================================================================
 
@@ -810,24 +810,34 @@ phase, in percent. ``store_accept_pct`` is the slowest storing cluster's
 accepted stores per cycle while clusters 0 to 3 stream 8-byte stores over whole
 lines and clusters 4 to 7 issue hits.
 
-Assertions, active in every run:
+Checks of the testbench, active in every run:
 
-* hit latency within the bound of "Ongaret-CCU interface", section LOAD;
-* last sweep invalidation within the bound of section ACQUIRE of that document,
-  counted from the advance of ``pts``;
-* no port takes a transfer while the logic behind it is in reset;
-* the fill buffer never overflows;
-* one WACK per WRITE, after its last beat (checked by the slice models);
-* every WCB entry is queued for its write-through within ``DRAIN_LIMIT`` cycles
-  of its first store, unless a fence, a load or a full buffer has queued it
-  earlier.
+* every load's data against the reference model, and every fence's op, id and
+  zero data, after the loads before it;
+* hit latency within the bound of "Ongaret-CCU interface", section LOAD (a load
+  for which the partition sent no L2 request is a hit);
+* the ACQUIRE response within its bound of section ACQUIRE of that document,
+  which stands in at the ports for the 70-cycle sweep bound;
+* no RELEASE completes, and no request passes it, before every earlier write
+  is acknowledged;
+* ``cl_req_ready`` low for ``k - 1`` cycles after a store that touches ``k`` words;
+* per partition and slice, L2 request timestamps never go backwards, no request
+  table entry is reused before its reply, and WRITE beats keep the ``last`` and
+  half rules (one WACK per WRITE, after its last beat, from the slice models);
+* no port takes a transfer while the logic behind it is in reset, and
+  ``cl_req_ready`` stays low until both TIME replies have arrived;
+* a watchdog.
+
+The RTL adds its own assertions, among them that the fill buffer never
+overflows, that only one writer uses a tag port in a cycle, and the pipeline
+rules of section `Rules settled by the protocol models`_.
 
 Flow checks. A floorplan check script holds the placed design and the flow's
 settings to this plan (utilization, keep-outs and bank spacing, taps, pin
 sides, macro orientation, scan chains and routing layers). The sign-off
 check ``ir`` measures the drop at both levels. The power script
 computes full, partial and idle power and both ratios from the activity of the
-workload, partial and idle runs.
+workload, two_active and idle runs.
 
 Mutants run in CI once the testbench passes, and a surviving mutant gets a
 better test. Coverage is collected from RTL freeze on. On the netlist we run
