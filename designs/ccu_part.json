@@ -78,6 +78,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
+      "+test=models",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

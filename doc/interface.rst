@@ -177,9 +177,13 @@ has ``cl_rsp_valid`` high in cycle 4 after the request, and never later than
 cycle 6, as long as ``cl_rsp_ready`` has been high. Other loads return later, in
 any order against each other and against hits; the ``id`` tells them apart.
 
-A LOAD that misses asks L2 for the line (GET). One that finds its line valid but
-expired asks for a renewal (RENEW with the copy's ``wts``). Either way it
-returns the data that L2 gives, and the line is then cached with the new lease.
+A LOAD that misses asks L2 for the line (GET), and its victim is an invalid way
+without a fill or renewal in flight if there is one. One that finds its line
+valid but expired asks for a renewal (RENEW with the copy's ``wts``). Either way
+it returns the data that L2 gives, and the line is then cached with the new
+lease. While no sweep runs, a LOAD within that lease hits from 32 cycles after
+the last beat of the FILL or the GRANT; one that comes earlier may be served
+through the request table instead.
 
 STORE
 ~~~~~
@@ -228,8 +232,8 @@ ACQUIRE
 ~~~~~~~
 
 An ACQUIRE waits until every earlier LOAD has returned its data. It then sets
-``pts = max(pts, max_seen)``, reads every set with all four ways and clears each
-valid line whose ``rts`` is older than the new ``pts``. The last line is cleared
+``pts = max(pts, max_seen)``, reads every set with all four ways, one set a cycle
+from set 0 upward, and clears each valid line whose ``rts`` is older than the new ``pts``. The last line is cleared
 no later than 70 cycles after ``pts`` is advanced. Its response is op 3 with its
 ``id``, sent after the sweep. While ``cl_rsp_ready`` is high, the response is valid no
 later than 76 cycles after the later of the ACQUIRE and the response to the last
@@ -306,9 +310,9 @@ Resets
 ------
 
 Each domain can be reset alone. Each reset port passes through two flops of its
-own clock, so the logic behind a port is in reset from the second rising edge
-after the port falls until the second rising edge after it rises, and the rules
-below count from those edges.
+own clock and the port handshakes are registered, so a port may still take a
+transfer in the first three cycles after its reset port falls. From then until
+the logic has finished its start-up, the rules below hold.
 
 While ``rst_core_n`` is low, ``cl_req_ready``, ``cl_rsp_valid`` and
 ``l2_req_valid`` are low, response beats are ignored, and ring accesses to the
