@@ -844,3 +844,17 @@ better test. Coverage is collected from RTL freeze on. On the netlist we run
 BIST over the ring, a short four-state simulation in which no control output is
 unknown after reset, the core reset run with every flop and memory starting at
 all ones, and a scan shift simulation through every chain.
+
+Known weaknesses of the testbench:
+
+* a load counts as a hit when its partition sent no L2 request for it, and the
+  latency check leaves out loads within 32 cycles of their line's last fill
+  beat, where the interface does not promise a hit;
+* the ring abort case of the ``models`` run is timed to the ring's present
+  latency (about 20 + 10k ns to the partition at ring place k); if that timing
+  changes, the case stops landing a reset during an access without failing;
+* the share of a saturated link per partition is not measured, and leases
+  clipped at the end of the 16-bit window are reached only by a few directed
+  cases;
+* of the runs, only litmus, ring_reset and core_reset have been run in the
+  four-state simulator; the others run in Verilator.
