@@ -5,9 +5,10 @@
 # BUILD          every output lands below it (build)
 # THREADS        threads for synthesis and placement (8)
 # RTL_FILES      RTL read by synthesis, the package first
-# PART_DIR       partition stages: 1_synth.v, then 2_floorplan to 8_placed as .odb and .def
+# PART_DIR       partition stages: 1_synth.v, then 2_floorplan to 12_final as .odb and .def, final.gds
 # TOP_DIR        top synthesis: 1_synth.v with ccu_part as a black box
 # SS_LIBS        slow-corner Liberty of the LVT, RVT and SLVT cells
+# FF_LIBS        fast-corner Liberty of the same cells, for hold from the clock tree on
 # MACRO_LIBS     Liberty of the three SRAM macros (typical view only)
 # PART_LEFS      technology, cell and macro LEF
 # SYNTH_DONT_USE cells that synthesis may not use
@@ -38,6 +39,12 @@ SS_LIBS ?= $(foreach vt,RVT LVT SLVT, \
   $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FF_LIBS ?= $(foreach vt,RVT LVT SLVT, \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_LIBS ?= $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeregfile_128x64.lib
 PART_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -123,6 +130,66 @@ $(PART_DIR)/8_placed.odb: $(PART_DIR)/7_scan_stitch.odb flow/part/dpl.tcl $(PART
 
 $(PART_DIR)/8_placed.def $(PART_DIR)/8_placed.v: $(PART_DIR)/8_placed.odb
 	@test -s $@
+
+# Partition stages from the clock tree to GDS
+# These open both corners, so that hold is repaired at the fast one too. The tree
+# builder trades skew for slack unless bounded, and port registers must stay within
+# 30 ps of the mean arrival, so the tree gets a skew bound and the platform's clock
+# pin slew limit.
+PART_LATE_SETTINGS := $(PART_SETTINGS) flow/part/load_corners.tcl
+PART_CTS_ARGS ?= -max_skew 25 -max_sink_slew 60
+PART_LATE_RUN = $(PART_ENV) FLOW_LIBS_FAST="$(FF_LIBS) $(MACRO_LIBS)" CTS_ARGS="$(PART_CTS_ARGS)" \
+  $(PNR) -exit -no_init -threads $(THREADS)
+
+# $(1) script, $(2) input, $(3) output stem
+define part-late-stage
+	@mkdir -p $(PART_DIR)/reports
+	@echo "$(PNR) $(1) -> $(3).odb"
+	@STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(PART_DIR)/reports $(PART_LATE_RUN) $(1) > $(3).log 2>&1 \
+	  || { tail -30 $(3).log; exit 1; }
+endef
+
+.PHONY: part-cts part-grt part-route part-final part-gds
+
+part-cts: $(PART_DIR)/9_cts.odb
+part-grt: $(PART_DIR)/10_grt.odb
+part-route: $(PART_DIR)/11_route.odb
+part-final: $(PART_DIR)/12_final.odb
+part-gds: $(PART_DIR)/final.gds
+
+$(PART_DIR)/9_cts.odb: $(PART_DIR)/8_placed.odb flow/part/cts.tcl $(PART_LATE_SETTINGS) $(PART_SDC)
+	$(call part-late-stage,flow/part/cts.tcl,$<,$(PART_DIR)/9_cts)
+
+$(PART_DIR)/10_grt.odb: $(PART_DIR)/9_cts.odb flow/part/grt.tcl $(PART_LATE_SETTINGS) $(PART_SDC)
+	$(call part-late-stage,flow/part/grt.tcl,$<,$(PART_DIR)/10_grt)
+
+$(PART_DIR)/11_route.odb: $(PART_DIR)/10_grt.odb flow/part/route.tcl $(PART_LATE_SETTINGS)
+	$(call part-late-stage,flow/part/route.tcl,$<,$(PART_DIR)/11_route)
+
+$(PART_DIR)/12_final.odb: $(PART_DIR)/11_route.odb flow/part/final.tcl $(PART_LATE_SETTINGS) $(PART_SDC)
+	$(call part-late-stage,flow/part/final.tcl,$<,$(PART_DIR)/12_final)
+
+$(PART_DIR)/12_final.def $(PART_DIR)/12_final.v: $(PART_DIR)/12_final.odb
+	@test -s $@
+
+# GDS, merged by KLayout with the open flow's script. The technology file names the
+# LEFs relative to the DEF's folder. The macros have no layout in the platform, so
+# they stay empty cells (black boxes at sign-off).
+KLAYOUT ?= klayout
+GDS_CELLS ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PART_LEFS) --reference-dir $(PART_DIR)
+
+$(PART_DIR)/final.gds: $(PART_DIR)/12_final.def $(PART_DIR)/klayout.lyt
+	@echo "$(KLAYOUT) def2stream -> $@"
+	@GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=ccu_part -rd in_def=$< \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(PART_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PART_DIR)/final_gds.log 2>&1 \
+	  || { tail -30 $(PART_DIR)/final_gds.log; exit 1; }
+	@grep -c WARNING $(PART_DIR)/final_gds.log | sed 's/^/empty cells allowed: /'
 
 # Checks on the placed partition
 # The check fails on an unconstrained endpoint, a constraint that matches nothing, an
