@@ -45,19 +45,30 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 
-# Functional ports and resets
+# Functional ports
 # The tester holds them steady while it shifts. They keep the same quarter-period
 # budgets on their own clock, so that every path out of a flop stays timed.
-set core_inputs [get_ports -filter "direction == input" {cl_req_* cl_rsp_* l2_req_* l2_rsp_* rst_core_n}]
+set core_inputs [get_ports -filter "direction == input" {cl_req_* cl_rsp_* l2_req_* l2_rsp_*}]
 set core_outputs [get_ports -filter "direction == output" {cl_req_* cl_rsp_* l2_req_* l2_rsp_*}]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
-set_input_delay {*}$ring_clock -max 5000 [get_ports {ring_in_* rst_ring_n}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_* rst_ring_n}]
+set_input_delay {*}$ring_clock -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$ring_clock -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring_clock -max 5000 [get_ports ring_out_*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out_*]
+
+# Resets
+# The tester holds both resets steady while it shifts, so here they are
+# asynchronous inputs. They reach the flops through the synchronizer bypass, and
+# rst_core_n also reaches the ring node's copy of the core reset in clk_ring.
+# Each is launched at its clock's edge and bounded by a quarter of the shift
+# period, the other inputs' budget, with no hold check.
+set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
+set_input_delay {*}$ring_clock 0 [get_ports rst_ring_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # No chain crosses between the domains. The functional crossings keep the bound and

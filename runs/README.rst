@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C)
-with 5% derates, 10% on the macros, 30 ps setup and 10 ps hold uncertainty, and
-ideal clocks, since no run has reached the clock tree yet. Placement figures use
-placement parasitics. DRC has not been run on any layout.
+with 5% derates, 10% on the macros, 30 ps setup and 10 ps hold uncertainty.
+Up to P4 the clocks are ideal and the figures use placement parasitics. From P5
+on, WNS, TNS and hold are sign-off's on extracted wires with the built tree
+(setup at SS, hold at the worst corner, functional mode), and DRC counts the
+router's violations.
 
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 run    commit  level    stage reached        WNS ps   TNS ps   hold ps  overflow     DRC   cells             area
@@ -17,6 +19,12 @@ P3     222cb3e ccu_part detailed placement   +47.7    0        +13.6    not repo
                                                                                            48,090 placed
 P4     c332bb0 ccu_part detailed placement   +50.1    0        +17.8    not reported --    43,431 synth,     53.6% of
                                                                                            47,677 placed     202.7 x 135.3 um
+P5     2bcbea6 ccu_part routed, GDS,         +58.7    0        +8.8     none         0     56,661 placed     56.5% of
+       and              timing and layout                                                                    204.9 x 137.4 um
+       changes          sign-off
+P6     2bcbea6 ccu_part routed, GDS, whole   +44.7    0        +11.0    none         0     56,455 placed     56.4% of
+       and              sign-off                                                                             204.9 x 137.4 um
+       changes
 T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
 T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
 T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
@@ -32,6 +40,7 @@ Records:
 
 * ``part_first_placement.rst``: P1 and P2, the first synthesis and placement of the partition
 * ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
+* ``part_route.rst``: P5 and P6, the partition's clock tree, routing, GDS and first sign-off runs
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
 
 The pictures ``ccu_part_placed.png`` and ``ccu_top_placed.png`` are from P4 and T4

@@ -2,7 +2,8 @@
 
 [files]
 synth = "build/ccu_part/1_synth.v"
-def = "build/ccu_part/8_placed.def"
+def = "build/ccu_part/12_final.def"
+gds = "build/ccu_part/final.gds"
 
 [[mode]]
 name = "func"

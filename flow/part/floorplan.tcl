@@ -131,6 +131,29 @@ set wcb_width [um [[$wcb getMaster] getWidth]]
 set wcb_x [expr {($west + $east - $wcb_width) / 2.0}]
 place_macro -macro_name [$wcb getName] -location [list $wcb_x [expr {$south + $wcb_lift}]] -orientation R0 -exact
 
+# Track alignment
+# The macros' pins are 24 nm squares on M4, so a pin off the M4 tracks has no
+# way in for the router. Each macro moves down by the offset of its pins.
+set m4_rows [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set track_origin [lindex $m4_rows 0]
+set track_step [expr {[lindex $m4_rows 1] - $track_origin}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin [$iterm getBBox]
+            break
+        }
+    }
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set offset [expr {($pin_y - $track_origin) % $track_step}]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $offset}]
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM

@@ -18,10 +18,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros
-# The core's M5 straps cross every macro and drop onto its M4 supply bars.
+# Each macro gets M5 straps of its own at a fifth of the core pitch, which drop
+# onto its M4 supply bars and rise to the core's M6 straps. With the core's M5
+# straps alone a tag macro was crossed only once or twice, and the worst static
+# drop of the partition sat there. The straps start clear of the pin edge.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch $macro_m5_pitch -offset $macro_m5_offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -32,6 +32,8 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
+set macro_m5_pitch 1.08
+set macro_m5_offset 3.0
 
 # Scan
 set scan_pairs {
@@ -55,3 +57,25 @@ set place_density 0.62
 set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set max_slvt_share 0.35
+
+# Clock tree
+# Tree wires are estimated on M5, whose resistance is far below the platform's
+# average, and routed on M4 to M6 to match.
+set clock_wire_layer M5
+set clock_route_layers M4-M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# Timing repair after the tree, in ps and percent
+# The hold margin covers the few ps that flat timing of the group loses against
+# the partition alone, and the change from estimated to extracted wires.
+set setup_margin 20
+set slew_margin 10
+set hold_margin 15
+set hold_buffer_share 30
+
+# Routing
+set route_bottom_layer M2
+set route_top_layer M6
+set route_layer_adjustment 0.10
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
