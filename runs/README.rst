@@ -19,12 +19,11 @@ P3     222cb3e ccu_part detailed placement   +47.7    0        +13.6    not repo
                                                                                            48,090 placed
 P4     c332bb0 ccu_part detailed placement   +50.1    0        +17.8    not reported --    43,431 synth,     53.6% of
                                                                                            47,677 placed     202.7 x 135.3 um
-P5     2bcbea6 ccu_part routed, GDS,         +58.7    0        +8.8     none         0     56,661 placed     56.5% of
-       and              timing and layout                                                                    204.9 x 137.4 um
-       changes          sign-off
-P6     2bcbea6 ccu_part routed, GDS, whole   +44.7    0        +11.0    none         0     56,455 placed     56.4% of
-       and              sign-off                                                                             204.9 x 137.4 um
-       changes
+P5     b5bc513 ccu_part routed, GDS,         +58.7    0        +8.8     none         0     56,661 placed     56.5% of
+       (draft)          timing and layout                                                                    204.9 x 137.4 um
+                        sign-off
+P6     b5bc513 ccu_part routed, GDS, whole   +44.7    0        +11.0    none         0     56,455 placed     56.4% of
+       (draft)          sign-off                                                                             204.9 x 137.4 um
 T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
 T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
 T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
@@ -32,7 +31,10 @@ T4     c332bb0 ccu_top  detailed placement   +39.0    0        --       none    
                                                                                                              868.1 x 363.2 um
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
-"--" means the figure was not measured in that run. Synthesis counts leave out
+"--" means the figure was not measured in that run. P5 and P6 ran on the flow
+of commit b5bc513 while it was being written: P5 before the macro straps and
+the slew repair of the test controls, P6 with an earlier draft of the shift
+constraints (its shift-mode slack was rerun alone on the final ones). Synthesis counts leave out
 macros and the partition black box. P1 ran on the partition RTL before its first
 commit, and its database was not kept.
 
