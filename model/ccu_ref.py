@@ -841,6 +841,25 @@ def deep_table(case, c, rounds=3, region=SLOW, renew=False):
                 p.load(addr | 0x20)
 
 
+def crowded_entry(case, c, late=0):
+    """Every id of the cluster waits on one slow line, whose entry is the fifteenth
+    because fourteen quick misses hold the entries below it when it is allocated.
+
+    Late loads take the ids of the first ones to return. Where the line's lease
+    ends before its fill, the line is left invalid, and a late load taken while
+    an earlier load of the line is still missing may join the same fill."""
+    p = case.programs[c]
+    p.wait(0, drain=True)
+    quick = [private(c, ((0xE0 + n) << 6) | n) for n in range(14)]
+    crowded = address(SLOW, 0x5800 | (c << 8) | 30)
+    for addr in quick:
+        p.load(addr)
+    p.load(crowded, flags=F_ONE_FETCH | F_MUST_GET)
+    for n in range(1, 32 + late):
+        p.load(crowded | (0x20 if n % 2 else 0))
+    p.wait(0, drain=True)
+
+
 def evict_while_hitting(case, c):
     """Each new line takes a way of the set while the four lines before it are hit."""
     p = case.programs[c]
@@ -1007,6 +1026,8 @@ def build_litmus():
             fill_then_store(case, c, 0x50 + 4 * rnd)
             case.programs[c].release()
             case.programs[c].barrier(1 + rnd)
+    for c in range(8):
+        crowded_entry(case, c, late=8)
     case.finish()
     return case
 
@@ -1214,6 +1235,7 @@ def build_ring_reset():
         p = case.programs[c]
         p.barrier(0)
         p.barrier(1)
+        crowded_entry(case, c)
     for rnd in range(4):
         for pair in range(4):
             producer = (2 * pair + rnd) % 8
