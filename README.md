@@ -13,51 +13,60 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-This is the trial netlist of the first milestone. Both levels are synthesized
-and placed at 1.0 GHz on their designed floorplans; nothing has been through a
-clock tree, routing or a whole sign-off run yet, so **the design is not signed
-off**. The figures below come from the runs in [runs/](runs/README.rst), each named
-with its commit; the layout picture is run P4 (commit c332bb0).
+**The design is not signed off.** Both levels are synthesized and placed at
+1.0 GHz on their designed floorplans. The partition has gone on through its
+clock tree, routing and GDS and one whole sign-off run, which failed on the
+items listed in `signoff/pending`; the top has not been routed. Figures come
+from the runs in [runs/](runs/README.rst), each named with its commit; the
+picture is the placed partition of run P4 (commit c332bb0).
 
-Closed in this milestone: the specification and interface, the design review
-table, the two protocol models (`make model`), the Python reference model, the
-full RTL of both levels, the testbench (eleven runs, all passing), sizing of the
-request table, constraints of both levels and modes, the flow through placement
-of both levels, and the checks that CI runs.
+Closed: the specification and interface, the design review table, the two
+protocol models (`make model`), the Python reference model, the full RTL of both
+levels, the testbench (twelve runs, all passing), sizing of the request table,
+constraints of both levels and modes, the flow through placement of both levels,
+and the checks that CI runs.
 
-Open:
+Open (rows of `signoff/pending` where sign-off checks them):
 
-- Mutants: `ccu_part` 25 of 30 caught (26 needed), `ccu_top` 22 of 30 and 12 of
-  20 in control logic (26 and 14 needed); listed in `signoff/pending`.
-- The partition has 43,431 cells against the requirements' estimate of 26,000,
-  with the smallest request table allowed; its outline is 204.9 x 137.4 um instead
-  of the plan's first 170 x 113 um, and the top's die follows (868 x 363 um).
+- `ccu_top` mutants: 24 of 30 and 13 of 20 in control logic caught (26 and 14
+  needed). The survivors change only power, idle macro pins, an order that the
+  interface leaves free, or registers that are reloaded before use.
+- Partition sign-off (run P6): static drop 0.47% on VDD against 0.4%;
+  `cl_req_addr[4:0]` unread; scan outputs still carry their RTL tie-off; one ring
+  crossing without an entry; gate-level runs fail from random starts (the ring
+  host sees a response before reset has acted); no `runs/signoff.csv` row yet.
+- The partition has 43,431 cells against the requirements' estimate of 26,000
+  with the smallest request table allowed, so its outline is 204.9 x 137.4 um
+  instead of the plan's first 170 x 113 um, and the top's die is 868 x 363 um.
 - The top's M8 and M9 give each rail about a third of their area, not the half
-  that the plan's drop estimate assumed; the drop is not measured yet.
-- Clock trees, routing, GDS, hand-off views, the whole sign-off run, power and
-  IR, gate-level BIST, coverage and RTL freeze belong to the next milestone.
-- The protocol changes found by the models after the design review have not had
-  a review of their own.
+  that the plan's drop estimate assumed.
+- The top's clock tree and routing, hand-off views, power ratios, the flat
+  timing, scan shift and four-state scripts, coverage at RTL freeze and RTL freeze
+  itself belong to the next milestone.
+- The protocol changes that the models found after the design review have not
+  had a review of their own.
 
 ## Targets and results
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| clock | 1.0 GHz at SS 0.63 V 100 C, OCV 5%, 30/10 ps uncertainty | partition placed WNS +50.1 ps, TNS 0, hold +17.8 ps (ideal clocks) | P4 (c332bb0) |
-| clock, top | as above | top placed WNS +39.0 ps, TNS 0 (ideal clocks, early partition abstract) | T4 (c332bb0) |
-| hit throughput | 100% (`bench_hit_load_pct`) | 100 | bench workload (7d9b436) |
-| store throughput | 100% (`bench_store_accept_pct`) | 100 | bench workload (7d9b436) |
-| hit latency | at most 6 cycles | 4, checked in every run | bench (7d9b436) |
-| partition cells | 52,000 ceiling; 26,000 estimated | 43,431 (synthesis), 47,677 placed | P4 (c332bb0) |
-| top cells | 32,000 ceiling; 16,000 estimated | 18,127 (synthesis) | T4 (c332bb0) |
+| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +44.7 ps routed, extracted (sign-off) | P6 (b5bc513) |
+| hold at FF, 10 ps | slack at least 0 | partition +11.0 ps routed (sign-off) | P6 (b5bc513) |
+| top timing | as above | placed +39.0 ps, TNS 0, ideal clocks, early partition view | T4 (c332bb0) |
+| hit throughput | `bench_hit_load_pct` at least 100 | 100 | bench workload (5f43348) |
+| store throughput | `bench_store_accept_pct` at least 100 | 100 | bench workload (5f43348) |
+| hit latency | at most 6 cycles | 4, checked in every run | bench (5f43348) |
+| partition cells | 52,000 ceiling; 26,000 estimated | 43,431 synthesized, 56,455 routed | P4, P6 |
+| top cells | 32,000 ceiling; 16,000 estimated | 18,127 synthesized | T4 (c332bb0) |
 | SLVT share | at most 35% of cells | partition 2.8% placed, top 4.8% synthesized | P4, T4 (c332bb0) |
-| partition outline | 3:2 at 56% | 204.9 x 137.4 um, 53.6% placed | P4 (c332bb0) |
+| partition outline | 3:2 at 56% | 204.9 x 137.4 um, 56.4% routed | P6 (b5bc513) |
 | top channels | at most 10 um | 9.5 to 9.83 um | T4 (c332bb0) |
-| routing layers | partition M1-M6; top M1-M7, M8-M9 power | set in the flow; not routed yet | -- |
-| static IR drop | partition 0.4%, top 2.0% | not measured | -- |
+| routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition routed M2-M6, DRC and LVS pass; top not routed | P6 (b5bc513) |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.47% (fails); top not measured | P6 (b5bc513) |
+| power | measured from the bench's activity | partition 73.7 mW in the workload run (sign-off power check) | P6 (b5bc513) |
 | idle cell power | at most 15% of full load | not measured | -- |
 | two of eight active | at most 40% of full load | not measured | -- |
-| sign-off | SIGNOFF PASS at every level | not run whole yet | -- |
+| sign-off | SIGNOFF PASS at every level | partition FAIL (20 checks pass); top not run whole | P6 (b5bc513) |
 
 ## Building and testing
 
@@ -75,6 +84,12 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
+On commit 5f43348, `make ci` from a fresh clone with an empty `HOME` took 16.5
+minutes and ended `9 passed, 0 failed` (sign-off's verdicts are PARTIAL, with the
+top's mutants open).
+
+The partition's later stages are `make part-cts part-grt part-route part-final
+part-gds`; a whole sign-off run of a level is `signoff run signoff/NAME.toml`.
 `make model` runs the protocol models (outside CI; it needs the Debian package
 `rumur`). `make all` places both levels. `build/` may be a link to a cache
 folder; every result is rebuilt from the committed files.
