@@ -33,18 +33,15 @@ EQCHECK ?= eqcheck
 
 # Libraries
 NLDM := $(PLATFORM_DIR)/lib/NLDM
-SS_LIBS ?= $(foreach vt,RVT LVT SLVT, \
-  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-FF_LIBS ?= $(foreach vt,RVT LVT SLVT, \
-  $(NLDM)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
-  $(NLDM)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
-  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+# $(1): the corner as the Liberty files name it
+corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SS_LIBS ?= $(call corner_libs,SS)
+FF_LIBS ?= $(call corner_libs,FF)
 MACRO_LIBS ?= $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_64x64.lib $(NLDM)/fakeregfile_128x64.lib
 PART_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -18,15 +18,9 @@ ABSTRACT_DIR ?= $(PART_DIR)/abstract
 PART_LEF ?= $(ABSTRACT_DIR)/ccu_part.lef
 PART_LIB ?= $(ABSTRACT_DIR)/ccu_part_slow.lib
 
-TOP_NLDM := $(PLATFORM_DIR)/lib/NLDM
 TOP_SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-TOP_LIBS ?= $(foreach vt,RVT LVT SLVT, \
-  $(TOP_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(TOP_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(TOP_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(TOP_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(TOP_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-TOP_MACRO_LIBS ?= $(TOP_NLDM)/fakeram_256x128.lib $(TOP_NLDM)/fakeregfile_64x64.lib $(TOP_NLDM)/fakeregfile_128x64.lib
+TOP_LIBS ?= $(SS_LIBS)
+TOP_MACRO_LIBS ?= $(MACRO_LIBS)
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" LIB_FILES="$(TOP_LIBS)" \
