@@ -84,7 +84,7 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
-On commit 5f43348, `make ci` from a fresh clone with an empty `HOME` took 16.5
+On commit b2740d7, `make ci` from a fresh clone with an empty `HOME` took 17.4
 minutes and ended `9 passed, 0 failed` (sign-off's verdicts are PARTIAL, with the
 top's mutants open).
 
