@@ -90,6 +90,8 @@ lappend chains [keep_pairs [serpentine [dict get $flops ring] 2] $by_base]
 
 # Wiring
 # The scan outputs are tied low in the RTL; their ties go and the last flop drives them.
+# Synthesis may put a buffer between the shared tie and the port: that buffer goes too, or
+# its net keeps the port's name and a netlist written from the DEF gets two drivers.
 proc port_net {name} {
     set block [ord::get_db_block]
     set port [$block findBTerm $name]
@@ -125,7 +127,7 @@ foreach chain $chains {
     $port disconnect
     if {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
         set driver [[lindex [$tied getITerms] 0] getInst]
-        if {[string match TIE* [[$driver getMaster] getName]]} {
+        if {[regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
             odb::dbInst_destroy $driver
             odb::dbNet_destroy $tied
         }
