@@ -59,6 +59,11 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 load_ff = 5
 
+[[allow]]
+what = "unread_input"
+names = ["cl_req_addr[0]", "cl_req_addr[1]", "cl_req_addr[2]", "cl_req_addr[3]", "cl_req_addr[4]"]
+reason = "requests name a 32-byte half of a line, so the low five address bits stand in the cluster link only for its width; the store's bytes are placed by its byte mask"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -84,5 +89,5 @@ reason = "request and acknowledge of the ring handshake, and the core reset as t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.access_*", "u_ring_node.core_rdata*"]
-reason = "the ring access is held stable while its request is up, and the read data while the acknowledge is up; each side reads them only behind the synchronized handshake"
+from = ["u_ring_node.access_*", "u_ring_node.core_rdata*", "u_ring_node.core_rerr"]
+reason = "the ring access is held stable while its request is up, and the read data and its error flag while the acknowledge is up; each side reads them only behind the synchronized handshake"
