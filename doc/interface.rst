@@ -311,7 +311,9 @@ Resets
 
 Each domain can be reset alone. Each reset port passes through two flops of its
 own clock and the port handshakes are registered, so a port may still take a
-transfer in the first three cycles after its reset port falls. From then until
+transfer in the first three cycles after its reset port falls. At power-up every
+flop is unknown, so each reset must then be held low for at least four cycles of
+its own clock before the outputs of its domain are defined. From then until
 the logic has finished its start-up, the rules below hold.
 
 While ``rst_core_n`` is low, ``cl_req_ready``, ``cl_rsp_valid`` and
