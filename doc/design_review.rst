@@ -7,7 +7,13 @@ then limits, errors and mode changes, and then the budgets (DR-1 to DR-14). The
 second review worked six protocol cases through the plan by hand, with nothing
 run (R2-1 to R2-6). Every case below held for the plan as it then stood, and
 the plan and the interface specification have been corrected for all of them
-except DR-14.
+except DR-14. The third review read the protocol changes that followed the
+models (section Changes after the reviews) against the requirements, the plan
+and the interface specification, without the RTL (R3-1 to R3-14). Its cases
+were then checked against the RTL. Most were already handled there and only
+missing from the documents, two needed an RTL change, and one is a rule for the
+L2 slices. The review marked R3-1, R3-2, R3-4 and R3-5 as high, given here as
+serious.
 
 The test names are the testbench runs and the checks of "Ongaret-CCU plan",
 section Verification plan. The budget pass also recomputed the timing budgets,
@@ -220,6 +226,155 @@ after clock tree synthesis and repair, or the Murphi models themselves.
      - litmus (flag stored after a release, then polling with no further
        release or store; a missed drain deadlocks the run and the watchdog
        fails it)
+   * - R3-1
+     - serious
+     - ``pts`` passes ``bts + 0xFFFF`` while a LOAD is in its lookup. If
+       ``bts`` moved in that cycle, the lookup would compare a lease offset
+       taken against the old base with ``pts`` measured from the new one and
+       hit a stale line.
+     - No RTL change. From the cycle after ``pts`` leaves the range every
+       lookup sees the lease as expired, and ``bts`` moves only when no lookup
+       is in flight and the tag port is idle (assertion on the rebase). The
+       interface now gives the rollover cycle by cycle.
+     - models (a LOAD taken two cycles before the WACK that causes the
+       rollover), rollover, rebase assertion
+   * - R3-2
+     - serious
+     - A fill completes with many joined loads, whose replays read the bank
+       pair one a cycle while beats of later fills arrive for the same pair.
+       If replays went on after ``cl_req_ready`` fell, the fill buffer could
+       overflow.
+     - No RTL change. A waiting beat stops the replay pick in the same cycle,
+       so the last replay reads the banks no later than the last load taken,
+       and the buffer still holds three beats at most. The plan's steps now
+       count replays.
+     - collide (ten loads joined on one line, ten fill beats in the 16 cycles
+       after its fill), fill buffer overflow assertion in every run
+   * - R3-3
+     - moderate
+     - A fill or grant completes with its lease already expired, so the line
+       is written invalid. If the ORT entry left at the completion, another
+       miss could take the way before the joined loads replay, and they would
+       read the new line.
+     - No RTL change. The entry and its busy bit stay until its count of
+       joined loads is zero, and joined loads replay as forced reads of the
+       entry's way. Now stated in the plan and the interface.
+     - collide (grants with ``rts`` older than ``pts`` and two loads joined)
+   * - R3-4
+     - serious
+     - A partition with no traffic moves ``pts`` only by its advance, while
+       writes elsewhere move L2 time by several a cycle. Once L2 time is more
+       than 2^31 ahead, serial comparisons turn over and the partition keeps
+       stale lines.
+     - No change in the partition, which sees L2 time only in replies. The
+       interface (section Required L2 behaviour) bounds how fast L2 time may
+       move against the slowest partition's advance, as a rule for the slices.
+     - no test yet (the slice models keep the rule only because every run is
+       short)
+   * - R3-5
+     - serious
+     - The plan said that a rollover during an ACQUIRE's wait completes the
+       ACQUIRE, and the interface said that the ACQUIRE still sweeps after it.
+       A testbench written from one fails on the other, since the response can
+       come up to 66 cycles later than the plan allows.
+     - The plan is corrected to what the RTL does. Only a sweep that starts
+       after the ACQUIRE's advance, its own or a rollover's, completes it, and
+       the interface gives the added 66 cycles. An assertion on the ACQUIRE
+       response states the rule.
+     - models (a rollover while an ACQUIRE waits for two earlier loads),
+       rollover, assertion on the ACQUIRE response. No test yet has the
+       advance fall inside a rollover sweep, the one case in which the
+       assertion can fail.
+   * - R3-6
+     - moderate
+     - A core reset of one or two cycles meets a ring write. Some
+       synchronizers see the reset and others do not, and the ring side, which
+       missed it, still holds its request for the core side to perform.
+     - The interface sets a minimum of four cycles of the reset's own clock.
+       The RTL already answers with ``err`` any access raised before or during
+       a core reset, since the core side serves nothing until it has seen the
+       request low once.
+     - core_reset (core resets of 4 and 15 ns at seven points of a
+       DRAIN_LIMIT write)
+   * - R3-7
+     - moderate
+     - Due buffer entries were drained lowest number first. A stream of
+       stores to new lines that keep landing in low entries holds a due entry
+       at a high number back for as long as the stream lasts, so the drain
+       limit bounds nothing.
+     - RTL change: due entries start in turn from the entry after the one
+       started last, so a due entry starts within 15 other starts. An
+       assertion checks that no start passes over a due entry.
+     - drain order assertion in every run (with lowest-first drain it fails
+       in collide, models and random), no test yet of a long stream of stores
+       in low entries while a high entry is due
+   * - R3-8
+     - moderate
+     - The sizing counts 64 bytes per ORT entry and round trip. A cluster that
+       loads both halves of each line with one entry per half moves 32 bytes
+       per entry, which allows round trips of only ``4 x ORT_ENTRIES``.
+     - No RTL change. A load to a line that has an entry joins it, so an entry
+       moves a whole line and ``R <= 8 x ORT_ENTRIES`` stands. The plan now
+       counts ``R`` from allocation to free, about 20 cycles more than the
+       slice's own latency.
+     - no test yet (miss bandwidth with both links saturated)
+   * - R3-9
+     - moderate
+     - The ORT is full and ``cl_req_ready``, being registered, has already
+       let a missing load in. Lowering ready for a full table would come a
+       cycle late, and the load must not be lost or stall the pipeline.
+     - No RTL change. A miss that finds no free entry waits in its load slot
+       and replays when an entry leaves, also when the entry leaves in its own
+       lookup cycle or the one before. ``cl_req_ready`` does not depend on the
+       table. Now stated in the interface.
+     - collide (loads taken back to back with 16 lines outstanding)
+   * - R3-10
+     - moderate
+     - BIST is started while the cluster keeps issuing requests. If requests
+       were still taken while BIST waited for the partition to drain, the wait
+       would have no bound.
+     - No RTL change. ``cl_req_ready`` falls as soon as CTRL is written, so
+       the wait is bounded by the drain limit and the slices' latency, as long
+       as the cluster takes its responses. The interface states the sequence
+       and what a running fence or sweep does meanwhile.
+     - bist (BIST started with 32 loads in flight and requests still to come)
+   * - R3-11
+     - moderate
+     - A LOAD finds two buffer entries of its line, the older one sending and
+       a younger one open. If it waited for the first WACK alone, its GET
+       could pass the younger WRITE and return data without it.
+     - No RTL change. After each WACK the load looks its line up again, so it
+       sends its GET only when no entry and no queued STORE of the line is
+       left. Now stated in the plan and the interface.
+     - no test yet (no run has a load meet two write-throughs of its line)
+   * - R3-12
+     - moderate
+     - While an L2 request beat waited for ``l2_req_ready``, ``l2_req_ts`` was
+       loaded again every cycle, so a field changed while ``valid`` was high.
+     - RTL change: ``ts`` is loaded with the other fields and held until the
+       transfer. A ``ts`` older by the waiting cycles only shortens a lease or
+       lowers a write's bound, which is safe. An assertion holds every field
+       stable.
+     - models and random (RENEWs held with ``ready`` low and checked unchanged
+       by the slice models), field assertion in every run (with the old
+       ``ts`` register it fails in 11 of the 16 runs)
+   * - R3-13
+     - minor
+     - Three tables of the interface (the group top's slice ports, the
+       timestamp events and the collisions) had cells that overran their
+       columns, so text fell into the wrong column, and several cases where
+       requests meet had no stated outcome.
+     - The tables are rewritten as list tables, and the collisions table and
+       the sections it points to give an outcome for every case.
+     - none, the documents were read with docutils without a warning
+   * - R3-14
+     - minor
+     - The plan gave no widths for the fence unit's counts and no budget for
+       the root clock gate's enable path.
+     - The plan now states that fences wait on flags, not counts, gives the
+       widths of the only two counts (joined loads, drain timers), and budgets
+       the path from the ungated valid flops to the root gate.
+     - sign-off timing of the routed partition (clock gating checks)
 
 Changes after the reviews
 -------------------------
@@ -230,5 +385,5 @@ after the rollover sweep instead of before it, a chain of writer, relay and
 reader across two releases, and a held STORE that blocked the replay of the load
 it waited for. The first three changed the protocol (a rollover turns pending
 RENEWs into GETs, ``bts`` moves before the sweep, and RELEASE advances ``pts`` to
-``max_seen``), and the fourth fixed where a held STORE waits. These changes have
-not had a review of their own yet.
+``max_seen``), and the fourth fixed where a held STORE waits. The third review
+(R3-1 to R3-14) read these changes.

@@ -24,6 +24,11 @@ that are easiest to get wrong are these:
   Only the link end is reset.
 * Every timestamp that the slice issues stays within 2^31 of every other live
   timestamp, since both sides compare them as serial numbers.
+* L2 time may run at most 2^30 ahead of the ``pts`` of any partition. A
+  partition that neither writes nor fences moves its ``pts`` only by its
+  advance, so the slices must bound how fast L2 time moves, as "Ongaret-CCU
+  interface", section Required L2 behaviour, gives. The group cannot keep this
+  rule by itself.
 * A WRITE has one or two beats, and ``l2sS_req_last`` marks the final one. The
   slice sends exactly one WACK per WRITE, after its last beat, carrying the
   write's ``wts``.
@@ -56,9 +61,9 @@ port             chip must provide
 
 Every register in the group has a synchronous reset behind a two-flop
 synchronizer, so a reset takes effect only while the clocks run. Hold each
-reset low for at least two cycles of ``clk_ring``. That is long enough for the
-core synchronizer, and the ring nodes must also see a core reset to answer
-accesses to the partition with an error.
+reset low for at least four cycles of its own clock, with both clocks running.
+The ring nodes must also see a core reset to answer accesses to the partition
+with an error.
 
 Either reset may be applied alone. During a core reset and the start-up that
 follows it, the cluster links take nothing and the ring reports errors for the

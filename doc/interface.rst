@@ -20,7 +20,8 @@ without ``ready``); that cycle is cycle 0 of the request.
 
 Timestamps are 32-bit serial numbers. ``a`` is older than ``b`` when the signed
 32-bit value of ``a - b`` is negative, and ``max(a, b)`` is the younger of the
-two. L2 keeps every live timestamp within 2^31 of every other.
+two. L2 keeps every live timestamp within 2^31 of every other, which bounds how
+fast L2 time may move (section Required L2 behaviour).
 
 Partition ports
 ---------------
@@ -43,6 +44,13 @@ cl_req_wdata[255:0] in  STORE data; byte ``i`` of the half is ``wdata[8i+7:8i]``
 cl_req_wstrb[31:0]  in  STORE byte enables, one per byte of the half
 =================== === ========================================================
 
+``cl_req_ready`` is low during start-up, a sweep and BIST, while a fence or a
+held STORE waits, in the ``k - 1`` cycles after a STORE of ``k`` words, while a
+fill beat waits for its banks or a waiting load is replayed, and when the
+response queue or the store queue has no room. A full request table does not
+lower it: a miss that finds no free entry waits inside the partition like one
+whose set has four busy ways, and replays when an entry frees.
+
 Cluster response
 ~~~~~~~~~~~~~~~~
 
@@ -57,7 +65,10 @@ cl_rsp_data[255:0] out LOAD: the 32 bytes of the half; fences: zero
 ================== === ============================================
 
 STORE has no response. A cluster must not reuse an ``id`` while a LOAD or fence
-with that ``id`` is outstanding.
+with that ``id`` is outstanding. The cluster must take responses whatever the
+state of ``cl_req_ready``. The partition lowers ``cl_req_ready`` when its
+response queue fills, so a cluster that waits for it before raising
+``cl_rsp_ready`` deadlocks, and BIST cannot start while a response waits.
 
 L2 request
 ~~~~~~~~~~
@@ -74,9 +85,13 @@ l2_req_beat        out WRITE: the half that the beat carries
 l2_req_last        out last beat of the request (always 1 but on the first beat of a two-beat WRITE)
 l2_req_data[255:0] out WRITE data of the half
 l2_req_strb[31:0]  out WRITE byte enables of the half
-l2_req_ts[31:0]    out the partition's ``pts`` one cycle before the beat is sent
+l2_req_ts[31:0]    out the partition's ``pts`` in the cycle before the beat is first presented
 l2_req_wts[31:0]   out RENEW: the ``wts`` of the cached copy
 ================== === =============================================================================
+
+Every field stays stable from the first cycle of ``l2_req_valid`` to the
+transfer. The two beats of a WRITE can carry different ``ts`` values, the
+second never older than the first.
 
 L2 response
 ~~~~~~~~~~~
@@ -128,32 +143,75 @@ and ``scan_out[4:0]``), eight cluster links ``cl0_*`` to ``cl7_*`` with the
 partition's cluster ports, two slice links and the ring host port. Cluster link
 ``k`` reaches partition ``k`` unchanged.
 
-==================== ========== =========================================================
-port                 (slice     ``s`` = 0, 1) dir  meaning
-==================== ========== =========================================================
-l2sS_req_valid,      _ready     out/in     beat handshake
-l2sS_req_op[1:0],    _id[4:0]   out  as the partition's
-l2sS_req_src[2:0]    out        the partition that sent the beat
-l2sS_req_addr[39:6]  out        line address, with ``addr[6]`` equal to ``s``
-l2sS_req_beat, _last out        as the partition's
-l2sS_req_data[255:0] out
-l2sS_req_strb[31:0]  out
-l2sS_req_ts[31:0],   _wts[31:0] out
-l2sS_rsp_valid,      _ready     in/out     beat handshake; the top may hold ``ready`` low
-l2sS_rsp_op[1:0],    _id[4:0]   in  as the partition's
-l2sS_rsp_dst[2:0]    in         the partition that receives the beat
-l2sS_rsp_beat        in
-l2sS_rsp_data[255:0] in
-l2sS_rsp_wts[31:0],  _rts[31:0] in
-ring_req_valid,      _ready     in/out     host request handshake (``clk_ring``)
-ring_req_write       in         1 write, 0 read
-ring_req_part[2:0]   in         partition number
-ring_req_addr[7:0]   in         register number
-ring_req_wdata[31:0] in         write data
-ring_rsp_valid,      _ready     out/in     host response handshake
-ring_rsp_rdata[31:0] out        read data (zero after a write or an error)
-ring_rsp_err         out        the access failed
-==================== ========== =========================================================
+In the slice link names ``S`` stands for the slice number ``s`` (0 or 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - port
+     - dir
+     - meaning
+   * - ``l2sS_req_valid``, ``l2sS_req_ready``
+     - out, in
+     - beat handshake
+   * - ``l2sS_req_op[1:0]``, ``l2sS_req_id[4:0]``
+     - out
+     - as the partition's
+   * - ``l2sS_req_src[2:0]``
+     - out
+     - the partition that sent the beat
+   * - ``l2sS_req_addr[39:6]``
+     - out
+     - line address, with ``addr[6]`` equal to ``s``
+   * - ``l2sS_req_beat``, ``l2sS_req_last``
+     - out
+     - as the partition's
+   * - ``l2sS_req_data[255:0]``, ``l2sS_req_strb[31:0]``
+     - out
+     - as the partition's
+   * - ``l2sS_req_ts[31:0]``, ``l2sS_req_wts[31:0]``
+     - out
+     - as the partition's
+   * - ``l2sS_rsp_valid``, ``l2sS_rsp_ready``
+     - in, out
+     - beat handshake, and the top may hold ``ready`` low
+   * - ``l2sS_rsp_op[1:0]``, ``l2sS_rsp_id[4:0]``
+     - in
+     - as the partition's
+   * - ``l2sS_rsp_dst[2:0]``
+     - in
+     - the partition that receives the beat
+   * - ``l2sS_rsp_beat``, ``l2sS_rsp_data[255:0]``
+     - in
+     - as the partition's
+   * - ``l2sS_rsp_wts[31:0]``, ``l2sS_rsp_rts[31:0]``
+     - in
+     - as the partition's
+   * - ``ring_req_valid``, ``ring_req_ready``
+     - in, out
+     - host request handshake (``clk_ring``)
+   * - ``ring_req_write``
+     - in
+     - 1 write, 0 read
+   * - ``ring_req_part[2:0]``
+     - in
+     - partition number
+   * - ``ring_req_addr[7:0]``
+     - in
+     - register number
+   * - ``ring_req_wdata[31:0]``
+     - in
+     - write data
+   * - ``ring_rsp_valid``, ``ring_rsp_ready``
+     - out, in
+     - host response handshake
+   * - ``ring_rsp_rdata[31:0]``
+     - out
+     - read data (zero after a write or an error)
+   * - ``ring_rsp_err``
+     - out
+     - the access failed
 
 The top sends a beat from partition ``p`` on slice link ``addr[6]`` with
 ``src = p``, and hands a response beat to partition ``dst``. Beats from one
@@ -173,9 +231,16 @@ LOAD
 
 A LOAD returns the 32 bytes of half ``addr[5]`` of line ``addr[39:6]``. It hits
 when the line is valid in the partition, its tag matches and ``pts <= rts``. A hit
-has ``cl_rsp_valid`` high in cycle 4 after the request, and never later than
-cycle 6, as long as ``cl_rsp_ready`` has been high. Other loads return later, in
-any order against each other and against hits; the ``id`` tells them apart.
+has ``cl_rsp_valid`` high in cycle 4 after the request when no earlier response
+is still queued in the partition, and never later than cycle 6 as long as
+``cl_rsp_ready`` has been high, so a check must accept any cycle from 4 to 6.
+Other loads return later, in any order against each other and against hits, and
+the ``id`` tells them apart.
+
+A LOAD has *returned its data*, in the rules of this page, once the partition has
+read the data for its response. The response itself may still wait in the
+partition's queue, and responses leave the queue in the order in which they
+entered it, so a fence response never overtakes the data of an earlier load.
 
 A LOAD that misses asks L2 for the line (GET), and its victim is an invalid way
 without a fill or renewal in flight if there is one. One that finds its line
@@ -205,11 +270,26 @@ WRITE of one or two beats, one per half that has a strobe, the last with
 * ``DRAIN_LIMIT`` cycles have passed since its first STORE;
 * every entry is taken and a STORE to another line arrives (the oldest entry drains).
 
+An entry that meets one of these conditions is due. Due entries start their
+write-through one at a time, in turn by entry number from the one after the
+entry started last, so no other entry number starts twice while an entry is
+due. Each start follows the previous one by eight cycles at most (four word
+reads a beat), plus every cycle in which a finished beat cannot leave because
+``l2_req_ready`` is low or the port sends a GET or RENEW. The drain limit makes
+an entry due ``DRAIN_LIMIT + 2`` cycles after the cycle in which its first word
+is merged, so ``DRAIN_LIMIT`` 0 makes every entry due two cycles after it.
+
 When both halves are written through, half 0 goes first, and no other beat of
-the partition comes between the two. A STORE to a line whose entry has started its write-through takes
-a new entry.
+the partition comes between the two. A STORE to a line whose entry has started
+its write-through takes a new entry.
+
 L2 answers every WRITE with one WACK, after its last beat. The WACK frees the
 entry and sets ``pts = max(pts, wts)`` in the same cycle.
+
+A LOAD to a line with one or more buffer entries, or with a STORE still in the
+store queue, waits for the WACK of every such entry and then fetches the line.
+No GET or RENEW for a line is sent while an older WRITE to that line has not
+been acknowledged.
 
 A STORE to a line with an earlier LOAD that has not returned its data is taken,
 but held ahead of the buffer until that LOAD returns, so that the load cannot see
@@ -237,7 +317,15 @@ from set 0 upward, and clears each valid line whose ``rts`` is older than the ne
 no later than 70 cycles after ``pts`` is advanced. Its response is op 3 with its
 ``id``, sent after the sweep. While ``cl_rsp_ready`` is high, the response is valid no
 later than 76 cycles after the later of the ACQUIRE and the response to the last
-earlier LOAD. No request after it is taken until it completes.
+earlier LOAD, unless a rollover sweep is running when ``pts`` is advanced, which
+adds up to 66 cycles. No request after it is taken until it completes.
+
+A rollover (section Timestamps) that comes due after the ACQUIRE's advance and
+before its sweep starts clears every line in place of that sweep and completes
+the ACQUIRE. A rollover sweep that started earlier, while the ACQUIRE still
+waited for its loads or while ``pts`` was advanced, does not count, and the
+ACQUIRE still sweeps after it. A rollover that comes due during the ACQUIRE's
+sweep runs after it, and the ACQUIRE may respond before that sweep ends.
 
 Timestamps
 ----------
@@ -246,25 +334,62 @@ The partition keeps ``pts`` (the cluster's timestamp), ``bts`` (the base of the
 16-bit offsets in the tag store) and ``max_seen`` (the youngest ``wts`` that it has
 received). They change only as follows:
 
-=============================== =============================================================
-event                           effect
-=============================== =============================================================
-WACK                            ``pts = max(pts, wts)``; ``max_seen = max(max_seen, wts)``
-FILL, GRANT                     ``max_seen = max(max_seen, wts)``
-RELEASE, ACQUIRE after waits    ``pts = max(pts, max_seen)``
-every ``ADVANCE_PERIOD`` cycles ``pts = pts + 1`` (counted on the ungated clock; 0 stops it)
-any change of ``pts``           ``max_seen = max(max_seen, pts)``
-``pts - bts`` would pass 0xFFFF ``bts = pts``, then a rollover sweep clears every line
-end of core reset               ``pts = bts = max_seen`` = the younger TIME of the two slices
-=============================== =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - event
+     - effect
+   * - WACK
+     - ``pts = max(pts, wts)``, ``max_seen = max(max_seen, wts)``
+   * - FILL, GRANT
+     - ``max_seen = max(max_seen, wts)``
+   * - RELEASE, ACQUIRE after waits
+     - ``pts = max(pts, max_seen)``, in the first cycle with no WACK and no advance
+   * - every ``ADVANCE_PERIOD`` cycles (the advance)
+     - ``pts = pts + 1``, counted on the ungated clock, 0 stops it
+   * - WACK and advance in one cycle
+     - ``pts = max(pts + 1, wts)``
+   * - any change of ``pts``
+     - ``max_seen = max(max_seen, pts)``
+   * - ``pts - bts`` would pass 0xFFFF
+     - ``bts = pts`` once no lookup is in flight, then a rollover sweep clears every line
+   * - end of core reset
+     - ``pts = bts = max_seen`` = the younger TIME of the two slices
+   * - TIME after start-up
+     - none
+
+``max_seen`` takes a received ``wts`` two cycles after the beat arrives, which is
+before the load that the beat serves returns its data. The ring registers PTS,
+BTS and MAX_SEEN may lag the partition's own values by two cycles.
 
 The tag store keeps ``wts - bts`` and ``rts - bts`` in 16 bits. A timestamp
 beyond ``bts + 0xFFFF`` is kept as 0xFFFF and one older than ``bts`` as 0. A line
 whose ``rts`` is older than ``pts`` or ``bts`` when its fill or grant completes
-serves its waiting load and is left invalid. A RENEW sends ``bts`` plus the kept
-offset as ``wts``, so a copy whose ``wts`` was clipped gets its data again, and a
-RENEW not yet sent when a rollover sweep starts is sent as a GET. The ring
-registers PTS, BTS and MAX_SEEN may lag the partition's own values by two cycles.
+serves its waiting loads and is left invalid. Its way stays reserved until every
+load that joined the request has read it, so those loads get the data that L2
+gave and no second GET is sent. A RENEW sends ``bts`` plus the kept offset as
+``wts``, so a copy whose ``wts`` was clipped gets its data again.
+
+A lookup compares the lease against ``pts`` as it stood in the cycle in which
+its request was taken or its replay was injected. A WACK that arrives in that
+cycle is seen only by later requests, and a load of the WACK's own line taken in
+that cycle still finds the buffer entry and waits for it. When an advance or a
+WACK takes ``pts - bts`` past 0xFFFF (cycle ``t`` is the first with the new
+``pts``), the rollover goes as follows:
+
+* every request taken from cycle ``t`` on finds its line expired, so it renews
+  or misses instead of hitting;
+* no replay is injected from cycle ``t + 2`` and ``cl_req_ready`` is low from
+  cycle ``t + 2`` until the rollover sweep ends, and a request taken or a replay
+  injected in ``t`` or ``t + 1`` is served as above;
+* ``bts`` moves once no lookup is in flight and the tag port is idle, and the
+  sweep starts in that cycle;
+* a RENEW that has not reached the L2 port's output register by then is sent as
+  a GET, and one already there stays a RENEW with its ``wts`` formed from the
+  old base;
+* a FILL or GRANT whose offsets were taken against the old base serves its
+  loads and leaves its line invalid.
 
 No request is taken while a sweep runs.
 
@@ -279,41 +404,100 @@ request slice action
 ======= ==============================================================================================================
 GET     ``rts_l2 = max(rts_l2, wts_l2 + LEASE, ts + LEASE)``; FILL both halves with ``wts_l2`` and ``rts_l2``
 RENEW   as GET, but when ``wts`` equals ``wts_l2``: GRANT with ``rts_l2`` and no data
-WRITE   after the last beat: ``wts_l2 = max(ts, rts_l2 + 1)``, ``rts_l2 = wts_l2``, bytes merged; WACK with ``wts_l2``
-SYNC    TIME with the youngest timestamp that the slice has issued
+WRITE   after the last beat: ``wts_l2 = max(ts, rts_l2 + 1)`` with the last beat's ``ts``, ``rts_l2 = wts_l2``, bytes merged; WACK with ``wts_l2``
+SYNC    TIME with the youngest timestamp that the slice has issued, or its own starting value before it has issued any
 ======= ==============================================================================================================
 
 A slice keeps its lines and timestamps through a core reset of the group, but
 its link end is in the group's core reset domain: a core reset discards every
-request, response and partial WRITE on the link.
+request, response and partial WRITE on the link. A WRITE whose last beat the
+slice took before its link end was reset takes effect, and its WACK is lost.
+
+L2 time, the youngest timestamp that the slices of a group have issued, must
+never run more than 2^30 ahead of the ``pts`` of any partition, which leaves the
+other 2^30 of the window for leases. The slices see a partition's ``pts`` only
+in its requests, and the ``pts`` of a partition that neither writes nor fences
+moves only by its advance, one every ``ADVANCE_PERIOD`` cycles. Over any ``n``
+cycles L2 time may therefore move by at most 2^30 + ``n / ADVANCE_PERIOD``,
+taking the largest ``ADVANCE_PERIOD`` in use, and by at most 2^30 in all while a
+partition has ``ADVANCE_PERIOD`` 0. The partition sends no SYNC after its
+start-up and cannot catch up by itself. For example, two partitions that write
+one line in turn with ``LEASE`` 1024 move L2 time by about 5 a cycle, which
+breaks the rule for an idle partition at the default period after about 0.2 s.
 
 Collisions
 ----------
 
-======================================= =================================================================================================================================
-case                                    outcome
-======================================= =================================================================================================================================
-two misses to one set                   each takes a different way; a way with a fill or renewal in flight is never chosen; when all four are busy the miss waits for one
-two                                     LOADs to one line, the first still missing the second waits for the first's fill and returns the same data, with no second GET
-STORE                                   to a line whose fill or renewal is in flight the STORE is held until that LOAD returns (see STORE)
-LOAD to a line with a buffer entry      the entry drains; the LOAD returns data fetched after its WACK, so it sees the store
-STORE, LOAD, STORE to one line          the LOAD returns the first store's bytes; the second STORE is held
-fill beats and hits on one bank pair    hits keep their latency; the fill waits in a four-beat buffer
-beats for one partition from both links never in one cycle (the top alternates)
-sweep and a fill completion on one set  the sweep wins the tag write; the fill validates afterwards, unless its ``rts`` is older than the new ``pts``
-RELEASE with loads outstanding          completes after they return
-ACQUIRE with loads outstanding          advances ``pts`` after they return
-LOAD                                    and STORE from different clusters, one line order free; each load returns some value that L2 held within its lease
-======================================= =================================================================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two misses to one set
+     - Each takes a different way. A way with a fill or renewal in flight is never
+       chosen, and when all four are busy the miss waits for one.
+   * - two LOADs to one line, the first still missing
+     - The second joins the first's request and returns the same data, with no
+       second GET, also when the line's new lease has expired by the time it
+       arrives.
+   * - STORE to a line whose fill or renewal is in flight
+     - The STORE is held until that LOAD returns (section STORE).
+   * - LOAD to a line with a buffer entry
+     - The entry drains, and the LOAD returns data fetched after its WACK, so it
+       sees the store.
+   * - LOAD to a line with two buffer entries
+     - Both drain, the older first, and the LOAD fetches the line after both
+       WACKs.
+   * - two STOREs to one line whose entry has not started its write-through
+     - Both merge into that entry in the order taken, so the later STORE's bytes
+       win.
+   * - STORE, LOAD, STORE to one line
+     - The LOAD returns the first store's bytes, and the second STORE is held.
+   * - fill beats and hits on one bank pair
+     - Hits keep their latency, and the fill waits in a four-beat buffer.
+   * - fill beats and replays on one bank pair
+     - No replay is injected while a beat waits, and replays already in flight
+       delay the beat like hits. The buffer never holds more than three beats.
+   * - beats for one partition from both links
+     - Never in one cycle (the top alternates).
+   * - a miss with no free request table entry
+     - The miss waits inside the partition and replays when an entry frees.
+       ``cl_req_ready`` stays high.
+   * - sweep and a fill completion on one set
+     - The sweep wins the tag write. The fill validates afterwards, unless its
+       ``rts`` is older than the new ``pts``.
+   * - lookup and rollover
+     - As in section Timestamps. No lookup runs while ``bts`` moves or the sweep
+       runs.
+   * - RELEASE with loads outstanding
+     - Completes after they return.
+   * - ACQUIRE with loads outstanding
+     - Advances ``pts`` after they return.
+   * - ACQUIRE and rollover
+     - As in section ACQUIRE.
+   * - register write while the timer or a drain limit counts
+     - A new ``ADVANCE_PERIOD`` applies from the next cycle, and a timer that has
+       already reached it advances ``pts`` at once. A new ``DRAIN_LIMIT`` makes
+       every entry that is already as old as the limit due.
+   * - BIST start with requests outstanding
+     - As in section Ring and registers.
+   * - write of 1 to CTRL while BIST runs
+     - Answered, with no effect.
+   * - LOAD and STORE from different clusters, one line
+     - Order free. Each load returns some value that L2 held within its lease.
 
 Resets
 ------
 
 Each domain can be reset alone. Each reset port passes through two flops of its
 own clock and the port handshakes are registered, so a port may still take a
-transfer in the first three cycles after its reset port falls. At power-up every
-flop is unknown, so each reset must then be held low for at least four cycles of
-its own clock before the outputs of its domain are defined. From then until
+transfer in the first three cycles after its reset port falls. Every reset must
+be held low for at least four cycles of its own clock, so that every
+synchronizer of its domain in the group and in the slices' link ends sees it. A
+shorter pulse may reach some of them and not others. At power-up every flop is
+unknown, and the outputs of a domain are defined only once its reset has been
+low for those four cycles. From then until
 the logic has finished its start-up, the rules below hold.
 
 While ``rst_core_n`` is low, ``cl_req_ready``, ``cl_rsp_valid`` and
@@ -330,7 +514,15 @@ While ``rst_ring_n`` is low, the ring and the host port are idle
 access in flight when either reset arrives gets no response (ring reset) or an
 ``err`` response (core reset). A write in flight at a ring reset may or may not
 take effect. An access answered with ``err`` leaves no effect that outlasts the
-core reset.
+core reset. After a core reset the core side performs no access until it has
+seen the ring side's request low once, so an access that was raised before or
+during the reset is answered with ``err`` and has no effect, even when the ring
+side missed a short reset.
+
+Between ``rst_core_n`` rising and ``cl_req_ready`` rising, a ring access that
+reaches the node in the first three ring cycles may still get ``err``, and
+later ones are served normally. PTS, BTS and MAX_SEEN then read zero until the
+TIME replies have arrived.
 
 Ring and registers
 ------------------
@@ -363,8 +555,15 @@ number name           access reset       meaning
 0x08   MAX_SEEN       RO     —           ``max_seen``
 ====== ============== ====== =========== =========================================================================================================================
 
-BIST starts once the partition has no buffer entry or request table entry, and
-holds ``cl_req_ready`` low until it ends. It runs a March test over every word
+A write of 1 to CTRL is answered at once. STATUS bit 0 is set from then on,
+``cl_req_ready`` falls, loads already taken complete and buffer entries drain
+by their usual rules, and BIST starts once the partition has no buffer entry,
+request table entry, waiting load or waiting response. A fence or a sweep that
+is still running then goes on beside the test and completes as usual. Its tag
+reads and writes are lost to the test, which does no harm, because the test
+ends by clearing every tag and no request is taken before that. A write of 1 to
+CTRL while BIST runs is answered and has no effect. ``cl_req_ready`` stays low
+until BIST ends. It runs a March test over every word
 of the four banks, the four tag memories and the buffer memory, sets BIST done,
 sets BIST failed and BIST_FAIL for any memory that read back a wrong word, and
 then clears every tag with a sweep, since the test overwrites them.

@@ -279,6 +279,11 @@ the fill-buffer overflow of the second review's case 2, which needs three
 fills in flight during hits. That case, the two beats of a half, the 6-cycle
 hit latency, ``cl_rsp_ready`` back-pressure and the response-register holes
 are left to the testbench. Leases are a single live bit, so the model does not
-compare timestamps, and no other cluster writes.
+compare timestamps, and no other cluster writes. Its link sends the lower of two
+due WCB entries first, while the RTL takes due entries in turn. With two entries
+the two orders differ only between lines, and the older entry of one line has
+always been sent before a younger one exists, so the model's checks do not
+depend on it. The L2 link's fields are taken whole at the send, so the model has
+nothing to say about fields held while ``valid`` waits for ``ready``.
 
 Neither model covers the ring, BIST, the ring reset or the spine.

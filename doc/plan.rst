@@ -52,13 +52,20 @@ outstanding-request table (ORT) and a victim way, clears the victim's valid bit
 and sends GET.
 
 Every way with a fill or renewal in flight has a busy bit (one flop per set
-and way). The victim choice skips busy ways. When all four ways of the set are
-busy the miss stays in its ORT entry and sends its GET once a way frees. A
-second load to a line that already has an ORT entry takes an entry of its own
-that sends nothing and is answered from the first entry's fill. A load to a
+and way). The victim choice skips busy ways. A load that has to wait parks in
+the load table, which has one slot per request ``id`` (32), together with the
+reason it waits, and is replayed through the pipeline when that reason clears.
+When all four ways of the set are busy, or no ORT entry is free, the miss parks
+and retries once an entry leaves. A second load to a line that already has an
+ORT entry joins it: the entry counts its waiting loads in a 6-bit field and
+sends nothing more, and every joined load replays after the completion as a
+forced read of the entry's way. The entry and its busy bit stay until the last
+joined load has read the way, which keeps the way and its data even when the
+line is left invalid because its new lease had already expired. A load to a
 line that has an entry in the write-combining buffer (WCB) makes that entry
-drain, waits in the ORT for its WACK, and only then fetches the line. So in
-every case a waiting load sits in the ORT and the pipeline itself never stalls.
+drain, parks until its WACK, and only then looks the line up again, so it also
+waits for a younger entry of the same line. In every case a waiting load sits in
+its slot and the pipeline itself never stalls.
 
 A fill writes the banks as its beats arrive and validates the tag after the
 last one. Fill and grant completions update ``max_seen``.
@@ -81,6 +88,11 @@ the last beat. The WACK frees the entry and moves ``pts`` up to the write's
 ``wts`` in the same cycle, as a Tardis store does. From then on every copy of
 that line that the partition holds is expired for it, whether it was cached
 before the store or filled while the store sat in the buffer.
+
+Due entries are taken by the drain engine in turn by entry number, starting
+after the entry taken last. Taking the lowest number first would let a stream
+of young entries at low numbers hold an old one back for as long as it lasts,
+and the drain limit would then bound nothing.
 
 Two entries of one line can exist when a store arrives after the older entry
 has started its write-through. The older entry is always sent first, and the
@@ -106,6 +118,12 @@ which this cluster has only read is ordered before the stores that follow the
 release. Without it a chain of writer, relay and reader breaks: the relay reads
 the new X, releases and sets a flag, and the reader acquires the flag and still
 hits its old X.
+
+The fence unit keeps no counts of outstanding requests. A fence waits for the
+load table to be empty, and a RELEASE also for the store queue and every buffer
+entry to be free, which those units show as flags, so no counter has to hold 16
+WRITEs or 32 loads. The ORT's count of joined loads (6 bits) and the buffer's
+drain timers (8 bits, stopping at 255) are the only counts on these paths.
 
 ACQUIRE first waits until every earlier load has its data. It then sets
 ``pts = max(pts, max_seen)``, reads the four ways of each set, one set a cycle,
@@ -141,8 +159,11 @@ so that a cluster that spins on a cached flag eventually renews it. Whenever
 never falls behind in an idle partition.
 
 When ``pts - bts`` would pass the 16-bit range, the partition moves ``bts`` up
-to ``pts`` and then clears every valid bit with the same set-by-set sweep. The
-base moves first so that a fill completing during the sweep is stored against
+to ``pts`` and then clears every valid bit with the same set-by-set sweep. From
+the cycle after ``pts`` leaves the range every lookup finds its line expired,
+and the base moves only in a cycle with no lookup in flight and the tag port
+idle, so no lease compare mixes the old base with the new one. The base moves
+first so that a fill completing during the sweep is stored against
 the new base. A fill whose lease is already older than the new base serves its
 waiting load and leaves the line invalid, and a RENEW not yet sent goes out as
 a GET, since its clipped ``wts`` could match a newer write.
@@ -172,11 +193,14 @@ each stated by an assertion in the RTL:
 * a load that matches an ORT entry completing in its own lookup cycle replays;
 * waiting loads replay ahead of new requests, with ``cl_req_ready`` low, and
   never while a sweep runs;
-* a miss with no free ORT entry waits, as one with all four ways busy does;
+* a miss with no free ORT entry parks in its load slot, as one with all four
+  ways busy does, and ``cl_req_ready`` does not fall for it;
 * a lookup sees a WACK's freed entry and its ``pts`` update together;
 * the valid clear of an allocation is a tag write in the next cycle and waits
   behind a sweep;
-* a rollover during an ACQUIRE's wait completes the ACQUIRE;
+* a rollover that comes due after an ACQUIRE's advance and before its sweep
+  starts replaces that sweep and completes the ACQUIRE, while one that starts
+  earlier leaves the ACQUIRE to advance and sweep afterwards;
 * a GRANT for a line that a sweep cleared while the renewal was in flight
   serves its load and validates the line again;
 * a STORE held behind an earlier load to its line waits ahead of the lookup
@@ -192,6 +216,23 @@ WACK per WRITE, the start-up from the slices' time, stores held behind earlier
 loads to their line, and the drain limit together with the root gate rule
 (section `Clock gating`_). The cases and their tests are in "Ongaret-CCU design
 review".
+
+Changes from the third review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third review read the protocol changes above against the specification
+alone. Most of its cases were already handled by the RTL and are now stated in
+"Ongaret-CCU interface": the rollover sequence and what a lookup sees around it
+(section Timestamps), joined loads after an expired completion, a full request
+table, loads and a second buffer entry of their line, BIST started during
+traffic, short core resets and the ring. Two rules changed in the RTL. Every
+field of an L2 request beat, ``ts`` included, now stays stable from ``valid`` to
+the transfer, and due buffer entries drain in turn instead of lowest number
+first. The bound on the rate of L2 time is a rule for the slices, which the
+partition cannot keep by itself. Checking the cases against the RTL also
+corrected the description of the ungated branch (section `Clock gating`_). It
+holds the tag macros' clock pins, and the port valids reach the root gate only
+through the valid flops of the input registers.
 
 Partition units
 ---------------
@@ -280,14 +321,20 @@ pair is in use by a hit, the beat waits in a four-beat fill buffer. The first
 beat that has to wait lowers ``cl_req_ready`` from the next cycle, and it stays
 low until the buffer is empty. The buffer cannot overflow:
 
-* a beat first waits in cycle ``t``, so ``cl_req_ready`` is low from ``t+1``;
-* the last load taken, in cycle ``t``, uses the banks in cycle ``t+2``, so the
-  banks are free from ``t+3``;
+* a beat first waits in cycle ``t``, so ``cl_req_ready`` is low from ``t+1``
+  and no replay is picked from ``t`` on, since a waiting beat blocks the pick
+  in the same cycle;
+* the last load taken, in cycle ``t``, uses the banks in cycle ``t+2``, and so
+  does the last replay, picked in ``t-1`` (a replay spends one more cycle in the
+  replay register), so the banks are free from ``t+3``;
 * beats that arrive in cycles ``t``, ``t+1`` and ``t+2`` can all wait, three
   beats at most, because a partition receives at most one beat a cycle;
 * from ``t+3`` at least one beat is written each cycle and at most one arrives.
 
-So three entries are enough and the fourth is spare. Miss data and fence
+So three entries are enough and the fourth is spare. Joined loads that replay
+one a cycle after a fill keep the bank pair busy like a stream of hits, and the
+same steps hold for them. The assertion on the buffer covers every source of
+bank reads. Miss data and fence
 completions take the response register in cycles that no hit uses, which the
 same ``cl_req_ready`` drop provides.
 
@@ -303,7 +350,13 @@ Sizing
 
 Miss bandwidth is set by ``ORT_ENTRIES``. With both links saturated each
 partition gets an eighth of 64 bytes a cycle, and one entry moves 64 bytes per
-L2 round trip of ``R`` cycles. Keeping up with that share needs
+round trip of ``R`` cycles. ``R`` runs from the allocation to the entry's free.
+It is the slice's own latency plus about 20 cycles: three to leave the
+partition, up to three register stages in each spine direction, the
+input register, and about ten for the fill beats, the completion, the replay of
+the loads and the three cycles an entry stays after it completes. Loads that
+join an entry take no entry of their own, so a cluster that streams both halves
+of each line still uses one entry per line. Keeping up with that share needs
 ``ORT_ENTRIES x 64 / R >= 8``, so ``R <= 8 x ORT_ENTRIES``. That is round
 trips up to 128 cycles at 16 entries, 192 at 24 and 256 at 32. The parameter
 may lie anywhere in that range. It is planned at 24 and is set
@@ -313,7 +366,8 @@ nearest the partition's estimate in the table below.
 The WCB sustains one 8-byte store a cycle. An entry is busy for 8 cycles of
 merging, 8 cycles of draining (one 64-bit word read a cycle) and one round trip,
 and a new entry starts every 8 cycles, so 16 entries cover ``16 + R <= 128``,
-round trips up to 112 cycles.
+round trips up to 112 cycles. With 16 entries of each, the slices must answer
+within about 90 cycles for full bandwidth.
 
 ======================================= ========================= ===================
 figure                                  plan                      measured
@@ -390,9 +444,13 @@ ungated branch:
 * the valid and op flops of the cluster request input register;
 * the core side of the ring handshake synchronizer;
 * the core reset synchronizer;
-* the ``ADVANCE_PERIOD`` timer.
+* the ``ADVANCE_PERIOD`` timer;
+* the clock pins of the four tag macros.
 
-Each of them raises the root gate's enable. The data fields of both input
+Each of the flops raises the root gate's enable. The tag macros are on the
+branch because a request's tag read is presented straight from the port in
+the cycle in which it is taken, before the root gate can open. With ``ren`` and
+``wen`` low an idle tag macro is clocked but not accessed. The data fields of both input
 registers (about 320 and 330 bits) sit behind a leaf gate enabled by the port's
 valid bit. Keeping them off the ungated branch leaves some tens of flops
 clocked in an idle partition rather than several hundred, which matters for the
@@ -400,13 +458,16 @@ idle and two-of-eight ratios in section `Power estimate`_.
 
 The root enable is the OR of the work indicators (a valid stage, a busy ORT or
 fence, a sweep, BIST, a pending ring access, an occupied fill buffer or output
-queue) and of ``cl_req_valid``, ``l2_rsp_valid``, the synchronized ring request,
-the reset synchronizer output and a timer tick. The two port valids enter the
-enable directly, so the first request after sleep keeps the normal latency.
+queue), the valid flops of both input registers, the synchronized ring request,
+the reset synchronizer output and a timer tick. No port enters the enable
+directly. A request taken in cycle 0 sets the input register's valid flop, the
+root gate opens for the edge at the end of cycle 1, and that edge is the first
+that the gated stages behind the tag compare need, so the first request after
+sleep keeps the normal latency.
 The root gate also stays open while any WCB entry is occupied, because the
 entry's drain timer must count. An arriving WACK or fill therefore always
-reaches the fence counter, and a ring access or the end of a reset always
-reaches its logic.
+reaches its buffer entry and the timestamps, and a ring access or the end of a
+reset always reaches its logic.
 
 The top gates each spine stage on its valid bits. The top's trunk and the taps
 to the partitions run all the time.
@@ -613,7 +674,16 @@ bank read to response register  1000 - 30 - 240 macro out - 50 flop setup       
 (cycle 3)
 spine, top flop to partition    1000 - 30 - 50 flop setup                       920 ps         876 ps
 input register
+input register valid to root    1000 - 30 - 100 flop out - 40 gate setup - 390  440 ps         419 ps
+gate enable                     clock offset
 =============================== =============================================== ============== ==========
+
+The root gate path loses the clock offset between the valid flops on the
+ungated branch and the root gate, which sits at the start of the tree. In run
+P5 the clock reached the ungated timer flop at 344 ps early and 390 ps late at
+SS, and we take the whole 390 ps because the root gate's own arrival is not
+reported. Sign-off's
+clock gating check on the routed partition covers the path.
 
 The first path is shared between the top (a port buffer and at most 20 um of
 wire in the channel) and the partition (the address select for sweep, BIST and

@@ -391,4 +391,9 @@ module ccu_fence
   a_rebase_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rebase |-> (tag_idle && !sweep_running));
 
+  // An ACQUIRE answers at the end of a sweep that started after its advance,
+  // its own or a rollover's.
+  a_acquire_after_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($rose(f_respond) && f_acquire) |-> $past(sw_end && sw_served_acquire));
+
 endmodule

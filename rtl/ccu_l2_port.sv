@@ -222,9 +222,10 @@ module ccu_l2_port
     end
   end
 
-  // The beat carries pts as it stood one cycle before the transfer, from a
-  // register of its own so that the port sees no other load.
-  always_ff @(posedge out_clk) begin
+  // The beat carries pts from the cycle in which it is loaded, and keeps it
+  // until the transfer like every other field. A stale ts only shortens a
+  // lease or gives a write an earlier lower bound, both of which are safe.
+  always_ff @(posedge field_clk) begin
     if (!rst_n) begin
       l2_req_ts <= '0;
     end else begin
@@ -233,5 +234,9 @@ module ccu_l2_port
   end
 
   assign busy = l2_req_valid | in_valid;
+
+  a_fields_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (l2_req_valid && !l2_req_ready) |=> $stable({l2_req_op, l2_req_id, l2_req_addr, l2_req_beat, l2_req_last,
+                                                 l2_req_data, l2_req_strb, l2_req_ts, l2_req_wts}));
 
 endmodule

@@ -166,7 +166,13 @@ module ccu_wcb
   logic                   eng_last;
   logic                   eng_pick;
   logic [3:0]             pick_idx;
+  logic [3:0]             turn;
+  logic [WCB_ENTRIES-1:0] due;
+  logic [WCB_ENTRIES-1:0] due_ahead;
   logic                   pick_any;
+  logic                   pick_ahead;
+  logic [3:0]             ahead_idx;
+  logic [3:0]             first_idx;
   logic                   rd_pending;
   logic [1:0]             rd_word;
   logic [3:0]             rd_entry;
@@ -562,20 +568,40 @@ module ccu_wcb
     // visible for one cycle after its WACK
     a_ack_visible : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
       (wack && wack_id == 4'(g)) |=> occupied[g]);
+
+    // no start passes over a due entry in the turn
+    a_drain_in_turn : assert property (@(posedge gclk) disable iff (rst_n !== 1'b1)
+      (eng_pick && open_entry[g] && drain_q) |-> (4'(pick_idx - turn) <= 4'(4'(g) - turn)));
   end
 
   // ------------------------------------------------------------------
   // drain engine: one word read a cycle, four words to a beat
+  // Due entries are taken in turn from the one after the last taken, so a
+  // stream of younger entries at low indices cannot hold one back. The
+  // lowest due entry at or above the turn goes first, else the lowest of all.
   always_comb begin
-    pick_any = 1'b0;
-    pick_idx = '0;
+    for (int e = 0; e < WCB_ENTRIES; e++) begin
+      due[e] = open_entry[e] & drain[e];
+      due_ahead[e] = due[e] & (4'(e) >= turn);
+    end
+  end
+
+  always_comb begin
+    ahead_idx = '0;
+    first_idx = '0;
     for (int e = WCB_ENTRIES - 1; e >= 0; e--) begin
-      if (open_entry[e] && drain[e]) begin
-        pick_any = 1'b1;
-        pick_idx = 4'(e);
+      if (due_ahead[e]) begin
+        ahead_idx = 4'(e);
+      end
+      if (due[e]) begin
+        first_idx = 4'(e);
       end
     end
   end
+
+  assign pick_any = |due;
+  assign pick_ahead = |due_ahead;
+  assign pick_idx = pick_ahead ? ahead_idx : first_idx;
 
   // Halves are chosen one cycle after the pick, so that a word merged in
   // the pick cycle is in the mask.
@@ -615,6 +641,7 @@ module ccu_wcb
       eng_busy <= 1'b0;
       eng_start <= 1'b0;
       eng_entry <= '0;
+      turn <= '0;
       eng_half <= 1'b0;
       eng_two <= 1'b0;
       eng_word <= '0;
@@ -653,6 +680,7 @@ module ccu_wcb
         eng_start <= 1'b1;
         eng_entry <= pick_idx;
         eng_word <= '0;
+        turn <= pick_idx + 4'd1;
       end
       // the beat takes its entry and half with its first word
       if (rd_pending) begin
