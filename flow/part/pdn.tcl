@@ -17,7 +17,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros
+# Tag macros
+# A tag macro draws 2.5 mW from a footprint of 8.4 x 28 um, and with the banks'
+# straps its supply had the worst static drop of the partition (0.48% of VDD in
+# run P7). Its straps are three times as wide, so each crossing with a supply bar
+# or an M6 strap takes more cuts and the M5 run to the nearest M6 strap is shorter
+# in resistance.
+define_pdn_grid -name tag_macros -voltage_domains CORE -macro -cells $tag_macro \
+    -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid tag_macros -layer M5 -width $tag_m5_width -spacing $tag_m5_spacing \
+    -pitch $tag_m5_pitch -offset $macro_m5_offset
+add_pdn_connect -grid tag_macros -layers {M4 M5}
+add_pdn_connect -grid tag_macros -layers {M5 M6}
+
+# Other macros
 # Each macro gets M5 straps of its own at a fifth of the core pitch, which drop
 # onto its M4 supply bars and rise to the core's M6 straps. With the core's M5
 # straps alone a tag macro was crossed only once or twice, and the worst static

@@ -34,6 +34,10 @@ set m6_spacing 0.096
 set m6_pitch 5.4
 set macro_m5_pitch 1.08
 set macro_m5_offset 3.0
+set tag_macro fakeregfile_64x64
+set tag_m5_width 0.312
+set tag_m5_spacing 0.144
+set tag_m5_pitch 1.08
 
 # Scan
 set scan_pairs {
