@@ -71,12 +71,6 @@ stage = "layout"
 reason = "every flop is swapped to its scan twin after the floorplan and the chains are stitched after the first global placement; the RTL only declares the scan ports"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports bypass their synchronizers and the tester holds them steady while it shifts"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
