@@ -5,6 +5,7 @@ BUILD := build
 
 include tools/tools.mk
 include tools/top.mk
+include tools/scan.mk
 include scripts/floorplan.mk
 -include mk/model.mk
 
