@@ -7,6 +7,8 @@ include tools/tools.mk
 include tools/top.mk
 include tools/scan.mk
 include scripts/floorplan.mk
+include scripts/checks/checks.mk
+include tools/checks.mk
 -include mk/model.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures

@@ -9,6 +9,8 @@ from collections import defaultdict
 # Targets of the plan
 PART_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 3.0
+PART_ASPECT = 1.5
+ASPECT_TOLERANCE = 0.01
 MACRO_HALO = 2.0
 BANK_PAIR_GAP = 19.0
 BANK_GAP_TOLERANCE = 0.5
@@ -418,6 +420,16 @@ def check_utilization(level, design, masters, failures):
     if level == "part" and abs(utilization - PART_UTILIZATION) > UTILIZATION_TOLERANCE:
         failures.fail("utilization", f"{utilization:.1f}% against {PART_UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
     failures.note("utilization", f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
+
+    # The partition's core is 3:2, long side along x, to within the row and site grid.
+    die = design["die"]
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect = width / height
+    if level == "part" and abs(aspect / PART_ASPECT - 1.0) > ASPECT_TOLERANCE:
+        failures.fail("outline", f"the core is {width:.2f} x {height:.2f} um, {aspect:.3f} to 1 rather than 3:2")
+    failures.note("outline", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um "
+                  f"({(die[2] - die[0]) * (die[3] - die[1]) / 1e6:.4f} mm2), core {aspect:.3f} to 1")
 
 
 def check_taps(design, masters, failures):

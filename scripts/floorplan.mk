@@ -1,4 +1,4 @@
-# Floorplan and scan target checks of the placed partition and group top
+# Floorplan and scan target checks of the placed and final partition and group top
 
 # Keep the includer's default goal
 FLOORPLAN_MK_GOAL := $(.DEFAULT_GOAL)
@@ -16,7 +16,12 @@ CHECK_MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfil
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py
 BAD_CASE := tests/cases/floorplan_bad_top
 
+CHECK_PART_DEF ?= $(PART_DIR)/12_final.def
+CHECK_TOP_DEF ?= $(TOP_DIR)/11_final.def
+CHECK_PART_LEF ?= $(PART_DIR)/views/ccu_part.lef
+
 .PHONY: check-floorplan-part check-floorplan-top check-floorplan-bad
+.PHONY: check-floorplan-part-final check-floorplan-top-final check-floorplan-part-bad
 
 check-floorplan-part: $(PART_DIR)/8_placed.def
 	$(CHECK_FLOORPLAN) --level part --def $< $(foreach lef,$(CHECK_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) \
@@ -24,6 +29,18 @@ check-floorplan-part: $(PART_DIR)/8_placed.def
 
 check-floorplan-top: $(TOP_DIR)/7_place.def $(ABSTRACT_DIR)/ccu_part.lef
 	$(CHECK_FLOORPLAN) --level top --def $< $(foreach lef,$(CHECK_LEFS) $(ABSTRACT_DIR)/ccu_part.lef,--lef $(lef)) \
+	  --settings flow/top/read_design.tcl
+
+# Final layouts
+# They are named as files to read, not as prerequisites, so that a check never starts
+# the place-and-route stages; a missing file fails the check.
+check-floorplan-part-final:
+	$(CHECK_FLOORPLAN) --level part --def $(CHECK_PART_DEF) \
+	  $(foreach lef,$(CHECK_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) \
+	  --settings flow/part/settings.tcl --settings flow/part/load.tcl
+
+check-floorplan-top-final:
+	$(CHECK_FLOORPLAN) --level top --def $(CHECK_TOP_DEF) $(foreach lef,$(CHECK_LEFS) $(CHECK_PART_LEF),--lef $(lef)) \
 	  --settings flow/top/read_design.tcl
 
 # The bad case must fail with each fault that it holds: a wrong orientation, a wide channel,
@@ -37,5 +54,18 @@ check-floorplan-bad:
 	@grep -v -x -F -f $(BUILD)/floorplan_bad.txt $(BAD_CASE)/expected.txt \
 	  && { echo "the check missed the faults above"; exit 1; } \
 	  || echo "the floorplan check fails the bad case on every fault, as it must"
+
+# The partition's bad case is 2:1 at almost no utilization, with its pins on the wrong edges.
+BAD_PART_CASE := tests/cases/checks_floorplan_part
+
+check-floorplan-part-bad:
+	@mkdir -p $(BUILD)/checks
+	$(CHECK_FLOORPLAN) --level part --def $(BAD_PART_CASE)/ccu_part.def \
+	  $(foreach lef,$(CHECK_LEFS) $(CHECK_MACRO_LEFS),--lef $(lef)) \
+	  --settings flow/part/settings.tcl --settings flow/part/load.tcl > $(BUILD)/checks/floorplan_part_bad.txt; test $$? -eq 1
+	@cat $(BUILD)/checks/floorplan_part_bad.txt
+	@grep -v -x -F -f $(BUILD)/checks/floorplan_part_bad.txt $(BAD_PART_CASE)/expected.txt \
+	  && { echo "the check missed the faults above"; exit 1; } \
+	  || echo "the floorplan check fails the partition's bad case on every fault, as it must"
 
 .DEFAULT_GOAL := $(FLOORPLAN_MK_GOAL)

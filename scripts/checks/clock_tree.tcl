@@ -1,0 +1,232 @@
+# Insertion delay and skew of each clock tree, against the offsets that the budgets assume
+
+source [file join [file dirname [info script]] inputs.tcl]
+require_env {CLOCK_LEVEL CHECK_NAME}
+set level $::env(CLOCK_LEVEL)
+set check $::env(CHECK_NAME)
+
+# Design
+if {$level eq "group"} {
+    source [file join [file dirname [info script]] read_group.tcl]
+} elseif {$level in {part top}} {
+    require_env {CLOCK_LEFS CLOCK_LIBS CLOCK_TOP CLOCK_NETLIST CLOCK_SPEF CLOCK_SDC REPORTS}
+    require_files [list {*}$::env(CLOCK_LEFS) {*}$::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) \
+        $::env(CLOCK_SDC)]
+    file mkdir $::env(REPORTS)
+    foreach lef $::env(CLOCK_LEFS) {
+        read_lef [input_file $lef]
+    }
+    foreach lib $::env(CLOCK_LIBS) {
+        read_liberty [input_file $lib]
+    }
+    read_verilog [input_file $::env(CLOCK_NETLIST)]
+    link_design $::env(CLOCK_TOP)
+    read_spef [input_file $::env(CLOCK_SPEF)]
+    set ::clock_tree_built 1
+    read_sdc [input_file $::env(CLOCK_SDC)]
+    set_propagated_clock [all_clocks]
+
+    # Read again so that the SDC's port loads are timed.
+    read_spef $::env(CLOCK_SPEF)
+    source [file join [file dirname [info script]] annotation.tcl]
+} else {
+    error "CLOCK_LEVEL is $level, not part, top or group"
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A pin's latency is the middle of its early and late arrival, so the derates cancel.
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+        error "[get_full_name $pin] has no clock arrival"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Latency of each clock pin
+# Clock gates are no sinks. Memories and hardened partitions count apart from the
+# registers, and at the top each partition's clock pin is a group of its own.
+set part_module [expr {[info exists ::env(CLOCK_PART)] ? $::env(CLOCK_PART) : "ccu_part"}]
+set latencies [dict create]
+set several_clocks 0
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        incr several_clocks
+        continue
+    }
+    set name [get_full_name $pin]
+    set kind [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? "macros" : "registers"}]
+    set group [expr {$level eq "part" ? "part" : "top"}]
+    if {$level eq "top" && [get_property $cell ref_name] eq $part_module} {
+        set kind "pin"
+        set group [get_name $cell]
+    }
+    if {$level eq "group" && [regexp {^([^/]+)/} $name -> instance] && $instance in $part_instances} {
+        set group $instance
+    }
+    dict lappend latencies [list [get_name $clocks] $kind $group] [latency $pin]
+}
+if {![dict size $latencies]} {
+    error "no register has a clock"
+}
+
+# Table
+set faults {}
+if {[llength $unannotated]} {
+    lappend faults "[llength $unannotated] loaded nets have no parasitics, such as the one driven by [lindex $unannotated 0]"
+}
+if {$several_clocks} {
+    lappend faults "$several_clocks clock pins see more than one clock"
+}
+set report [file join $::env(REPORTS) $check.txt]
+set stream [open $report w]
+puts $stream [format "%-10s %-10s %-8s %7s %8s %8s %8s %8s" clock sinks group count min mean max skew]
+foreach key [lsort [dict keys $latencies]] {
+    lassign $key clock kind group
+    set values [dict get $latencies $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $stream [format "%-10s %-10s %-8s %7d %8.1f %8.1f %8.1f %8.1f" $clock $kind $group \
+        [llength $values] $low [mean $values] $high [expr {$high - $low}]]
+}
+puts $stream ""
+
+proc register_mean {latencies clock group} {
+    if {![dict exists $latencies [list $clock registers $group]]} {
+        error "$group has no $clock registers"
+    }
+    return [mean [dict get $latencies [list $clock registers $group]]]
+}
+
+# Root gate against the registers
+# The enable path from the valid flops of the ungated branch to the root gate is
+# budgeted with 390 ps between the gate's clock and the latest register clock, so
+# the latest clk_core register of the partition is held to that.
+set root_offset_limit 390.0
+if {$level eq "part"} {
+    require_env {CLOCK_ROOT_GATE}
+    set gates [get_cells -quiet -hierarchical $::env(CLOCK_ROOT_GATE) -filter "is_clock_gate == true"]
+    if {[llength $gates] != 1} {
+        error "$::env(CLOCK_ROOT_GATE) matches [llength $gates] clock gates, not one"
+    }
+    if {![dict exists $latencies [list clk_core registers part]]} {
+        error "part has no clk_core registers"
+    }
+    set gate_pin [get_pins -of_objects $gates -filter "is_clock == true && direction == input"]
+    set gate_latency [latency [lindex $gate_pin 0]]
+    set latest [tcl::mathfunc::max {*}[dict get $latencies [list clk_core registers part]]]
+    set offset [expr {$latest - $gate_latency}]
+    puts $stream [format "clk_core   root gate %s at %.1f ps, latest register %.1f ps later" \
+        [get_full_name $gates] $gate_latency $offset]
+    if {$offset > $root_offset_limit} {
+        lappend faults [format "clk_core: the latest register is %.1f ps after the root gate, over %.0f" \
+            $offset $root_offset_limit]
+    }
+}
+
+# Partitions against the top
+# The partition's cluster budget leaves 30 ps between the top's clock reference (the
+# mean arrival at its registers) and the partition's registers. Alone, the top sees
+# each partition at its clock pin, and the partition's timing view gives the rest as
+# its clock tree path.
+set offset_limit 30.0
+set offset_clock clk_core
+
+# Clock tree path of a timing view's clock pin, at the slew that the pin sees
+# The tables depend on the input slew alone, and are read between their points.
+proc view_tree_path {path pin_name pin} {
+    set stream [open [input_file $path]]
+    set text [read $stream]
+    close $stream
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        error "$path has no pin $pin_name"
+    }
+    set end [string first "\n    pin(" $text [expr {$start + 1}]]
+    set block [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set found {}
+    foreach side {min max} {
+        set at [string first "timing_type : ${side}_clock_tree_path;" $block]
+        if {$at < 0 || ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} [string range $block $at end] \
+                -> template values]} {
+            error "$path gives $pin_name no ${side}_clock_tree_path"
+        }
+        set values [split [string map {" " ""} $values] ,]
+        if {$template eq "scalar"} {
+            lappend found [lindex $values 0]
+            continue
+        }
+        set pattern {lu_table_template\(NAME\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}
+        if {![regexp [string map [list NAME $template] $pattern] $text -> points]} {
+            error "$path: template $template is not a table of input slew"
+        }
+        set points [split [string map {" " ""} $points] ,]
+        set slew [get_property $pin slew_${side}_rise]
+        set index 0
+        while {$index < [llength $points] - 2 && $slew > [lindex $points [expr {$index + 1}]]} {
+            incr index
+        }
+        lassign [lrange $points $index [expr {$index + 1}]] x0 x1
+        lassign [lrange $values $index [expr {$index + 1}]] y0 y1
+        lappend found [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
+    }
+    return [mean $found]
+}
+
+if {$level in {top group}} {
+    set reference [register_mean $latencies $offset_clock top]
+    if {$level eq "top"} {
+        require_env {CLOCK_PART_VIEW_LIB}
+        set instances {}
+        foreach key [dict keys $latencies] {
+            lassign $key clock kind group
+            if {$clock eq $offset_clock && $kind eq "pin"} {
+                lappend instances $group
+            }
+        }
+        set instances [lsort -dictionary $instances]
+    } else {
+        set instances $part_instances
+    }
+    if {![llength $instances]} {
+        error "no partition clock pin sees $offset_clock"
+    }
+    foreach instance $instances {
+        if {$level eq "top"} {
+            set arrival [mean [dict get $latencies [list $offset_clock pin $instance]]]
+            set inside [view_tree_path $::env(CLOCK_PART_VIEW_LIB) $offset_clock [get_pins $instance/$offset_clock]]
+            set offset [expr {$arrival + $inside - $reference}]
+            puts $stream [format "%-10s %-8s pin at %.1f ps, the view's clock tree path %.1f ps" \
+                $offset_clock $instance $arrival $inside]
+        } else {
+            set offset [expr {[register_mean $latencies $offset_clock $instance] - $reference}]
+        }
+        puts $stream [format "%-10s offset of %-8s %+7.1f ps against the top's mean %.1f ps" \
+            $offset_clock $instance $offset $reference]
+        if {abs($offset) > $offset_limit} {
+            lappend faults [format "%s: %s registers sit %+.1f ps from the top's mean, over %.0f" \
+                $offset_clock $instance $offset $offset_limit]
+        }
+    }
+}
+close $stream
+
+set stream [open $report]
+puts [read $stream]
+close $stream
+foreach fault $faults {
+    puts "FAULT: $fault"
+}
+if {[llength $faults]} {
+    error "$check: [llength $faults] faults"
+}
+puts "$check passes"
