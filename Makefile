@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 
 include tools/tools.mk
+include tools/power.mk
 include tools/top.mk
 include tools/scan.mk
 include scripts/floorplan.mk
