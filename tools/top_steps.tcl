@@ -1,0 +1,15 @@
+# laypnr settings and steps that the top's stages call by name, from the clock tree on
+
+# The repair buffers every net that runs over a hardened block against crosstalk,
+# which no limit asks for. At the top that was 16,669 buffers on 17,025 nets, which
+# the spine could not route, so those cures are turned off.
+proc tool_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# The tree is built on estimated clock wires. On the global routes its top registers
+# came 150 ps later and spread over 100 ps, so the tree is evened out on those routes
+# within the same skew bound as at its build.
+proc tool_even_tree {} {
+  repair_clock_tree -max_skew 25
+}
