@@ -69,9 +69,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 # Resets
 # Both reset ports are asynchronous and reach only the first stages of the reset
 # synchronizers. Each is launched with its own clock so that the path is timed, and
-# gets a bound of one core period and no hold check in place of the cycle.
-set_input_delay {*}$core_clock 0 [get_ports rst_core_n]
-set_input_delay {*}$ring_clock 0 [get_ports rst_ring_n]
+# gets a bound of one core period and no hold check in place of the cycle. They are
+# launched at the clock edge itself and not at the registers' mean arrival, because
+# the bound ignores clock latency at the capture end only, and the top's tree, which
+# waits for the partitions' own, is most of a period long.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

@@ -46,21 +46,32 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 
-# Functional ports and resets
+# Functional ports
 # The tester holds them steady while it shifts. They keep quarter-period budgets on
 # their own clock, so that every path out of a flop stays timed.
-set core_inputs [get_ports -filter "direction == input" {cl*_req_* cl*_rsp_* l2s* rst_core_n}]
+set core_inputs [get_ports -filter "direction == input" {cl*_req_* cl*_rsp_* l2s*}]
 set core_outputs [get_ports -filter "direction == output" {cl*_req_* cl*_rsp_* l2s*}]
 set_input_delay {*}$core_clock -max 5000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
-set ring_inputs [get_ports -filter "direction == input" {ring_* rst_ring_n}]
+set ring_inputs [get_ports -filter "direction == input" {ring_*}]
 set ring_outputs [get_ports -filter "direction == output" {ring_*}]
 set_input_delay {*}$ring_clock -max 5000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 5000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Resets
+# The tester holds both resets steady while it shifts, so here they are
+# asynchronous inputs, as at the partitions. rst_core_n also reaches each ring
+# node's copy of the core reset in clk_ring, which the crossing bound below would
+# otherwise take. Each is launched at its clock's edge and bounded by a quarter of
+# the shift period, with no hold check.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # No chain crosses between the domains. The functional crossings keep the bound and

@@ -1,7 +1,12 @@
 # ccu_top: implementation keys, included by the top's sign-off configuration
 
+# The bumps' feed points on the M9 straps are written by the power grid stage.
+include = ["build/ccu_top/power_sources.toml"]
+
 [files]
 synth = "build/ccu_top/1_synth.v"
+def = "build/ccu_top/11_final.def"
+gds = "build/ccu_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,17 +32,15 @@ stage = "layout"
 reason = "the top's own flops join the partitions' chains at stitching; the RTL only chains the partitions' scan ports"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports bypass their synchronizers and the tester holds them steady while it shifts"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each synchronized by two flops in its own clock domain at the top and in every partition"
 
-# The partition is hardened once and placed eight times; its views come from its own run.
+# The partition is hardened once and placed eight times; its views come from its own
+# routed database, each corner's timing view from a session of its own.
 [[macro]]
 name = "ccu_part"
+lef = "build/ccu_part/views/ccu_part.lef"
+gds = "build/ccu_part/final.gds"
+lib = { SS = "build/ccu_part/views/ccu_part_SS.lib", TT = "build/ccu_part/views/ccu_part_TT.lib", FF = "build/ccu_part/views/ccu_part_FF.lib" }

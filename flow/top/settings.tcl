@@ -1,0 +1,32 @@
+# Group top settings for the stages from the clock tree on
+
+# Clock tree
+# Tree wires are estimated on M5, as in the partition, and routed on M4 to M7. The
+# tree is built of SLVT buffers, since the top's registers wait for the partitions'
+# own insertion delay behind a trunk across the die, and every picosecond of latency
+# adds derate between launch and capture.
+set clock_wire_layer M5
+set clock_route_layers M4-M7
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set partition_clock_buffer BUFx4_ASAP7_75t_L
+set partition_clock_stages 2
+
+# Timing repair after the tree, in ps and percent
+# Hold is repaired on global routes, where the SDC's 10 ps of uncertainty already
+# stands, so the margin is small. The buffer share is high because every cluster
+# response bit leaves a partition straight for its port and needs padding there.
+set setup_margin 20
+set slew_margin 10
+set hold_margin 5
+set hold_buffer_share 50
+
+# Routing
+# Signals stay on M7 and below, under the power-only M8 and M9.
+set signal_layers M2-M7
+set route_bottom_layer M2
+set route_top_layer M7
+set route_layer_adjustment 0.10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
