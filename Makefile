@@ -13,12 +13,13 @@ include tools/checks.mk
 -include mk/model.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
+.PHONY: signoff signoff-part signoff-top
 
 all: part-place top-place
 
 # Sign-off groups that CI runs
 # Each run gets its own folder, since a run empties the folder that it writes.
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,mutants,coverage
 
 bench-top:
 	signoff run signoff/ccu_top.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci_top
@@ -37,6 +38,21 @@ refmodel-check:
 
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off
+# Both levels are built to GDS and run whole, the partition into sign-off's own
+# folder, where the top's run looks for its verdict. The project's own checks
+# follow on the same layouts.
+OWN_CHECKS := own-checks scan-shift xcheck power
+
+signoff:
+	OWN_CHECKS="$(OWN_CHECKS)" bash scripts/signoff.sh
+
+signoff-part: $(PART_DIR)/final.gds
+	signoff run signoff/ccu_part.toml
+
+signoff-top: $(TOP_DIR)/final.gds part-views
+	signoff run signoff/ccu_top.toml
 
 # Layout pictures, drawn by OpenROAD's viewer without a display; the viewer leaves out
 # cells narrower than a pixel, so the picture is drawn wide and its colours reduced.
