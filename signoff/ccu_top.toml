@@ -1,5 +1,7 @@
 include = ["signoff/ccu_top.limits.toml", "signoff/ccu_top.flow.toml"]
 design = "design.json"
+# The top holds eight partitions and a 400 MB GDS; every tool gets three times its time.
+patience = 3
 
 [[macro]]
 name = "fakeram_256x128"
