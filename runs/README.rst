@@ -24,11 +24,20 @@ P5     b5bc513 ccu_part routed, GDS,         +58.7    0        +8.8     none    
                         sign-off
 P6     b5bc513 ccu_part routed, GDS, whole   +44.7    0        +11.0    none         0     56,455 placed     56.4% of
        (draft)          sign-off                                                                             204.9 x 137.4 um
+P7     e37ea31 ccu_part routed, GDS, drop    --       --       --       none         0     43,679 synth      --
+       (draft)          only (``--only ir``)
+P8     4fbf51c ccu_part routed, GDS, whole   +62.4    0        +11.8    none         0     43,679 synth,     56.7% of
+                        sign-off, PASS                                                     57,113 placed     204.93 x 137.43 um
 T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
 T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
 T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
 T4     c332bb0 ccu_top  detailed placement   +39.0    0        --       none         --    18,127 synth      73.2% of
                                                                                                              868.1 x 363.2 um
+T5     5c79b1a ccu_top  routed, GDS, slack   -27.9    -432     -46.0    2,313 edges  0     --                74% of
+       (draft)          sign-off                                        over adj.                            868.5 x 363.4 um
+T6     ba4fcde ccu_top  routed, GDS, slack   -15.1    -22      -47.2    872 edges    0     18,135 synth,     74% of
+       (draft)          sign-off; whole                                 over adj.                            868.5 x 363.4 um
+                        run on 5feec7f                                                     52,235 routed
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -36,7 +45,11 @@ of commit b5bc513 while it was being written: P5 before the macro straps and
 the slew repair of the test controls, P6 with an earlier draft of the shift
 constraints (its shift-mode slack was rerun alone on the final ones). Synthesis counts leave out
 macros and the partition black box. P1 ran on the partition RTL before its first
-commit, and its database was not kept.
+commit, and its database was not kept. P7 ran on the RTL of 5c79b1a before its
+commit. T5 and T6 ran with the top's clock tree and routing scripts before their
+commit in d67ed6c, and T6's layout is the one that the whole top run of 5feec7f
+judged. From P8 on, the whole runs are made from a clean work tree of the named
+commit, and ``signoff.csv`` holds their figures.
 
 Records:
 
@@ -44,6 +57,12 @@ Records:
 * ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
 * ``part_route.rst``: P5 and P6, the partition's clock tree, routing, GDS and first sign-off runs
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
+* ``part_signoff.rst``: P7 and P8, the drop at the tag macros and the first passing sign-off
+* ``top_route.rst``: T5 and T6, the top's clock tree, routing, GDS and views
+* ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
+  project's own checks on the final netlists and layouts
+* ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
+* ``excerpts/``: the verdict lines of each whole sign-off run
 
 The pictures ``ccu_part_placed.png`` and ``ccu_top_placed.png`` are from P4 and T4
 (``make pictures``).

@@ -1,0 +1,85 @@
+Partition: drop at the tag macros and the first passing sign-off (P7, P8)
+=========================================================================
+
+P7 was a drop-only run (``--only ir``) on the partition built from commit
+e37ea31 with the RTL changes of 5c79b1a in the tree. P8 is the whole sign-off
+run with ``--record`` on commit 4fbf51c, made from a clean work tree of that
+commit with the layout rebuilt by ``make part-gds`` (synthesis to GDS, about
+four minutes at eight threads).
+
+Drop at the tag macros
+----------------------
+
+In P6 and P7 the worst static drop sat on the four tag macros, with the same
+figure at each, while no standard cell came above 2.3 mV::
+
+    fail drop/VDD: 0.48471 % (at most 0.4), 3.39 mV at u_tag_array.u_way0.u_rf (78.006, 102.696)
+    fail drop/VSS: 0.44543 % (at most 0.4), 3.12 mV at u_tag_array.u_way0.u_rf (78.006, 102.696)
+
+A tag macro draws 2.5 mW on a footprint of 8.4 x 28 um. Its current reaches
+the M6 straps, which are the partition's supply pins, only through the macro
+grid's M5 straps, 0.12 um wide, and sign-off takes M5 at 0.463 ohm a square,
+so a micron of such a strap is almost 4 ohms. The banks draw more but spread
+it over many more strap crossings. We gave the tag macros a macro grid of their
+own with M5 straps of 0.312 um at the same 1.08 um pitch. A wider strap is not
+a legal M5 width at that pitch, and a tighter pitch broke the layer's minimum.
+
+We compared the two grids in the router's own drop analysis with only the
+macros' power set (the figures of the specification times 1.25), on the power
+grid stage's database:
+
+============================ ============ ============
+grid over the tag macros     worst drop   of 0.7 V
+============================ ============ ============
+0.12 um M5 straps (P6, P7)   3.28 mV      0.47%
+0.312 um M5 straps (P8)      2.51 mV      0.36%
+============================ ============ ============
+
+Sign-off on the routed partition then gave::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD: 0.35529 % (at most 0.4), 2.49 mV at clkbuf_leaf_23_clk_core (91.746, 85.59)
+    drop/VSS: 0.28114 % (at most 0.4), 1.97 mV at clkbuf_leaf_15_clk_core (112.374, 85.86)
+
+The worst point is now a leaf clock buffer in the middle of the core, and the
+tag macros are no longer in the first rows of the drop list. The margin is
+0.045 points.
+
+Other changes since P6
+----------------------
+
+* The scan stitch removes the buffered tie-off of each scan output, so the
+  netlist gives each ``scan_out`` one driver (structure passes).
+* The ring error flag joins the read data in the qualified crossing, and the
+  reset entry for the shift mode is gone, since sign-off does not search that
+  mode for crossings.
+* The bench holds the power-up resets for four ring cycles. All 24 gate-level
+  runs failed before from random start states, because the ring reset lasted
+  two ring cycles.
+* The RTL holds every L2 request field from valid to the transfer and drains
+  due buffer entries in turn (commit 5c79b1a).
+
+Result
+------
+
+``SIGNOFF PASS ccu_part: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. The excerpt is in ``excerpts/p8_ccu_part_signoff.txt``.
+
+====================================== =================== ===================
+figure                                 P6 (b5bc513)        P8 (4fbf51c)
+====================================== =================== ===================
+setup at SS, functional                +44.7 ps            +62.4 ps
+hold, worst corner                     +11.0 ps            +11.8 ps (FF)
+static drop, VDD                       0.47%               0.355%
+power in the workload run (TT)         73.7 mW             70.5 mW
+synthesized cells                      43,431              43,679
+die                                    204.9 x 137.4 um    204.93 x 137.43 um
+gate-level runs passing                0 of 24             24 of 24
+mutants, all and control               28/30, --           28/30, 16/20
+coverage, lines and branches           --                  99.7%, 98.8%
+verdict                                FAIL                PASS
+====================================== =================== ===================
+
+The macros' timing and power views are typical only and estimates, as
+sign-off notes. The deck ran on 59 of the die's 294 windows, and 28,470
+markers in 13 rules that stock blocks break too were not judged.
