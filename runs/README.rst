@@ -34,9 +34,9 @@ T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none    
 T4     c332bb0 ccu_top  detailed placement   +39.0    0        --       none         --    18,127 synth      73.2% of
                                                                                                              868.1 x 363.2 um
 T5     5c79b1a ccu_top  routed, GDS, slack   -27.9    -432     -46.0    2,313 edges  0     --                74% of
-       (draft)          sign-off                                        over adj.                            868.5 x 363.4 um
+       (draft)          sign-off                                        over adj.                            868.1 x 363.2 um
 T6     ba4fcde ccu_top  routed, GDS, slack   -15.1    -22      -47.2    872 edges    0     18,135 synth,     74% of
-       (draft)          sign-off; whole                                 over adj.                            868.5 x 363.4 um
+       (draft)          sign-off; whole                                 over adj.                            868.1 x 363.2 um
                         run on 5feec7f                                                     52,235 routed
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 

@@ -116,7 +116,7 @@ T6    sign-off         -15.1     -21.9     -47.2     --                   --    
                                            func)
 ===== ================ ========= ========= ========= ==================== ===== ==================
 
-Area is the cell area of the whole die (868.5 x 363.4 um), partitions included. Hold
+Area is the cell area of the whole die (868.1 x 363.2 um), partitions included. Hold
 repair at global routing added 28,858 buffers in T5 and 18,322 in T6. The final
 netlist of T6 holds 19,167 hold buffers among 52,235 cells, counting each partition
 as one. The electrical group passed in both runs (13 of 13 items).
