@@ -910,7 +910,10 @@ computes full, partial and idle power and both ratios from the activity of the
 workload, two_active and idle runs.
 
 Mutants run in CI once the testbench passes, and a surviving mutant gets a
-better test. Coverage is collected from RTL freeze on. On the netlist we run
+better test. Coverage is collected from RTL freeze on. The RTL froze at commit
+5c79b1a, after the changes of the third review. From there on it changes only
+for a failing test, a sign-off report or a review finding, named in the commit
+that makes the change. On the netlist we run
 BIST over the ring, a short four-state simulation in which no control output is
 unknown after reset, the core reset run with every flop and memory starting at
 all ones, and a scan shift simulation through every chain.
@@ -926,5 +929,5 @@ Known weaknesses of the testbench:
 * the share of a saturated link per partition is not measured, and leases
   clipped at the end of the 16-bit window are reached only by a few directed
   cases;
-* of the runs, only litmus, ring_reset and core_reset have been run in the
-  four-state simulator; the others run in Verilator.
+* of the runs, only litmus, workload, ring_reset and core_reset have been run
+  in the four-state simulator; the others run in Verilator.
