@@ -24,7 +24,7 @@ ID_VALUE = 0x0CC0_0001
 P_END, P_LOAD, P_STORE, P_RELEASE, P_ACQUIRE, P_POLL, P_ARG, P_WAIT = range(8)
 P_LOOP, P_ENDLOOP, P_BARRIER, P_MARK, P_RESUME = range(8, 13)
 F_ALT, F_MUST_GET, F_ONE_FETCH, F_ACQ_IN_FLIGHT, F_DRAIN, F_MUST_HIT = (1 << n for n in range(6))
-MARK_COUNT_START, MARK_COUNT_STOP, MARK_FULL_START, MARK_FULL_STOP = 1, 2, 3, 4
+MARK_COUNT_START, MARK_COUNT_STOP, MARK_FULL_START, MARK_FULL_STOP, MARK_CASE = 1, 2, 3, 4, 5
 
 # configuration words
 C_T0_SLICE0, C_T0_SLICE1, C_LEASE0 = 0, 1, 2
@@ -33,8 +33,9 @@ C_L2_STALL_PCT, C_CL_STALL_PCT, C_ADVANCE_PERIOD, C_DRAIN_LIMIT = 9, 10, 11, 12
 C_SCENARIO, C_EVENT_BARRIER, C_EVENT_DELAY, C_EVENT_LENGTH, C_WATCHDOG = 13, 14, 15, 16, 17
 C_START, C_WINDOW, C_SEED, C_EXACT_RENEW, C_LEASE4, C_WORDS = 18, 26, 27, 28, 32, 40
 C_HOLD_DELAY, C_STALL_LENGTH = 29, 30
-C_STEER_WACK, C_STEER_FILL_WTS, C_STEER_FILL_RTS = 36, 37, 38
+C_STEER_WACK, C_STEER_FILL_WTS, C_STEER_FILL_RTS, C_RING_HOLD = 36, 37, 38, 39
 S_CORE_RESET, S_RING_RESET, S_BIST, S_IDLE, S_ROLLOVER, S_REGISTERS, S_BIST_BUSY, S_RING_ABORT = (1 << n for n in range(8))
+S_SHORT_RESET, S_BIST_FAULT = 1 << 8, 1 << 9
 UNSET = 0xFFFF_FFFF
 
 # Address regions (addr[34:32]) set the lease in the bench's L2 models: private
@@ -253,6 +254,8 @@ class Partition:
         return bytes(data[32 * half:32 * half + 32]), False
 
     def store(self, addr, data, strb, now):
+        if strb == 0:
+            return
         line = line_of(addr)
         half = (addr >> 5) & 1
         if line not in self.wcb:
@@ -632,7 +635,7 @@ def full_load_body(program, c, hot, write_lines, miss_even, miss_odd, iterations
 
 def build_workload(name="workload", active=range(8), hit_loops=100, store_lines=32, full_loops=8):
     case = Case(name, seed=11)
-    case.set(C_WINDOW, 3 if name == "workload" else 2)
+    case.set(C_WINDOW, 7 if name == "workload" else 2)
     case.set(C_LATENCY_MIN, 16)
     case.set(C_LATENCY_MAX, 24)
     case.set(C_ADVANCE_PERIOD, UNSET)
@@ -673,6 +676,18 @@ def build_workload(name="workload", active=range(8), hit_loops=100, store_lines=
         full_load_body(p, c, hot, write_lines, miss_even, miss_odd, full_loops)
         p.mark(MARK_FULL_STOP)
         p.release()
+        if name == "workload":
+            # Every cluster streams whole lines to slice 0 and then to slice 1, twice
+            # what one link takes, so the bench can measure each partition's share.
+            p.barrier(3)
+            p.mark(MARK_COUNT_START, 2)
+            for link in range(2):
+                for n in range(40):
+                    full_line_stores(p, private(c, 0x300 + 2 * n + link), 20000 + 100 * c + 2 * n + link)
+            p.mark(MARK_COUNT_STOP, 2)
+            p.release()
+            p.load(private(c, 0x300))
+            p.load(private(c, 0x351) | 0x20)
         p.end()
     case.finish()
     return case
@@ -1008,9 +1023,24 @@ def clipped_lease(case, c, addresses):
         p.load(addr, flags=F_MUST_GET)
 
 
+def empty_store(case, c, index):
+    """A STORE with no strobe changes nothing and takes no buffer entry, so a cached
+    line still hits after it."""
+    p = case.programs[c]
+    line = private(c, index)
+    warm(p, [line])
+    p.wait(40)
+    p.store(line | 0x20, bytes(range(32)), strb=0)
+    # a load right behind it would wait for the store queue and miss the hit latency
+    p.wait(8)
+    p.load(line | 0x20, flags=F_MUST_HIT)
+    p.load(line, flags=F_MUST_HIT)
+
+
 def build_litmus():
     case = Case("litmus", seed=13)
-    case.set(C_DRAIN_LIMIT, 0x40)
+    # the largest drain limit, so a flag left after a release waits for the timer to saturate
+    case.set(C_DRAIN_LIMIT, 0xFF)
     for c in range(8):
         case.programs[c].barrier(0)
     for rnd in range(4):
@@ -1028,6 +1058,7 @@ def build_litmus():
             case.programs[c].barrier(1 + rnd)
     for c in range(8):
         crowded_entry(case, c, late=8)
+        empty_store(case, c, 0x60)
     case.finish()
     return case
 
@@ -1110,6 +1141,13 @@ def build_collide():
         p.acquire()
         for addr in sweep_lines:
             p.load(addr | 0x20)
+        fill_burst_replays(case, c, 0xD0)
+        if c < 4:
+            expired_join(case, c, 0xD8, 56 + c)
+        else:
+            table_full(case, c)
+        two_entries_one_line(case, c, 0xE0)
+        drain_turns(case, c, 0xF4)
         p.barrier(1)
     release_waits_for_load(case, 0, 5, 8)
     release_waits_for_load(case, 3, 6, 9)
@@ -1174,7 +1212,7 @@ def build_core_reset():
     case.set(C_LEASE0 + SLOW, 0x400)
     # slow enough that every way of set 9 is still busy when the reset comes
     case.set(C_LATENCY_SLOW, 700)
-    case.set(C_SCENARIO, S_CORE_RESET)
+    case.set(C_SCENARIO, S_CORE_RESET | S_SHORT_RESET)
     case.set(C_EVENT_BARRIER, 1)
     case.set(C_EVENT_DELAY, 400)
     case.set(C_EVENT_LENGTH, 300)
@@ -1228,6 +1266,8 @@ def build_core_reset():
 def build_ring_reset():
     case = Case("ring_reset", seed=17)
     case.set(C_SCENARIO, S_RING_RESET)
+    # the host takes each ring response three ring cycles after it appears
+    case.set(C_RING_HOLD, 3)
     case.set(C_EVENT_BARRIER, 1)
     case.set(C_EVENT_DELAY, 200)
     case.set(C_EVENT_LENGTH, 40)
@@ -1247,7 +1287,7 @@ def build_ring_reset():
 
 def build_bist():
     case = Case("bist", seed=18)
-    case.set(C_SCENARIO, S_BIST | S_BIST_BUSY)
+    case.set(C_SCENARIO, S_BIST | S_BIST_BUSY | S_BIST_FAULT)
     case.set(C_EVENT_DELAY, 60)
     case.set(C_EVENT_BARRIER, 1)
     for c in range(8):
@@ -1261,6 +1301,20 @@ def build_bist():
         for addr in lines:
             p.load(addr, flags=F_MUST_GET)
         p.barrier(2)
+        if c == 5:
+            # R3-10: renewals of short-lease slow lines and stores keep the request
+            # table and the buffer busy until BIST holds the cluster off
+            slow = [address(SLOW, 0xB80 | (c << 3) | n) for n in range(8)]
+            p.mark(MARK_CASE, 10)
+            p.loop(20)
+            for n, addr in enumerate(slow):
+                p.load(addr | (0x20 if n % 2 else 0))
+                p.store_word(private(c, (0x40 + n) << 6) + 8 * (n % 4), 0xB0C0_0000 + n)
+            p.end_loop()
+            p.mark(MARK_CASE, 0)
+            p.release()
+            p.end()
+            continue
         p.loop(30)
         for n, addr in enumerate(lines[:6]):
             p.load(addr | (0x20 if n % 2 else 0))
@@ -1380,6 +1434,169 @@ def victim_race(case, c, index):
         for n in range(64):
             p.load(lines[n % 4] | (0x20 if n % 8 >= 4 else 0))
         p.wait(0, drain=True)
+
+
+
+
+# Cases of the third protocol review. Each opens with a case mark, so that the
+# bench reports when the case arises at the ports.
+
+def fill_burst_replays(case, c, index):
+    """R3-2: ten loads of one half join one fill, whose completion replays nine of
+    them while five more fills arrive beat after beat on both links."""
+    p = case.programs[c]
+    crowd = private(c, (index << 6) | 50)
+    others = [private(c, ((index + 1 + k) << 6) | (51 + k)) for k in range(5)]
+    p.wait(0, drain=True)
+    p.mark(MARK_CASE, 2)
+    p.load(crowd, flags=F_ONE_FETCH | F_MUST_GET)
+    for addr in others:
+        p.load(addr, flags=F_MUST_GET)
+    for _ in range(9):
+        p.load(crowd)
+    p.mark(MARK_CASE, 0)
+    p.wait(0, drain=True)
+    for addr in [crowd] + others:
+        p.load(addr | 0x20)
+
+
+def expired_join(case, c, index, target_set):
+    """R3-3: two loads wait on one renewal, and a WACK moves pts past the grant's
+    lease before it arrives, while new misses look for a way in the same set."""
+    p = case.programs[c]
+    line = address(SLOW_SHORT, ((0x7F0 + c) << 6) | target_set)
+    early = private(c, (index << 6) | 1)
+    jump = private(c, ((index + 1) << 6) | 3)
+    misses = [private(c, ((index + 2 + n) << 6) | target_set) for n in range(4)]
+    p.wait(0, drain=True)
+    p.load(line)
+    p.load(early)
+    p.wait(0, drain=True)
+    # the first WACK expires the line, and the second lands past its renewed lease
+    p.store_word(early, 0x3E3E_0000 + c)
+    p.release()
+    p.load(jump)
+    p.wait(0, drain=True)
+    p.mark(MARK_CASE, 3)
+    p.load(line, flags=F_ONE_FETCH)
+    p.load(line | 0x20)
+    full_line_stores(p, jump, 0x3E00 + c)
+    p.wait(60)
+    for addr in misses:
+        p.load(addr)
+    p.mark(MARK_CASE, 0)
+    p.wait(0, drain=True)
+    p.load(line)
+    for addr in misses:
+        p.load(addr | 0x20)
+
+
+def table_full(case, c):
+    """R3-9: fifteen slow misses hold the request table, and two more misses are
+    taken on consecutive cycles, the second with no entry left."""
+    p = case.programs[c]
+    lines = [address(SLOW, 0x5C00 | (c << 5) | k) for k in range(17)]
+    p.wait(0, drain=True)
+    p.mark(MARK_CASE, 9)
+    for addr in lines:
+        p.load(addr, flags=F_MUST_GET)
+    p.mark(MARK_CASE, 0)
+    p.release()
+    for addr in lines[-2:]:
+        p.load(addr | 0x20)
+
+
+def two_entries_one_line(case, c, index):
+    """R3-11: a full line drains as a newer store to it takes a second entry, and a
+    load of the line follows while older partial entries come due ahead of it."""
+    p = case.programs[c]
+    fillers = [private(c, ((index + n) << 6) | (16 + n)) for n in range(14)]
+    line = private(c, ((index + 16) << 6) | 40)
+    p.wait(0, drain=True)
+    p.mark(MARK_CASE, 11)
+    for n, addr in enumerate(fillers):
+        p.store_word(addr + 8 * (n % 4), 0x1111_0000 + 0x100 * c + n)
+    p.wait(8)
+    full_line_stores(p, line, 0x1100 + c)
+    # the full entry takes about 15 cycles to start its write-through and 20 more for its WACK
+    p.wait(20)
+    p.store_word(line, 0xB0B0_0000 + c)
+    p.load(line)
+    p.load(line | 0x20)
+    p.mark(MARK_CASE, 0)
+    p.release()
+    p.load(line)
+
+
+def drain_turns(case, c, index):
+    """R3-7: fifteen partial entries and a sixteenth at the top entry come due by the
+    drain limit while a stream of whole lines keeps taking the low entries again."""
+    p = case.programs[c]
+    partial = [private(c, (index << 6) | (n + 1)) for n in range(16)]
+    stream = [private(c, ((index + 1) << 6) | (32 + n)) for n in range(24)]
+    p.wait(0, drain=True)
+    p.mark(MARK_CASE, 7)
+    for n, addr in enumerate(partial):
+        p.store_word(addr + 8 * (n % 4), 0x7070_0000 + 0x100 * c + n)
+    p.wait(24)
+    # one set of words for every streamed line keeps the case's values few
+    for addr in stream:
+        full_line_stores(p, addr, 0x7100 + c)
+    p.mark(MARK_CASE, 0)
+    p.release()
+    p.load(partial[15])
+    p.load(stream[-1] | 0x20)
+
+
+def rollover_lookup(case, c, index):
+    """R3-1: lines that the cluster's own stores have expired are loaded while a WACK
+    moves pts past the 16-bit window, so lookups meet the rollover."""
+    p = case.programs[c]
+    lines = [private(c, ((index + n) << 6) | (48 + n)) for n in range(16)]
+    stamped = address(STAMPED, ((0x12 + c) << 6) | 33)
+    for addr in lines:
+        p.load(addr)
+    p.wait(0, drain=True)
+    for n, addr in enumerate(lines):
+        p.store_word(addr + 8 * (n % 4), 0x1D1D_0000 + 0x100 * c + n)
+    p.release()
+    p.mark(MARK_CASE, 1)
+    full_line_stores(p, stamped, 0x1D00 + c)
+    p.wait(30)
+    for addr in lines:
+        p.load(addr, gap=1)
+    p.mark(MARK_CASE, 0)
+    p.wait(0, drain=True)
+    for addr in lines:
+        p.load(addr | 0x20)
+
+
+def acquire_rollover(case, reader, writer, tag):
+    """R3-5: the reader's ACQUIRE waits for a slow load of D and a load of the flag F
+    while its own WACK rolls the partition over; a load of D behind the ACQUIRE must
+    see the writer's D whenever F is seen set."""
+    pr = case.programs[reader]
+    pw = case.programs[writer]
+    data = address(SLOW_SHORT, ((0x30 + tag) << 6) | 35)
+    flag = address(SLOW_SHORT, ((0x31 + tag) << 6) | 37)
+    stamped = address(STAMPED, ((0x14 + reader) << 6) | 39)
+    data_old = case.read(data)
+    flag_old = case.read(flag)
+    pr.mark(MARK_CASE, 5)
+    pr.load(data)
+    first = pr.entries[-1]
+    pw.wait(20)
+    full_line_stores(pw, data, 0x5500 + tag)
+    pw.release()
+    pw.store_word(flag, 0x5A00 + tag)
+    pw.release()
+    # the first load of D is meant to reach L2 before the writer's D, but may not
+    first.flags |= F_ALT
+    first.value2 = case.read(data)
+    pr.wait(150)
+    full_line_stores(pr, stamped, 0x5D00 + tag)
+    pr.poll_acquire(flag, case.read(flag), flag_old, data, case.read(data), data_old)
+    pr.mark(MARK_CASE, 0)
 
 
 def build_models():
@@ -1506,6 +1723,9 @@ def build_models():
     p.release()
     p.store_word(address(MESSAGE, (0x99 << 6) | 5), 0x77)
     p.release()
+    # rollovers that meet lookups and an ACQUIRE's wait
+    rollover_lookup(case, 3, 0xE0)
+    acquire_rollover(case, 4, 2, 0)
     # two misses to one set and two loads to one line
     p = progs[1]
     same_set = [private(1, ((0x80 + n) << 6) | 30) for n in range(6)]
