@@ -295,7 +295,7 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        a core reset, since the core side serves nothing until it has seen the
        request low once.
      - core_reset (core resets of 4 and 15 ns at seven points of a
-       DRAIN_LIMIT write)
+       DRAIN_LIMIT write, reaching every partition)
    * - R3-7
      - moderate
      - Due buffer entries were drained lowest number first. A stream of
@@ -306,8 +306,9 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        started last, so a due entry starts within 15 other starts. An
        assertion checks that no start passes over a due entry.
      - drain order assertion in every run (with lowest-first drain it fails
-       in collide, models and random), no test yet of a long stream of stores
-       in low entries while a high entry is due
+       in collide, models and random); collide checks at the ports that no
+       due entry is passed by two starts (224 errors on an RTL copy with
+       lowest-first drain)
    * - R3-8
      - moderate
      - The sizing counts 64 bytes per ORT entry and round trip. A cluster that
@@ -346,7 +347,8 @@ after clock tree synthesis and repair, or the Murphi models themselves.
      - No RTL change. After each WACK the load looks its line up again, so it
        sends its GET only when no entry and no queued STORE of the line is
        left. Now stated in the plan and the interface.
-     - no test yet (no run has a load meet two write-throughs of its line)
+     - collide (a load meets two write-throughs of its line in every
+       cluster, and the cluster fails if the case never occurs)
    * - R3-12
      - moderate
      - While an L2 request beat waited for ``l2_req_ready``, ``l2_req_ts`` was

@@ -896,7 +896,18 @@ Checks of the testbench, active in every run:
   half rules (one WACK per WRITE, after its last beat, from the slice models);
 * no port takes a transfer while the logic behind it is in reset, and
   ``cl_req_ready`` stays low until both TIME replies have arrived;
+* every directed case that a cluster marks occurs at the ports;
 * a watchdog.
+
+Some runs add checks of their own. In the idle window no macro is enabled, and
+the bank and buffer clock pins see at most a few edges for each timer advance
+(the tag macros sit on the ungated branch). In bist every partition gets a
+stuck read bit in one bank, one tag way and the buffer memory, and
+``BIST_FAIL`` must name exactly those memories, both idle and when BIST starts
+during traffic. In workload all eight clusters stream whole lines to one slice,
+and each partition must get 32 +/- 2 of every 256 beats of a busy link. In
+ring_reset the host holds each response for three ring cycles and checks that
+it stays unchanged.
 
 The RTL adds its own assertions, among them that the fill buffer never
 overflows, that only one writer uses a tag port in a cycle, and the pipeline
@@ -926,8 +937,8 @@ Known weaknesses of the testbench:
 * the ring abort case of the ``models`` run is timed to the ring's present
   latency (about 20 + 10k ns to the partition at ring place k); if that timing
   changes, the case stops landing a reset during an access without failing;
-* the share of a saturated link per partition is not measured, and leases
-  clipped at the end of the 16-bit window are reached only by a few directed
-  cases;
+* leases clipped at the end of the 16-bit window are reached only by a few
+  directed cases, and miss bandwidth with both links saturated (the sizing
+  rule ``R <= 8 x ORT_ENTRIES``) is not measured;
 * of the runs, only litmus, workload, ring_reset and core_reset have been run
   in the four-state simulator; the others run in Verilator.
