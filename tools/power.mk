@@ -80,6 +80,22 @@ xcheck-gate: $(SIM_CELLS) $(XCHECK_BENCH) $(XCHECK_PART_NETLIST) $(XCHECK_TOP_NE
 	  $(XCHECK_PART_NETLIST),$(XCHECK_BENCH))
 	$(call xcheck-run,gate,$(XCHECK_DIR)/gate/files.f)
 
+# BIST on the routed netlists of both levels, in four states
+BIST_TOP_NETLIST ?= $(TOP_DIR)/11_final.v
+
+.PHONY: bist-gate
+
+# The run goes on to the bench's own verdict, which must be BENCH PASS.
+bist-gate: XCHECK_TESTS := bist
+bist-gate: XCHECK_CYCLES := 400000
+bist-gate: $(SIM_CELLS) $(XCHECK_BENCH) $(XCHECK_PART_NETLIST) $(BIST_TOP_NETLIST)
+	@mkdir -p $(XCHECK_DIR)/bist
+	@$(call sim-file-list,$(XCHECK_DIR)/bist/files.f,$(BIST_TOP_NETLIST),$(XCHECK_PART_NETLIST),$(XCHECK_BENCH))
+	$(call xcheck-run,bist,$(XCHECK_DIR)/bist/files.f)
+	@grep -E '^(BENCH|BIST)' $(XCHECK_DIR)/bist/bist.log
+	@grep -q '^BENCH PASS' $(XCHECK_DIR)/bist/bist.log || { echo "bist FAIL: the bench gave no BENCH PASS"; exit 1; }
+	@echo "bist PASS on $(BIST_TOP_NETLIST) and $(XCHECK_PART_NETLIST)"
+
 # Bad case
 # The recipe removes the reset of the ring master's error flag in a copy of its RTL,
 # which leaves that output unknown until the first ring response. xcheck-bad must
