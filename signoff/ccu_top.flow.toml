@@ -26,10 +26,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops join the partitions' chains at stitching; the RTL only chains the partitions' scan ports"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_part*.rst_core_n", "u_part*.rst_ring_n"]
+modes = ["func"]
+reason = "each partition takes the raw resets and synchronizes them by two flops in its own clock domains; the partition's own sign-off run checks those chains"
 
 [[crossing]]
 scheme = "reset"
