@@ -43,10 +43,10 @@ ci:
 # Both levels are built to GDS and run whole, the partition into sign-off's own
 # folder, where the top's run looks for its verdict. The project's own checks
 # follow on the same layouts.
-OWN_CHECKS := own-checks scan-shift xcheck power
+SIGNOFF_OWN_CHECKS := own-checks scan-shift xcheck bist-gate power
 
 signoff:
-	OWN_CHECKS="$(OWN_CHECKS)" bash scripts/signoff.sh
+	PROJECT_CHECKS="$(SIGNOFF_OWN_CHECKS)" bash scripts/signoff.sh
 
 signoff-part: $(PART_DIR)/final.gds
 	signoff run signoff/ccu_part.toml

@@ -12,7 +12,7 @@ steps=(
   views
   top-gds
   signoff-top
-  $OWN_CHECKS
+  $PROJECT_CHECKS
 )
 
 passed=0
