@@ -1,0 +1,20 @@
+Measured outlines at RTL freeze
+===============================
+
+The outline of each level as the routed layouts of the RTL freeze (commit
+5c79b1a) give it, for the limits to take up. Die and core come from the DEF's
+DIEAREA and rows, utilization is the standard-cell and macro area over the
+core, as sign-off's placement check reports it.
+
+=================== ========================= ========================= =========================
+level               die (um)                  die area                  utilization
+=================== ========================= ========================= =========================
+``ccu_part``        204.93 x 137.43           28,163.5 um2 (0.02816     56.7% of a 202.77 x 135.27
+                                              mm2)                      um core (3:2 to 1.499)
+``ccu_top``         868.104 x 363.150         315,253 um2 (0.3153 mm2)  see below
+=================== ========================= ========================= =========================
+
+The partition's figures are from sign-off run P8 on commit 4fbf51c. The top's
+die is from the DEF of run T6, with the eight partitions placed in two rows of
+four, R0 in the north row and R180 in the south row, around a 70.2 um spine, and
+channels of at most 9.77 um (``make check-floorplan-top-final``).

@@ -1,0 +1,182 @@
+Own checks of the final layouts
+===============================
+
+Sign-off judges each level on its own. These checks cover what it leaves to us:
+timing of the whole group flat across the hierarchy, the SLVT share, the
+partition outline and utilization, the pin sides and channels of both levels,
+and the clock trees of both levels against the offsets that the timing budgets
+assume. Each is a make target that reads the final files of each level as they
+stand in ``build/`` and never starts a flow stage. A missing file, a report
+line the script cannot read or a tool that stops fails the target, as does a
+miss. The tool behind each target is listed in ``tools/``.
+
+======================================= =============================================== =========================================
+target                                  reads                                           fails when
+======================================= =============================================== =========================================
+``flat-timing-ss-func``,                top ``11_final.v`` and ``.spef``, partition     setup WNS below 0 at SS, a loaded net
+``flat-timing-ss-shift``                ``12_final.v`` and ``.spef`` (``read_spef       without parasitics, a ``check_setup``
+                                        -path`` for each of the eight copies)           warning
+``flat-timing-ff-func``,                the same, FF cells                              hold WNS below 0 at FF, as above
+``flat-timing-ff-shift``
+``slvt-share``                          both routed netlists                            SLVT above 35% of the standard cells of
+                                                                                        either level or of the group
+``check-floorplan-part-final``          ``12_final.def``                                outline not 3:2, utilization outside
+                                                                                        56 +/- 3%, a pin on the wrong edge, and
+                                                                                        the placed checks (halos, taps, layers,
+                                                                                        chains)
+``check-floorplan-top-final``           ``11_final.def``, the partition abstract        a channel over 10 um, a pin on the wrong
+                                                                                        edge, a partition in the wrong place or
+                                                                                        orientation, signals on M8 or M9
+``clock-part``                          partition netlist and SPEF at SS                registers' mean more than 200 ps after
+                                                                                        the root gate
+``clock-top``                           top netlist and SPEF at SS, the partition's     a partition's registers, as its view
+                                        routed SS view                                  places them, over 30 ps from the top's
+                                                                                        registers' mean
+``clock-group``                         the flat group at SS                            the same, measured flat
+======================================= =============================================== =========================================
+
+``make own-checks`` runs them one after the other and prints a line for each.
+``make own-checks-bad`` runs each on its bad case in ``tests/cases/checks_*``
+(and the top floorplan check on ``tests/cases/floorplan_bad_top``) and passes
+only when every check fails for each reason listed in the case's expected
+file. ``make own-checks-missing`` points one input of each check at a file that
+does not exist and passes only when every check fails and names it.
+
+Margins and bounds
+------------------
+
+Flat timing uses the margins of sign-off: 30 ps setup and 10 ps hold
+uncertainty from the limits, 5% derates early and late on cells and wires, and
+10% on the three macros, whose views are typical only. The script sets them
+again over the SDC's, so the figures do not depend on what the constraint file
+holds. Setup is judged at SS and hold at FF, one corner a session. The kit has
+one set of extraction rules, so both corners read the same SPEF of each level.
+Port budgets count from the mean clock arrival at all registers of the flat
+group, partitions included, since the top's SDC computes that reference in the
+session that reads it.
+
+The clock bounds come from the plan, section Timing budgets:
+
+* The root gate's enable path from the valid flops of the ungated branch is
+  budgeted with 390 ps between the gate's clock and the latest register. We
+  fail the partition when its latest ``clk_core`` register arrives more than
+  390 ps after the root gate.
+* The partition's cluster budget keeps 30 ps for the offset between the top's
+  clock reference (the mean arrival at the top's registers) and the
+  partition's registers. This is also sign-off's bound for port registers on
+  ASAP7. The top alone sees each partition at its clock pin, so there we add
+  the clock tree path of the partition's SS view, read from its table at the
+  pin's slew. The flat check measures the partition's registers directly.
+
+Latencies are the middle of the early and late arrival, so the derates cancel.
+Skew at each level is reported but not judged here, because sign-off holds the
+port registers of each level to 30 ps and the gated branches spread by design.
+
+Results
+-------
+
+Run C2 ran ``make own-checks`` at 13:52 on the layouts that sign-off judged, the
+partition of run P8 (commit 4fbf51c) and the top of run T6, with the
+partition's views written again from the same database:
+
+==================================== ============== ================================================
+file                                 sha256 (start) built from
+==================================== ============== ================================================
+``build/ccu_part/12_final.v``        9e96834e6de6   commit 4fbf51c (run P8)
+``build/ccu_part/12_final.spef``     58508a98f441
+``build/ccu_part/12_final.def``      5c672f07710f
+``build/ccu_part/views/ccu_part_SS`` 42d2343da54e   the same partition database
+``build/ccu_top/11_final.v``         6cbf6d4277d1   run T6 (the top's flow of d67ed6c), placed and
+``build/ccu_top/11_final.spef``      1b8c021144c1   routed with the views of the partition database
+``build/ccu_top/11_final.def``       77e5a2dcd3a3   built just before 4fbf51c
+==================================== ============== ================================================
+
+C1 is the first run, at 12:23, on the partition of the same RTL before the
+grid change and on the top before the delay ahead of each partition clock pin.
+
+========================================= ========================== ========================== ============ =======
+figure                                    C1                         C2                         limit        C2
+========================================= ========================== ========================== ============ =======
+flat setup WNS at SS, func                -70.3 ps, 1,526 endpoints  -14.1 ps, 6 endpoints      0            FAIL
+flat hold WNS at FF, func                 -42.1 ps, 2,129 endpoints  -18.4 ps, 408 endpoints    0            FAIL
+flat setup WNS at SS, shift               -5,909.6 ps, 8 endpoints   +266.8 ps                  0            pass
+flat hold WNS at FF, shift                -42.1 ps                   -18.4 ps, 408 endpoints    0            FAIL
+nets without parasitics, flat             0                          0                          0            pass
+SLVT share, top                           15.3%                      8,933 of 58,221, 15.3%     35%          pass
+SLVT share, partition                     1.4%                       780 of 57,113, 1.4%        35%          pass
+SLVT share, group                         3.3%                       15,173 of 515,125, 2.9%    35%          pass
+partition core                            202.77 x 135.27 um         202.77 x 135.27 um, 1.499  3:2          pass
+partition utilization                     56.7%                      56.7%                      56 +/- 3%    pass
+pins on their edges                       1,438 and 6,379 ports      1,438 and 6,379 ports      --           pass
+widest top channel                        9.77 um                    9.77 um (spine 70.20 um)   10 um        pass
+partition root gate to latest register    --                         285.9 ps (gate at 96.6 ps) 390 ps       pass
+partition ``clk_core`` registers at SS    356.9 to 382.5 ps          356.9 to 382.5 ps, skew    --           --
+                                                                     25.7 ps
+top ``clk_core`` registers at SS          859.3 to 914.3 ps          777.6 to 851.5 ps, mean    --           --
+                                                                     823.2, skew 73.9 ps
+partition registers against the top's     -64.5 to -26.0 ps          -8.5 to +7.1 ps (views),   30 ps        pass
+mean, ``clk_core``                                                   -6.3 to +9.3 ps (flat)
+========================================= ========================== ========================== ============ =======
+
+Reports and logs land in ``build/checks/`` (``reports/flat_*.rpt`` hold the
+worst paths, ``*.ends.rpt`` the failing endpoints, ``reports/clock_*.txt`` the
+clock tables).
+
+Clock offsets. In C1 the top's tree put the partitions' registers 26 to 64 ps
+before the top's own, and every cluster response bit carried hold buffers at
+its port. T6 puts two LVT buffers ahead of each partition clock pin, and the
+partitions' registers now sit within 10 ps of the top's mean, flat and from the
+views. The cluster response outputs now pass a partition output buffer and a
+top port buffer and nothing else.
+
+Setup at SS. The six failing endpoints are the same as at sign-off of T6: the
+L2 links' ready inputs (550 ps budget) into the request spine's link valid
+registers and its output clock gate (``l2s1_req_ready`` to
+``u_req_spine.g_link[1].u_link.link_valid``, -14.1 ps).
+
+Hold at FF. The worst endpoints are the east-edge holding registers of the
+response spine behind the L2 inputs::
+
+      481.6  481.6 clock network delay (propagated)
+        0.0  481.6 v input external delay
+       10.5  492.1 v l2s0_rsp_data[140] (in)
+       52.8  544.9 v load_slew29723/Y (BUFx4_ASAP7_75t_R)
+       22.3  567.2 v _29529_/Y (AO32x1_ASAP7_75t_L)
+             567.4 data arrival time
+      568.9  568.9 clock network delay (propagated), u_rsp_spine.g_hold[0].u_hold.head_beat[204]
+             585.8 data required time
+             -18.4 slack (VIOLATED)
+
+Flat, the input budgets count from the mean of all ``clk_core`` registers,
+which the partitions' registers dominate (481.6 ps at FF), while the top alone
+counts them from its own registers' mean, so sign-off of the top does not see
+this miss. The register sits 87 ps after the flat reference. Into the
+partitions the worst hold slack is -1.9 ps, and out of them +25.3 ps. Whether
+the group's port reference should be the top's registers or all registers is
+for the integration notes to settle; until then both views stand and the flat
+check fails.
+
+Reset crossing in shift. The top's shift constraints now launch both reset ports
+at their clock's edge with a 5,000 ps bound and no hold check, as the
+partition's do. C1 missed by 5.9 ns on the ring node's core reset synchronizer
+in each partition; C2 passes.
+
+Bad cases
+---------
+
+====================================== ===================================================== ====================
+case                                   what it holds                                         target
+====================================== ===================================================== ====================
+``tests/cases/checks_flat``            a two-copy group whose partitions' registers sit      ``flat-timing-bad``,
+                                       four buffers behind the top's, with a long wire into  ``clock-group-bad``
+                                       the first copy that misses setup by 1.6 ns at SS, and
+                                       with a short one that misses hold by 28 ps at FF
+``tests/cases/checks_clock``           a partition whose registers hang 1.3 ns behind the    ``clock-part-bad``,
+                                       root gate, and a top whose partition view puts its    ``clock-top-bad``
+                                       registers 112 ps late
+``tests/cases/checks_slvt``            a partition of two-thirds SLVT cells                  ``slvt-share-bad``
+``tests/cases/checks_floorplan_part``  a 2:1 partition, almost empty, with every pin on the  ``check-floorplan-part-bad``
+                                       wrong edge
+====================================== ===================================================== ====================
+
+Each of them fails its check for every listed reason (``make own-checks-bad``).
