@@ -818,9 +818,9 @@ from the testbench's own activity, and the result is reported as measured.
 ===================================== ========== ====================
 figure                                target     measured
 ===================================== ========== ====================
-full-load power of the group          estimate   not yet measured
-idle standard-cell power / full load  15%        not yet measured
-two of eight / full load              40%        not yet measured
+full-load power of the group          estimate   377 mW (run PW3)
+idle standard-cell power / full load  15%        5.98% (PW3)
+two of eight / full load              40%        40.06% (PW3), misses
 ===================================== ========== ====================
 
 Verification plan

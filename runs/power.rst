@@ -192,3 +192,38 @@ The figures rest on the specification's macro figures, not on a macro model,
 so every total is an estimate. A bank's access rate is the time its enable was
 high, whether or not its clock ran. The simulation has no cell timing, so glitches
 are not counted. Static drop is not part of this check.
+
+Run PW3 on the signed-off layouts
+---------------------------------
+
+PW3 repeats the method on the layouts that sign-off judged, the partition of
+run P8 (commit 4fbf51c, ``12_final.v`` 9e96834e6de6, ``12_final.spef``
+58508a98f441) and the top of run T6 (``11_final.v`` 6cbf6d4277d1,
+``11_final.spef`` 1b8c021144c1), with the bench of commit 0df76c6. That bench
+reads registers before its idle window, which moved the window to 10,494 to
+13,494 ns; the full-load and two-of-eight windows are unchanged.
+
+============== ========== ================ ========== ========== ========== ==========
+load           window ns  partition cells  top cells  all cells  macros     total
+                          (8 copies), mW   mW         mW         mW         mW
+============== ========== ================ ========== ========== ========== ==========
+full           1,362      61.99            19.36      81.36      296.00     377.36
+two-of-eight   1,367      18.23            7.05       25.28      125.88     151.16
+idle           3,000      3.50             1.36       4.87       113.60     118.47
+============== ========== ================ ========== ========== ========== ==========
+
+=================================================== ======= ========
+ratio                                               limit   result
+=================================================== ======= ========
+idle cell power against full-load cell power        15%     5.98%
+two-of-eight total against full-load total          40%     40.06%
+=================================================== ======= ========
+
+The second ratio now misses by 0.06 points. T6 carries fewer hold buffers
+than the top of PW2, so the top's full-load cell power fell by 1.1 mW, more
+than its two-of-eight power did, and the full-load figure that the ratio
+divides by fell with it. The miss is listed in ``signoff/pending``. The ratio is
+still set by the register files' single figures (104 mW at any rate); with
+every macro scaled by its access rate it is 30.0%. The levers left are the
+cells of the two active partitions and of the top at two-of-eight, and a
+full-load window closer to a request every cycle.
