@@ -69,4 +69,10 @@ runs/ccu_top_placed.png: $(TOP_DIR)/7_place.def $(PART_LEF) scripts/layout_png.t
 	  $(PICTURE) > $(TOP_DIR)/picture.log 2>&1
 	pngquant --quality 40-70 --speed 1 --force --output $@ $(TOP_DIR)/picture.png
 
-pictures: runs/ccu_part_placed.png runs/ccu_top_placed.png
+# The routed partition, with its signal wiring
+runs/ccu_part_routed.png: $(PART_DIR)/12_final.def scripts/layout_png.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$(PART_DIR)/picture_routed.png LAYOUT_WIDTH=900 LAYOUT_LEFS="$(PART_LEFS)" \
+	  LAYOUT_WIRES=1 $(PICTURE) > $(PART_DIR)/picture_routed.log 2>&1
+	pngquant --quality 40-70 --speed 1 --force --output $@ $(PART_DIR)/picture_routed.png
+
+pictures: runs/ccu_part_placed.png runs/ccu_top_placed.png runs/ccu_part_routed.png
