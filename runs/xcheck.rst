@@ -109,3 +109,42 @@ Not checked
 Outputs are not checked while a reset is low, and the simulation has no cell
 timing. ``make xcheck-gate`` uses the RTL top unless ``XCHECK_TOP_NETLIST`` is
 given, because the top's netlist comes later in the flow than the partition's.
+
+Run X3 and BIST on the routed netlists
+--------------------------------------
+
+X3 repeats the check with the bench of commit 0df76c6 on the partition netlist
+of run P8 (``12_final.v`` 9e96834e6de6): ``make xcheck`` passed in both forms,
+with 0 unknown samples in every run:
+
+============ ============== ===================== ===================
+form         test           core / ring cycles    result
+============ ============== ===================== ===================
+RTL          workload       8,688 / 867           BENCH PASS, 0 X
+RTL          core_reset     28,184 / 2,820        BENCH PASS, 0 X
+RTL          ring_reset     13,738 / 1,372        BENCH PASS, 0 X
+gate         workload       8,688 / 867           BENCH PASS, 0 X
+gate         core_reset     28,184 / 2,820        BENCH PASS, 0 X
+gate         ring_reset     13,738 / 1,372        BENCH PASS, 0 X
+============ ============== ===================== ===================
+
+``make bist-gate`` runs the bench's BIST test in four states on the routed
+netlists of both levels, the top of run T6 (``11_final.v`` 6cbf6d4277d1) with
+eight copies of the partition of run P8, the macro models of the bench and the
+kit's cell models without delays, and passes only on the bench's own
+``BENCH PASS``. The BIST test starts BIST over the ring in every partition
+three times, idle and during traffic, with a stuck read bit injected in one
+bank, one tag way and the buffer memory of every partition, and checks that
+``BIST_FAIL`` names exactly those memories::
+
+    BIST asked for in every partition by 6391000
+    BIST asked for in every partition by 14541000
+    BIST asked for in every partition by 22891000
+    BENCH PASS
+    bist bist: XCHECK 32248 core cycles and 3223 ring cycles checked, 0 unknown samples
+    bist PASS on build/final_inputs/11_final.v and build/final_inputs/12_final.v
+
+The netlists were copied to ``build/final_inputs`` so that the run named them
+as plain files. Sign-off's gate-level runs also pass BIST on the partition's
+routed netlist (run P8, ``final/test=bist``); at the top they fail for the
+reason given in ``signoff/pending``.
