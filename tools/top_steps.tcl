@@ -5,6 +5,12 @@
 # the spine could not route, so those cures are turned off.
 proc tool_settings {} {
   set_signoff_parts -noise_cures 0
+
+  # The L2 ready inputs run 170 um from the east edge to the link grant and the
+  # link's output clock gate, and plain sizing left them 6 ps short on global
+  # routes. Setup repair may widen long late nets there and goes on past the worst
+  # end.
+  set_opt_config -effort high -close_reachable 1 -wide_late_nets 1
 }
 
 # The tree is built on estimated clock wires. On the global routes its top registers
