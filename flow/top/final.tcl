@@ -19,6 +19,11 @@ write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $::env(RESULTS_DIR)/
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/11_final.spef
 read_spef $::env(RESULTS_DIR)/11_final.spef
+
+# The port budgets' reference register is picked again on the extracted wires, as
+# sign-off picks it.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -22,9 +22,54 @@ global_route -start_incremental
 # unevenly, so the tree is evened out before the data paths are repaired.
 tool_even_tree
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean arrival, which the SDC
+# picks from the timing at hand. Read at the start of the stage, it was picked with
+# no wires, about 15 ps from the mean that sign-off finds on extracted ones.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
+
+# Partition clock entries
+# At FF the hold budgets of a partition's cluster response bits, which leave for
+# their ports, and of its cluster request bits, which arrive from theirs, share one
+# window. The delay ahead of the partition's clock pin moves it from one side to the
+# other. One more LVT buffer there gives the response side about 13 ps and takes
+# about 22 ps from the request side, so it goes in only where the request side leads
+# by more than that, and only while every path that the partition launches keeps
+# positive setup at SS.
+proc worst_path_slack {delay from to} {
+  set path [find_timing_paths -path_delay $delay -from $from -to $to]
+  if {![llength $path]} {
+    error "no $delay path from [get_full_name [lindex $from 0]] to [get_full_name [lindex $to 0]]"
+  }
+  get_property $path slack
+}
+
+set trim_threshold 22
+for {set round 0} {$round < 3} {incr round} {
+  set trimmed 0
+  for {set index 0} {$index < 8} {incr index} {
+    set clock_pin [get_pins u_part${index}/clk_core]
+    set response [worst_path_slack min $clock_pin [get_ports cl${index}_rsp_*]]
+    set request [worst_path_slack min [get_ports cl${index}_req_*] [get_pins u_part${index}/cl_req_*]]
+    set launch [worst_path_slack max $clock_pin [all_outputs]]
+    set launch [expr {min($launch, [worst_path_slack max $clock_pin [all_registers -data_pins]])}]
+    puts [format "u_part%d round %d: response hold %.1f, request hold %.1f, launch setup %.1f" \
+      $index $round $response $request $launch]
+    if {$request - $response > $trim_threshold && $launch > 0} {
+      insert_buffer -buffer_cell $partition_clock_buffer -load_pins $clock_pin \
+        -buffer_name part${index}_clock_trim$round -net_name part${index}_clock_trim$round
+      incr trimmed
+    }
+  }
+  if {!$trimmed} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
 
 # The test controls are constants in the functional constraints, so repair would pass
 # their buffer trees by, while sign-off holds those nets to the slew limit as well.
@@ -34,7 +79,32 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+
+# Hold margins by end
+# The wider margin for paths into the top's own registers is given as extra hold
+# uncertainty on their clock pins, over the SDC's 10 ps, and the repair itself keeps
+# the port margin. It stays through the next setup round and no longer.
+set top_clock_pins {}
+set l2_response_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_rsp_spine.g_hold* $name]} {
+    lappend l2_response_clock_pins $pin
+  } elseif {![string match u_part* $name]} {
+    lappend top_clock_pins $pin
+  }
+}
+set_clock_uncertainty -hold [expr {10 + $hold_margin - $port_hold_margin}] $top_clock_pins
+set_clock_uncertainty -hold [expr {10 + $l2_response_hold_margin - $port_hold_margin}] $l2_response_clock_pins
+repair_timing -hold -hold_margin $port_hold_margin -max_buffer_percent $hold_buffer_share
+
+# Setup once more
+# Hold buffers on the L2 ready inputs, which also feed the link grant, cost up to
+# 160 ps at SS. This round sizes them and their neighbours back within the budget.
+# It also swaps hold buffers to faster cells, which without the margins in place
+# left the L2 response inputs at 5 ps of hold instead of 15.
+repair_timing -setup -setup_margin $setup_margin
+unset_clock_uncertainty -hold [concat $top_clock_pins $l2_response_clock_pins]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/9_congestion_repaired.rpt

@@ -13,12 +13,21 @@ set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_stages 2
 
 # Timing repair after the tree, in ps and percent
-# Hold is repaired on global routes, where the SDC's 10 ps of uncertainty already
-# stands, so the margin is small. The buffer share is high because every cluster
-# response bit leaves a partition straight for its port and needs padding there.
+# Hold is repaired on global routes with the partition's 15 ps margin on paths into
+# the top's own registers, where detailed routing moved the gated branches of the
+# request spine by up to 12 ps. Paths into an output port or a partition pin keep
+# 5 ps. The cluster response and request bits of one partition share a hold window
+# of 7 to 25 ps at FF, so a wider margin there would pad both sides of every cluster
+# link.
 set setup_margin 20
 set slew_margin 10
-set hold_margin 5
+set hold_margin 15
+set port_hold_margin 5
+
+# The response spine's first registers take the L2 responses straight from the east
+# edge. On them the repaired hold shrank by up to 19 ps from global routes to
+# extracted wires, and sign-off missed by up to 10.2 ps with the 15 ps margin.
+set l2_response_hold_margin 25
 set hold_buffer_share 50
 
 # Routing
