@@ -37,7 +37,11 @@ T5     5c79b1a ccu_top  routed, GDS, slack   -27.9    -432     -46.0    2,313 ed
        (draft)          sign-off                                        over adj.                            868.1 x 363.2 um
 T6     ba4fcde ccu_top  routed, GDS, slack   -15.1    -22      -47.2    872 edges    0     18,135 synth,     74% of
        (draft)          sign-off; whole                                 over adj.                            868.1 x 363.2 um
-                        run on 5feec7f                                                     52,235 routed
+                        run on 25b28d8                                                     52,235 routed
+T7     5feec7f ccu_top  routed, GDS, slack   +12.9    0        -10.2    1,773 edges  0     25,567 hold       74% of
+       (draft)          sign-off                                        over adj.          buffers           868.1 x 363.2 um
+T8     5feec7f ccu_top  routed, GDS, slack   +6.2     0        +5.0     1,888 edges  0     27,274 hold       74% of
+       (draft)          sign-off, PASS                                  over adj.          buffers           868.1 x 363.2 um
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -47,9 +51,12 @@ constraints (its shift-mode slack was rerun alone on the final ones). Synthesis 
 macros and the partition black box. P1 ran on the partition RTL before its first
 commit, and its database was not kept. P7 ran on the RTL of 5c79b1a before its
 commit. T5 and T6 ran with the top's clock tree and routing scripts before their
-commit in d67ed6c, and T6's layout is the one that the whole top run of 5feec7f
-judged. From P8 on, the whole runs are made from a clean work tree of the named
-commit, and ``signoff.csv`` holds their figures.
+commit in d67ed6c, and T6's layout is the one that the whole top run of 25b28d8
+judged. T7 and T8 ran with the flow changes of 1e02d8b before their commit, from
+T6's placement, and only sign-off's slack and electrical groups judged them; the
+committed flow builds T8's kind of top, and its whole run is the next work. From
+P8 on, the whole runs are made from a clean work tree of the named commit, and
+``signoff.csv`` holds their figures.
 
 Records:
 
@@ -59,6 +66,7 @@ Records:
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
 * ``part_signoff.rst``: P7 and P8, the drop at the tag macros and the first passing sign-off
 * ``top_route.rst``: T5 and T6, the top's clock tree, routing, GDS and views
+* ``top_closure.rst``: T7 and T8, the top's hold at the ports and setup on the L2 ready inputs
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
