@@ -13,13 +13,19 @@ include tools/checks.mk
 -include mk/model.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
-.PHONY: signoff signoff-part signoff-top
+.PHONY: signoff signoff-part signoff-top top-sources
 
 all: part-place top-place
 
 # Sign-off groups that CI runs
 # Each run gets its own folder, since a run empties the folder that it writes.
 SIGNOFF_CI := lock,design,bench,mutants,coverage
+
+# The top's sign-off configuration includes the bumps' feed points, which its power
+# grid stage writes. They follow the die and the straps alone, so CI makes them on
+# the early partition views.
+top-sources:
+	$(MAKE) --no-print-directory $(TOP_DIR)/power_sources.toml TOP_PART_VIEWS=early
 
 bench-top:
 	signoff run signoff/ccu_top.toml --only $(SIGNOFF_CI) --out $(BUILD)/signoff/ci_top

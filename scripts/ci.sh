@@ -6,11 +6,12 @@ mkdir -p build/ci
 
 checks=(
   refmodel-check
-  bench-top
-  bench-part
   part-gpl-check
   part-equiv
   early-part
+  top-sources
+  bench-top
+  bench-part
   early-top
   check-floorplan-part
   check-floorplan-bad
