@@ -20,9 +20,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Tag macros
 # A tag macro draws 2.5 mW from a footprint of 8.4 x 28 um, and with the banks'
 # straps its supply had the worst static drop of the partition (0.48% of VDD in
-# run P7). Its straps are three times as wide, so each crossing with a supply bar
-# or an M6 strap takes more cuts and the M5 run to the nearest M6 strap is shorter
-# in resistance.
+# run P7). Its straps stand at half the banks' pitch, so each M4 bar and M6 strap
+# has twice the crossings. Wider straps served as well for the drop, but their
+# generated V4 arrays leave M4 pads 0.096 um tall, which breaks M4.W.3.
 define_pdn_grid -name tag_macros -voltage_domains CORE -macro -cells $tag_macro \
     -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid tag_macros -layer M5 -width $tag_m5_width -spacing $tag_m5_spacing \

@@ -35,9 +35,9 @@ set m6_pitch 5.4
 set macro_m5_pitch 1.08
 set macro_m5_offset 3.0
 set tag_macro fakeregfile_64x64
-set tag_m5_width 0.312
-set tag_m5_spacing 0.144
-set tag_m5_pitch 1.08
+set tag_m5_width 0.12
+set tag_m5_spacing 0.072
+set tag_m5_pitch 0.54
 
 # Scan
 set scan_pairs {
