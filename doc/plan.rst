@@ -494,8 +494,8 @@ stage has to show.
 figure                                      estimate           measured
 =========================================== ================== ====================
 scan flops per partition                    about 5,500        11,339 (run P4)
-flops per partition core chain              about 1,350        2,808 to 2,810 (P4)
-flops per top core chain (8 partitions and  about 11,800       23,953 (P4, T4)
+flops per partition core chain              about 1,350        2,809 to 2,811 (P8)
+flops per top core chain (8 partitions and  about 11,800       23,944 to 23,961 (P8, T6)
 a quarter of the spine flops)
 one chain load at the shift clock           about 240 us       about 480 us
 =========================================== ================== ====================

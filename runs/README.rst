@@ -28,6 +28,8 @@ P7     e37ea31 ccu_part routed, GDS, drop    --       --       --       none    
        (draft)          only (``--only ir``)
 P8     4fbf51c ccu_part routed, GDS, whole   +62.4    0        +11.8    none         0     43,679 synth,     56.7% of
                         sign-off, PASS                                                     57,113 placed     204.93 x 137.43 um
+P9     7dd9f26 ccu_part routed, GDS, whole   +43.9    0        +8.6     none         0     43,679 synth,     56.7% of
+                        sign-off, PASS                                                     57,212 placed     204.93 x 137.43 um
 T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
 T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
 T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
@@ -64,7 +66,7 @@ Records:
 * ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
 * ``part_route.rst``: P5 and P6, the partition's clock tree, routing, GDS and first sign-off runs
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
-* ``part_signoff.rst``: P7 and P8, the drop at the tag macros and the first passing sign-off
+* ``part_signoff.rst``: P7 to P9, the drop at the tag macros and the passing sign-off runs
 * ``top_route.rst``: T5 and T6, the top's clock tree, routing, GDS and views
 * ``top_closure.rst``: T7 and T8, the top's hold at the ports and setup on the L2 ready inputs
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the

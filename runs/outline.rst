@@ -11,10 +11,11 @@ level               die (um)                  die area                  utilizat
 =================== ========================= ========================= =========================
 ``ccu_part``        204.93 x 137.43           28,163.5 um2 (0.02816     56.7% of a 202.77 x 135.27
                                               mm2)                      um core (3:2 to 1.499)
-``ccu_top``         868.104 x 363.150         315,253 um2 (0.3153 mm2)  see below
+``ccu_top``         868.104 x 363.150         315,253 um2 (0.3153 mm2)  74.0% of the die
 =================== ========================= ========================= =========================
 
-The partition's figures are from sign-off run P8 on commit 4fbf51c. The top's
-die is from the DEF of run T6, with the eight partitions placed in two rows of
+The partition's figures are from sign-off runs P8 (commit 4fbf51c) and P9
+(commit 7dd9f26), which agree on them. The top's die and utilization are from
+the DEF of run T6, as the floorplan check measured them (run C2), with the eight partitions placed in two rows of
 four, R0 in the north row and R180 in the south row, around a 70.2 um spine, and
 channels of at most 9.77 um (``make check-floorplan-top-final``).

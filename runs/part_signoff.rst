@@ -1,5 +1,5 @@
-Partition: drop at the tag macros and the first passing sign-off (P7, P8)
-=========================================================================
+Partition: drop at the tag macros and the passing sign-off runs (P7 to P9)
+==========================================================================
 
 P7 was a drop-only run (``--only ir``) on the partition built from commit
 e37ea31 with the RTL changes of 5c79b1a in the tree. P8 is the whole sign-off
@@ -83,3 +83,47 @@ verdict                                FAIL                PASS
 The macros' timing and power views are typical only and estimates, as
 sign-off notes. The deck ran on 59 of the die's 294 windows, and 28,470
 markers in 13 rules that stock blocks break too were not judged.
+
+P9: the tag straps' vias
+------------------------
+
+The top's whole run on layout T6, which merges P8's partition GDS eight times,
+found 1,286 markers of M4.W.3 ("M4 vertical width may not be an even integer
+multiple of its minimum width"), all at x = 76.6 to 81.7 um and the like in
+partition coordinates, on the tag macros. The generated V4 arrays of the 0.312 um
+straps leave M4 pads of 0.312 x 0.096 um over the macros' M4 bars, and 0.096 um
+is four times the minimum width. P8's DRC ran on 59 of the die's 294 windows,
+none of them over a tag macro, so P8 passed with the fault in its layout.
+
+The tag macros' straps are now 0.12 um wide at half the banks' pitch (0.54 um),
+which the standard two-cut V4 via (M4 pad 0.104 x 0.024 um) serves, as at the
+banks. The router's analysis with the macros' power alone gave the same worst
+drop as the wide straps, 2.51 mV. The layout's DEF now holds only the standard
+V4 via.
+
+P9 is the whole run of that layout, built with ``make part-gds
+PART_DIR=build/ccu_part_p9`` on commit 7dd9f26 and judged by a copy of the
+configuration with its files pointed there, since the top's run was reading the
+default folder at the time. Its excerpt is ``excerpts/p9_ccu_part_signoff.txt``
+and its figures stand in ``signoff.csv``.
+
+====================================== =================== ===================
+figure                                 P8 (4fbf51c)        P9 (7dd9f26)
+====================================== =================== ===================
+setup at SS, functional                +62.4 ps            +43.9 ps
+hold, worst corner (FF)                +11.8 ps            +8.6 ps
+static drop, VDD / VSS                 0.355% / 0.281%     0.361% / 0.312%
+power in the workload run (TT)         70.5 mW             72.3 mW
+placed cells                           57,113              57,212
+utilization                            56.7%               56.7%
+coverage, lines and branches           99.7%, 98.8%        100%, 99.5%
+mutants, all and control               28/30, 16/20        29/30, 16/20
+verdict                                PASS                PASS
+====================================== =================== ===================
+
+P9 also ran the bench of commit 32acd43, which reads registers before its idle
+window. Its DRC again sampled 59 windows, so the M4.W.3 fix rests on the via
+that the DEF holds, not on a window of the deck. Setup fell by 18.5 ps, which the
+flow's own figures (+37.4 ps against +50.1 ps) showed before sign-off. The worst
+path now runs from the fence unit's base register ``bts`` to the L2 port's
+``l2_req_wts``; in P8 it ended at the fence unit's gap counter.

@@ -157,3 +157,8 @@ Not checked
   again with the final partition GDS, whose outline and pins are unchanged.
 * Flat timing across the hierarchy, which alone shows how far the partitions'
   registers really sit from the top's.
+
+After T6 the top's shift constraints launch both reset ports at their clock's
+edge with a 5,000 ps bound and no hold check, as the partition's do (commit
+d67ed6c), so the ring reset's path into its synchronizer is no longer a hold
+end in shift. The whole run of T6 on commit 25b28d8 no longer shows it.
