@@ -50,10 +50,11 @@ Open (rows of `signoff/pending`; own checks under keys without a colon):
 - Top gate-level runs (sign-off's `gatesim`, 0 of 24): at the top the
   partitions are simulated as RTL from random start states, and their RTL
   assertions fire at the first clock edge, before the partition's synchronized
-  reset has asserted (`a_acquire_after_sweep` at 1 ns). The assertions need a
-  start condition that does not give synthesis other code than simulation,
-  which sign-off's design check forbids. The project's own gate-level BIST run
-  on both routed netlists passes (`make bist-gate`).
+  reset has asserted (`a_acquire_after_sweep` at 1 ns). The assertions need to
+  start after the first reset. A register kept from synthesis for that was
+  tried, and sign-off's design check rejects code that synthesis and
+  simulation read differently, so the fix is still open. The project's own
+  gate-level BIST run on both routed netlists passes (`make bist-gate`).
 - Top DRC of T6: V6.S.1-2-3 in the top grid's stacked vias from the M2 rails to
   the M7 straps (they need a wider cut pitch), and M4.W.3 at the tag straps'
   vias inside the partitions (fixed in P9, not yet merged at the top).
@@ -120,8 +121,8 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
-On commit d3dbc3f, `make ci` from a fresh clone with an empty `HOME` took 19.8
-minutes and ended `10 passed, 0 failed`.
+On commit 2ccd0d3, `make ci` from a fresh clone with an empty `HOME` took 19.0
+minutes and ended `10 passed, 0 failed` (sign-off's verdicts are PARTIAL).
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
 (`make part-gds`, `make views`, `make top-gds`), runs `signoff run` whole on the
