@@ -121,7 +121,7 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
-On commit 2ccd0d3, `make ci` from a fresh clone with an empty `HOME` took 19.0
+On commit 019c522, `make ci` from a fresh clone with an empty `HOME` took 19.6
 minutes and ended `10 passed, 0 failed` (sign-off's verdicts are PARTIAL).
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
