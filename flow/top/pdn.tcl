@@ -21,7 +21,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's default via arrays set the V6 cuts 34 nm apart, under the 45 nm that V6 spacing
+# needs: a 78 nm cut pitch through the whole stack leaves 46 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default V8 arrays break the cut spacing rules, so the cuts get a wider pitch.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
