@@ -31,6 +31,14 @@ set_load 5 [get_ports -filter "direction == output" {ring_* scan_out*}]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set ring_clock [at_mean_arrival clk_ring]
+# The group's flat timing check reads this file with every partition register in the
+# design, whose mean the top's budgets do not count from. It names the top register
+# nearest the mean of the top's own registers in group_port_reference, and reads the
+# file again. Sign-off and the flow leave the variable unset.
+if {[info exists ::group_port_reference]} {
+  set core_clock [list -clock clk_core -reference_pin [dict get $::group_port_reference clk_core]]
+  set ring_clock [list -clock clk_ring -reference_pin [dict get $::group_port_reference clk_ring]]
+}
 
 # Scan chains
 # Chains 0 to 3 shift on clk_core and chain 4 on clk_ring, through all eight

@@ -52,6 +52,59 @@ set ::clock_tree_built 1
 read_sdc [input_file $::env(GROUP_SDC)]
 set_propagated_clock [all_clocks]
 
+# Port reference
+# The top's port budgets count from the mean clock arrival at the top's own registers,
+# as the top's sign-off sees them with the partitions as blocks. Read flat, the SDC's
+# mean would take in every partition register as well, so for each clock the top
+# register nearest the top's own mean is named, and the SDC is read again. Clock gates,
+# macros and partition registers are left out; a pin's arrival is the middle of its
+# early and late one.
+proc group_port_reference {part_instances} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] || [get_property $cell is_memory]} {
+            continue
+        }
+        if {[regexp {^([^/]+)/} [get_full_name $pin] -> instance] && $instance in $part_instances} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} {
+            error "[get_full_name $pin] has no clock arrival"
+        }
+        dict lappend arrivals [get_name $clocks] [list $pin [expr {($early + $late) / 2.0}]]
+    }
+    set reference [dict create]
+    dict for {clock entries} $arrivals {
+        set total 0.0
+        foreach entry $entries {
+            set total [expr {$total + [lindex $entry 1]}]
+        }
+        set mean [expr {$total / [llength $entries]}]
+        set best ""
+        foreach entry $entries {
+            lassign $entry pin arrival
+            if {$best eq "" || abs($arrival - $mean) < $best_distance} {
+                set best $pin
+                set best_distance [expr {abs($arrival - $mean)}]
+            }
+        }
+        dict set reference $clock [get_full_name $best]
+        puts [format "port reference of %s: %s, %.1f ps from the mean %.1f ps of %d top registers" \
+            $clock [get_full_name $best] $best_distance $mean [llength $entries]]
+    }
+    return $reference
+}
+set ::group_port_reference [group_port_reference $part_instances]
+read_sdc [input_file $::env(GROUP_SDC)]
+set_propagated_clock [all_clocks]
+
 # The SDC sets the port loads after the parasitics were read, and the timer uses
 # such a load only once the file is read again.
 read_spef [input_file $::env(GROUP_TOP_SPEF)]
