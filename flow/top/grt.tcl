@@ -71,6 +71,34 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# Clock gates on late enables
+# Repair leaves clock gates alone, since they are on the dont-use list for the tree's
+# sake. A gate sits a branch ahead of the registers it gates, so its enable check is
+# timed against an earlier clock than they are, and an enable from a port can miss it:
+# on layout T9 the request link's output gate, behind the L2 ready input, missed by
+# 22.9 ps after routing with the RVT gate. The SLVT gate of the same size and outline
+# has a shorter setup time (24 ps less there), so every gate whose enable lacks the
+# setup margin takes it.
+set late_gates 0
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == true" *] {
+  set master [get_property $gate ref_name]
+  if {![regexp {^(ICGx[0-9p]+_ASAP7_75t)_(R|L)$} $master -> stem]} {
+    continue
+  }
+  set enable [get_pins -of_objects $gate -filter "direction == input && is_clock == false && name == ENA"]
+  set path [find_timing_paths -path_delay max -to $enable]
+  if {![llength $path]} {
+    continue
+  }
+  set slack [get_property $path slack]
+  if {$slack < $setup_margin} {
+    replace_cell $gate ${stem}_SL
+    incr late_gates
+    puts [format "clock gate %s: enable slack %.1f ps, %s to %s_SL" [get_full_name $gate] $slack $master $stem]
+  }
+}
+puts "clock gates moved to SLVT: $late_gates"
+
 # The test controls are constants in the functional constraints, so repair would pass
 # their buffer trees by, while sign-off holds those nets to the slew limit as well.
 # Their case analysis is lifted for the electrical repair alone.
