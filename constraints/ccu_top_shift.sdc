@@ -82,10 +82,8 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
-# No chain crosses between the domains. The functional crossings keep the bound and
-# reason of the functional mode: synchronizers or data held behind a synchronized
-# request, with no hold check between asynchronous clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# No path of the top crosses between the two clocks: the ring master and the ring
+# host port run on clk_ring alone, and every crossing into clk_core lies inside a
+# partition, whose own constraints bound it. The four crossing bounds that stood
+# here matched no path in either mode in sign-off's exceptions check (layout T9),
+# so none is set.
