@@ -105,6 +105,18 @@ set ::group_port_reference [group_port_reference $part_instances]
 read_sdc [input_file $::env(GROUP_SDC)]
 set_propagated_clock [all_clocks]
 
+# Crossings inside the partitions
+# No path of the top crosses between clk_core and clk_ring, so the top's SDC bounds
+# none, while flat the partitions' own crossings are part of the design. They get
+# the bounds that the partition's SDC gives them in both modes: one core period,
+# ignoring clock latency, and no hold check.
+if {[llength [get_clocks -quiet clk_core]] && [llength [get_clocks -quiet clk_ring]]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+    set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+}
+
 # The SDC sets the port loads after the parasitics were read, and the timer uses
 # such a load only once the file is read again.
 read_spef [input_file $::env(GROUP_TOP_SPEF)]
