@@ -30,6 +30,9 @@ P8     4fbf51c ccu_part routed, GDS, whole   +62.4    0        +11.8    none    
                         sign-off, PASS                                                     57,113 placed     204.93 x 137.43 um
 P9     7dd9f26 ccu_part routed, GDS, whole   +43.9    0        +8.6     none         0     43,679 synth,     56.7% of
                         sign-off, PASS                                                     57,212 placed     204.93 x 137.43 um
+P10    7d165d8 ccu_part P9's layout rebuilt  +43.9    0        +8.6     none         0     43,679 synth,     56.7% of
+                        from an empty folder;                                              57,212 placed     204.93 x 137.43 um
+                        whole sign-off, PASS
 T1     ad776a7 ccu_top  detailed placement   -340.1   -1,364   --       none         --    18,129 synth      --
 T2     e6e1a2b ccu_top  detailed placement   -58.9    -89      --       none         --    18,127 synth      --
 T3     f5eb166 ccu_top  detailed placement   +23.6    0        --       none         --    18,127 synth      --
@@ -44,6 +47,13 @@ T7     5feec7f ccu_top  routed, GDS, slack   +12.9    0        -10.2    1,773 ed
        (draft)          sign-off                                        over adj.          buffers           868.1 x 363.2 um
 T8     5feec7f ccu_top  routed, GDS, slack   +6.2     0        +5.0     1,888 edges  0     27,274 hold       74% of
        (draft)          sign-off, PASS                                  over adj.          buffers           868.1 x 363.2 um
+T9     7d165d8 ccu_top  built from an empty  -28.6    -28.6    +1.7     470 edges    0     18,127 synth,     74.2% of
+                        folder on P10's                                 over adj.          66,111 placed     868.1 x 363.2 um
+                        views; whole
+                        sign-off, FAIL
+T10    5e92c3b ccu_top  T9's tree routed     -1.8     -3.1     +13.7    470 edges    --    --                74% of
+       (draft)          again; flow figures                             over adj.                            868.1 x 363.2 um
+                        only
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -56,9 +66,12 @@ commit. T5 and T6 ran with the top's clock tree and routing scripts before their
 commit in d67ed6c, and T6's layout is the one that the whole top run of 25b28d8
 judged. T7 and T8 ran with the flow changes of 1e02d8b before their commit, from
 T6's placement, and only sign-off's slack and electrical groups judged them; the
-committed flow builds T8's kind of top, and its whole run is the next work. From
-P8 on, the whole runs are made from a clean work tree of the named commit, and
-``signoff.csv`` holds their figures.
+flow of 1e02d8b builds T8's kind of top. T9 is the top that the flow of 7d165d8
+builds from an empty folder, and the first top that a whole run judged to its end.
+T10 is T9's placement and tree routed again with the global-route stage of
+5e92c3b; only the flow's own figures exist for it. From P8 on, the whole runs are
+made from a clean work tree of the named commit, and ``signoff.csv`` holds their
+figures; T9's run was made without ``--record``, so it holds none of the top's.
 
 Records:
 
@@ -66,9 +79,10 @@ Records:
 * ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
 * ``part_route.rst``: P5 and P6, the partition's clock tree, routing, GDS and first sign-off runs
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
-* ``part_signoff.rst``: P7 to P9, the drop at the tag macros and the passing sign-off runs
+* ``part_signoff.rst``: P7 to P10, the drop at the tag macros and the passing sign-off runs
 * ``top_route.rst``: T5 and T6, the top's clock tree, routing, GDS and views
 * ``top_closure.rst``: T7 and T8, the top's hold at the ports and setup on the L2 ready inputs
+* ``top_whole.rst``: T9, the top's first whole sign-off run to its end, and T10
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level

@@ -19,3 +19,8 @@ The partition's figures are from sign-off runs P8 (commit 4fbf51c) and P9
 the DEF of run T6, as the floorplan check measured them (run C2), with the eight partitions placed in two rows of
 four, R0 in the north row and R180 in the south row, around a 70.2 um spine, and
 channels of at most 9.77 um (``make check-floorplan-top-final``).
+
+The whole runs P10 and T9 (commit 7d165d8) give the same outlines: the
+partition's die 204.93 x 137.43 um at 56.7%, and the top's die 868.104 x
+363.150 um at 74.2% in sign-off's placement check (the floorplan check of run C3
+reads 74.2% of the core too, with the same 9.77 um channels).

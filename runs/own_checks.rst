@@ -51,9 +51,9 @@ uncertainty from the limits, 5% derates early and late on cells and wires, and
 again over the SDC's, so the figures do not depend on what the constraint file
 holds. Setup is judged at SS and hold at FF, one corner a session. The kit has
 one set of extraction rules, so both corners read the same SPEF of each level.
-Port budgets count from the mean clock arrival at all registers of the flat
-group, partitions included, since the top's SDC computes that reference in the
-session that reads it.
+Port budgets count from the mean clock arrival at the top's own registers, as
+the top's sign-off counts them (runs C1 and C2 counted them from the mean of all
+registers of the flat group; see runs C3 and C4).
 
 The clock bounds come from the plan, section Timing budgets:
 
@@ -160,6 +160,62 @@ Reset crossing in shift. The top's shift constraints now launch both reset ports
 at their clock's edge with a 5,000 ps bound and no hold check, as the
 partition's do. C1 missed by 5.9 ns on the ring node's core reset synchronizer
 in each partition; C2 passes.
+
+Runs C3 and C4 (partition P9, top T9)
+-------------------------------------
+
+C3 ran ``make own-checks`` at 18:27 on the layouts of the whole runs P10 and T9
+(commit 7d165d8): the partition rebuilt by ``make part-gds`` (P9's DEF byte for
+byte), its views written again from that database, and the top built from them by
+``make top-gds``. C4 ran ``make own-checks`` again at 21:20 on the same files,
+after the flat session took its port reference from the top's own registers and
+the partitions' crossing bounds (see below), on commit 97d69df.
+
+========================================= ============================ ============================ ========== =======
+figure                                    C3                           C4                           limit      C4
+========================================= ============================ ============================ ========== =======
+flat setup WNS at SS, func                -50.0 ps, 174 endpoints      -22.2 ps, 1 endpoint         0          FAIL
+flat hold WNS at FF, func                 -0.6 ps, 2 endpoints         +0.2 ps                      0          pass
+flat setup WNS at SS, shift               +264.0 ps                    +264.0 ps                    0          pass
+flat hold WNS at FF, shift                -0.6 ps, 2 endpoints         +7.5 ps                      0          pass
+SLVT share, top / partition / group       14.7% / 1.0% / 2.7%          not rerun                    35%        pass (C3)
+partition core and utilization            202.77 x 135.27 um, 56.7%    not rerun                    3:2, 56%   pass (C3)
+widest top channel                        9.77 um (spine 70.20 um)     not rerun                    10 um      pass (C3)
+pins on their edges                       1,438 and 6,379 ports        not rerun                    --         pass (C3)
+partition root gate to latest register    279.1 ps (gate at 78.9 ps)   not rerun                    390 ps     pass (C3)
+partition registers against the top's     +10.9 to +47.4 ps (views),   +11.4 to +48.0 ps (flat)     30 ps      FAIL
+mean, ``clk_core``                        +11.4 to +48.0 ps (flat)
+========================================= ============================ ============================ ========== =======
+
+Port reference. Flat, the SDC's mean clock arrival took in every partition
+register as well: 826 ps at SS against 753 ps for the top's own 5,891 registers.
+The top's sign-off, with the partitions as blocks, counts the port budgets from
+the latter, and so do the top's flow and the clock offsets above. Timed from the
+flat mean, the cluster request inputs lost 73 ps and 174 ends missed setup by up
+to 50 ps, none of which the top's sign-off or the flow sees. The flat session now
+names the top register nearest the top's own mean as the reference of each clock
+(``scripts/checks/read_group.tcl``, through a variable that the top's two SDCs read
+only when it is set; sign-off and the flow leave it unset) and reads the SDC again.
+C4 then leaves one failing end at SS, the request link 0 output clock gate behind
+``l2s0_req_ready`` at -22.2 ps, the flow's -22.9 ps and sign-off's -28.6 ps for
+the same end. Both bad cases still fail.
+
+Crossings. Sign-off found that the top's four crossing bounds between ``clk_core``
+and ``clk_ring`` match no top path, and they left the top's SDCs. Flat, though, the
+partitions' own crossings are in the design, and without bounds the check timed
+them as synchronous (hold -171 ps at FF in a run between C3 and C4). The flat
+session now gives them the bounds of the partition's SDC: one core period,
+ignoring clock latency, and no hold check.
+
+Clock offsets. Partition 6 sits 47 ps after the top's mean, partitions 3 and 7
+27 ps. The top's global-route stage puts one more LVT buffer ahead of a
+partition's clock pin where the hold window of its cluster links leans to the
+request side by more than 22 ps, and on T9 it did so for partition 6, whose pin
+already came 14 ps later than the others. That trims hold, but leaves partition
+6's registers 17 ps beyond the 30 ps that the partition's cluster budget allows
+for. The flat cluster paths still pass (setup into the partitions +14.7 ps at SS
+in C4, hold +0.2 ps at FF), so the budget's assumption is broken without a path
+failing. The trim needs a bound from this offset; that is open.
 
 Bad cases
 ---------

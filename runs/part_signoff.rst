@@ -127,3 +127,14 @@ that the DEF holds, not on a window of the deck. Setup fell by 18.5 ps, which th
 flow's own figures (+37.4 ps against +50.1 ps) showed before sign-off. The worst
 path now runs from the fence unit's base register ``bts`` to the L2 port's
 ``l2_req_wts``; in P8 it ended at the fence unit's gap counter.
+
+P10 is the whole run of commit 7d165d8, whose bench turns assertions off until the
+power-up reset has been held (for the top's gate-level runs; the partition's netlist
+holds no assertion). ``make part-gds THREADS=8`` rebuilt the partition into the
+default folder ``build/ccu_part`` from an empty folder, and its synthesized netlist,
+placed DEF and final DEF equal P9's byte for byte, so P10 judges P9's layout again.
+It passed whole (SIGNOFF PASS, 29 checks). Its record group compared the measured
+figures with P9's rows in ``signoff.csv`` and passed all 24 items; the figures of
+its summary line equal P9's. Its excerpt is
+``excerpts/p10_ccu_part_signoff.txt``. The top's whole run reads this verdict.
+

@@ -227,3 +227,29 @@ still set by the register files' single figures (104 mW at any rate); with
 every macro scaled by its access rate it is 30.0%. The levers left are the
 cells of the two active partitions and of the top at two-of-eight, and a
 full-load window closer to a request every cycle.
+
+Run PW4 on P9 and T9
+--------------------
+
+PW4 ran ``make power`` at 18:33 on the layouts of the whole runs P10 (P9's layout)
+and T9, with the bench of commit 7d165d8 (its windows are those of PW3).
+
+============== ========== ================ ========== ========== ========== ==========
+load           window ns  partition cells  top cells  all cells  macros     total
+                          (8 copies), mW   mW         mW         mW         mW
+============== ========== ================ ========== ========== ========== ==========
+full           1,362      64.55            20.00      84.55      296.00     380.55
+two-of-eight   1,367      19.25            7.20       26.44      125.88     152.32
+idle           3,000      4.01             1.27       5.27       113.60     118.87
+============== ========== ================ ========== ========== ========== ==========
+
+=================================================== ======= ========
+ratio                                               limit   result
+=================================================== ======= ========
+idle cell power against full-load cell power        15%     6.24%
+two-of-eight total against full-load total          40%     40.03%
+=================================================== ======= ========
+
+The second ratio still misses, by 0.03 points, and stays in ``signoff/pending``;
+with every macro scaled by its access rate it would be 30.1%. P9's partition
+cells take 2.6 mW more than P8's at full load and 1.0 mW more at two-of-eight.

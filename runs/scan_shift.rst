@@ -165,3 +165,10 @@ that depended on one would fail here rather than pass by chance. The capture
 cycle, the clock gates' behaviour under ``scan_en`` and the macros' own test
 path are not simulated. The trace's faults for a forked or open chain, a tied
 hop and a flop without a scan input have no bad case of their own.
+
+Run on P9 and T9
+----------------
+
+``make scan-shift`` ran again at 18:30 on the routed netlists of the whole runs
+P10 (P9's layout) and T9 (commit 7d165d8): every chain of both levels passed, at
+the top chains 0 to 3 with about 23,900 flops each and chain 4 with 894.

@@ -146,5 +146,17 @@ bank, one tag way and the buffer memory of every partition, and checks that
 
 The netlists were copied to ``build/final_inputs`` so that the run named them
 as plain files. Sign-off's gate-level runs also pass BIST on the partition's
-routed netlist (run P8, ``final/test=bist``); at the top they fail for the
-reason given in ``signoff/pending``.
+routed netlist (run P8, ``final/test=bist``); at the top they failed in the run
+of T6 because the partitions' RTL assertions fired before reset (see below).
+
+Runs on P9 and T9
+-----------------
+
+``make xcheck`` and ``make bist-gate`` ran again at 18:31 on the routed netlists
+of the whole runs P10 (P9's layout) and T9 (commit 7d165d8). The four-state
+check passed on the RTL and on the netlists (workload, core reset and ring
+reset runs, no unknown sample after reset), and the bench's BIST run passed on
+both routed netlists (``bist PASS on build/ccu_top/11_final.v and
+build/ccu_part/12_final.v``). With the bench of 7d165d8, which turns assertions
+off until the power-up reset has been held, sign-off's gate-level runs of the top
+now pass too: 24 of 24 on T9, BIST among them.

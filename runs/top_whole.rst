@@ -1,0 +1,96 @@
+Group top: first whole sign-off run (T9) and the next layout (T10)
+===================================================================
+
+T9 is the top as the committed flow of commit 7d165d8 builds it from an empty
+folder: ``make top-gds`` on the views of the partition of run P10 (P9's layout,
+rebuilt), with the top grid's 78 nm cut pitch through the M2-to-M7 stacked vias
+(commit c0b2638). Unlike T6 to T8, it was placed afresh. ``signoff run
+signoff/ccu_top.toml`` judged it whole, alone on the machine, from a clean work
+tree of 7d165d8, in 2 h 46 min. The run was started without ``--record``, so
+``signoff.csv`` has no ``ccu_top`` rows yet. Its report is
+``excerpts/t9_ccu_top_signoff.txt``.
+
+Verdict
+-------
+
+``SIGNOFF FAIL``, 15 groups passed. Of the 12 groups listed as failed, 11 failed
+only because ``signoff/pending`` still held rows for them from the killed run of
+25b28d8 ("remove the row"): placement, macros, grid, routing, power, clocks, sdc,
+constrained, levels and goals passed every item of their own, and so did DRC,
+whose two pending rules (M4.W.3 and V6.S.1-2-3) are now clean on the 644 sampled
+windows. Those rows are removed. What T9 misses:
+
+========================== =========================================== ==========================
+group, item                figure                                      limit
+========================== =========================================== ==========================
+slack, setup/func/SS       -28.6 ps at 1 of 17,698 endpoints:          0
+                           ``l2s0_req_ready`` into the request link 0
+                           output clock gate's enable
+ir, drop/VDD               3.12%, 21.8 mV at ``u_part4``               2%
+ir, drop/VSS               2.81%, 19.6 mV at ``u_part3``               2%
+exceptions, paths          8 of 16 exceptions match no path: the four  every exception matches
+                           crossing bounds of each mode                a path in some mode
+record, run                no ``ccu_top`` row in ``signoff.csv``       a recorded run
+========================== =========================================== ==========================
+
+Figures that pass: hold +1.7 ps at FF in both modes, shift setup +3.94 ns,
+port skew 29.6 ps at SS (limit 50), clock slew 31.5 ps at TT (limit 60),
+gate-level runs 24 of 24 (the bench's assertions now start after the power-up
+reset), coverage 99.93% of lines and 99.36% of branches, mutants 27 of 30 and 14
+of 20, LVS, routing, antenna (not applicable on ASAP7), 586.7 mW in the workload
+run at TT, of which the eight partitions take 578.5 mW as their own run's figure,
+66,111 placed cells (partitions counted once as blocks), 74.2% utilization of
+868.1 x 363.2 um.
+
+Setup. The output clock gate of a request link sits a branch ahead of the 398
+registers it gates, so its enable is checked against a clock 238 ps earlier than
+the reference register that the L2 port budgets count from. With the 550 ps
+budget, the RVT gate's 68 ps setup time and 137 ps from the port through its
+buffer, two inverters, an OR2 and an AO21, the enable misses. The flow had it at
+-22.9 ps; sign-off's extraction adds 5.7 ps. The same end met setup by 32.8 ps in
+T8, whose placement came from T6.
+
+Drop. The top's own cells drop at most 5.4 mV (0.77%); the worst figures are at
+the partitions, each of which counts as one instance with its own run's
+72.31 mW. The drop therefore lies between the bumps and the partitions' M6
+straps: the M9 and M8 mesh between bumps of one net (a checkerboard on the 50 um
+array, so 71 um apart along a diagonal), the M7 straps over the partitions and
+the V6 arrays onto the partitions' straps. Which of these takes most of it has
+not been measured yet; ``ir/VDD.current.csv`` of the run holds the currents of
+every segment for that.
+
+Exceptions. No path of the top crosses between ``clk_core`` and ``clk_ring``: the
+ring master and the ring host port run on ``clk_ring`` alone, and the crossings
+lie inside the partitions. Commit 6c34ab9 removes the four bounds from each SDC.
+
+T10
+---
+
+Commit 5e92c3b makes the top's global-route stage swap every clock gate whose
+enable lacks the 20 ps setup margin for the SLVT gate of the same size and
+outline, since repair leaves clock gates alone. On T9's tree that took three
+gates (both request links' output gates and a response stream gate, at -64.2,
+-33.2 and -75.0 ps before repair). T10 is T9's placement and tree routed again
+with that stage (``make top-gds`` in a separate folder from T9's stages 1 to 8):
+
+====================================== =============== ===============
+flow figure after routing, extracted   T9              T10
+====================================== =============== ===============
+worst setup (ps)                       -22.9           -1.8
+setup TNS (ps)                         -22.9           -3.1
+worst hold, FF (ps)                    +6.8            +13.7
+design area                            233,824 um2     233,706 um2
+====================================== =============== ===============
+
+T10's two failing ends are cluster request pins of ``u_part4``
+(``cl4_req_addr[9]``, ``cl4_req_wstrb[20]``): a port buffer and two hold buffers
+between the port and the partition pin. No sign-off group has judged T10, and
+sign-off read T9's worst end 5.7 ps worse than the flow did.
+
+Not checked
+-----------
+
+* The partial T10 figures are the flow's own; T10 had no sign-off run and no
+  whole run.
+* The drop has not been broken down by layer or via level.
+* The partition clock offsets and the flat timing on T10 were not measured.

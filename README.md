@@ -19,21 +19,23 @@ cluster link on the north edge and the L2 link on the south edge.
 ## Status
 
 **The design is not signed off.** The RTL is frozen at commit 5c79b1a. Both
-levels reach GDS.
+levels reach GDS, and each has had a whole sign-off run to its end. Figures come
+from the runs in [runs/](runs/README.rst), each named with its commit; every miss
+stands in `signoff/pending`.
 
-- The partition passes a whole sign-off run (SIGNOFF PASS), run P9 on commit
-  7dd9f26. An earlier pass, P8 on 4fbf51c, sampled no DRC window at the tag
-  macros, where the top's run then found M4.W.3 markers in the tag straps'
-  vias; P9's grid fixes them.
-- The top's whole run (commit 25b28d8, layout T6) judged 20 groups and was then
-  killed for memory, because a partition run was started beside it. It failed
-  on gate-level runs, slack and DRC; its last groups (placement, grid, power,
-  drop, the timing audits, levels) did not run. The committed top flow now
-  builds layout T8, which passes sign-off's slack and electrical groups but has
-  had no whole run.
-
-Figures come from the runs in [runs/](runs/README.rst), each named with its
-commit. Every miss stands in `signoff/pending`.
+- Partition: SIGNOFF PASS, run P10 on commit 7d165d8, on P9's layout rebuilt by
+  `make part-gds` from an empty folder (its DEF equals P9's byte for byte).
+- Top: the whole run of layout T9 on commit 7d165d8 ended SIGNOFF FAIL. The real
+  misses are one setup end (-28.6 ps), static drop (3.12% on VDD and 2.81% on
+  VSS against 2%), eight crossing exceptions that match no top path, and the
+  missing record rows (the run was made without `--record`). Gate-level runs,
+  DRC, LVS, routing, grid, clocks, power and the timing audits pass; the other
+  groups that the run lists as failed failed only on pending rows left from the
+  run of 25b28d8, now removed ([runs/top_whole.rst](runs/top_whole.rst)).
+- After T9, the committed flow swaps clock gates whose enable lacks the setup
+  margin for the SLVT cell (commit 5e92c3b), and the top's SDCs drop the
+  crossing bounds (6c34ab9). The flow builds layout T10 from them, which no
+  sign-off run has judged; its own figures are -1.8 ps setup and +13.7 ps hold.
 
 Closed: the specification and interface, the design review table with the third
 review's rows, the two protocol models (`make model`), the reference model, the
@@ -41,69 +43,68 @@ RTL of both levels, the testbench (twelve runs a level, all passing, with BIST
 fault injection, link share and the review's cases), the flow of both levels
 to GDS, the hand-off views (`make views`), the scan shift simulation, the
 four-state check, the power ratios, the own physical checks, BIST on the routed
-netlists of both levels, coverage, and the checks that CI runs.
+netlists of both levels (the project's run and sign-off's gate-level runs),
+coverage, a whole sign-off run of each level, and the checks that CI runs.
 
 Open (rows of `signoff/pending`; own checks under keys without a colon):
 
-- A whole top run to its end, on the top merged with P9's partition and built by
-  the committed flow (T8's kind).
-- Top gate-level runs (sign-off's `gatesim`, 0 of 24): at the top the
-  partitions are simulated as RTL from random start states, and their RTL
-  assertions fire at the first clock edge, before the partition's synchronized
-  reset has asserted (`a_acquire_after_sweep` at 1 ns). The assertions need to
-  start after the first reset. A register kept from synthesis for that was
-  tried, and sign-off's design check rejects code that synthesis and
-  simulation read differently, so the fix is still open. The project's own
-  gate-level BIST run on both routed netlists passes (`make bist-gate`).
-- Top DRC of T6: V6.S.1-2-3 in the top grid's stacked vias from the M2 rails to
-  the M7 straps (they need a wider cut pitch), and M4.W.3 at the tag straps'
-  vias inside the partitions (fixed in P9, not yet merged at the top).
-- Top timing of T6: setup -15.1 ps behind the L2 links' ready inputs, hold
-  -7.6 ps at FF into the request spine's landing registers (both met in T8).
-  Flat timing of the group misses setup by 14.1 ps at the same ends and hold by
-  18.4 ps at the L2 response inputs, where the flat port reference is the mean
-  of all registers rather than the top's own.
-- Two of eight clusters active: 40.06% of full-load power against 40% (run PW3).
+- Top setup: -28.6 ps on T9 at the request link 0 output clock gate's enable
+  behind `l2s0_req_ready`. T10 fixes that end in the flow, and misses by 1.8 ps
+  at two cluster request pins of partition 4 there instead; flat timing shows
+  the same end on T9 (-22.2 ps).
+- Top static drop: 3.12% (VDD) and 2.81% (VSS) at the partitions, where each
+  partition draws its own run's 72.3 mW; the top's own cells drop at most
+  0.77%. The path from the bumps to the partitions' M6 straps has not yet been
+  broken down.
+- Top exceptions: the four crossing bounds of each top SDC match no path; they
+  are removed, and the next run judges that.
+- Top record: `runs/signoff.csv` has no top rows until a whole run with
+  `--record`.
+- Clock offsets: partition 6's registers sit 47 ps after the top's mean against
+  the 30 ps of the partition's cluster budget, from the hold trim ahead of its
+  clock pin; the flat cluster paths still pass.
+- Two of eight clusters active: 40.03% of full-load power against 40% (run PW4).
   The register files' single figures, taken at every access rate, set most of
   it.
 - Known weaknesses: L2 time must not run more than 2^30 ahead of an idle
   partition, a rule for the slices that the group cannot keep by itself
   ("Ongaret-CCU interface", section Required L2 behaviour); the macros' timing
   and power views are typical only, so their figures are estimates; the
-  partition has 43,679 cells against the requirements' estimate of 26,000; the
-  own checks ran on the P8 partition, not yet on P9.
+  partition has 43,679 cells against the requirements' estimate of 26,000; top
+  hold at sign-off is thin (+1.7 ps on T9); the three macro models each carry
+  a copy of the same bench package.
 
 ## Targets and results
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 28 checks | P9 (7dd9f26) |
-| sign-off, top | SIGNOFF PASS | FAIL on gatesim, slack, DRC; 14 groups not run (killed) | T6 whole run (25b28d8) |
-| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +43.9 ps; top -15.1 ps (T6), +6.2 ps (T8, slack-only run) | P9 (7dd9f26); T6 (25b28d8); T8 (1e02d8b) |
-| hold at FF, 10 ps | slack at least 0 | partition +8.6 ps; top -7.6 ps (T6), +5.0 ps (T8) | P9 (7dd9f26); T6 (25b28d8); T8 (1e02d8b) |
-| flat timing of the group | slack at least 0 | setup -14.1 ps at SS, hold -18.4 ps at FF | C2 on P8 and T6 (0df76c6) |
-| hit throughput | `bench_hit_load_pct` at least 100 | 100 | P9 (7dd9f26) |
-| store throughput | `bench_store_accept_pct` at least 100 | 100 | P9 (7dd9f26) |
-| hit latency | at most 6 cycles | 4, checked in every run | P9 (7dd9f26) |
-| partition cells | 52,000 ceiling; 26,000 estimated | 43,679 synthesized, 57,212 placed | P9 (7dd9f26) |
-| top cells | 32,000 ceiling; 16,000 estimated | 18,135 synthesized (size check passes); 52,235 routed in T6, partitions as one | T6 (25b28d8) |
-| SLVT share | at most 35% of cells | partition 1.4%, top 15.3%, group 2.9% | C2 on P8 and T6 (0df76c6) |
-| partition outline | 3:2 at 56% | core 202.77 x 135.27 um (1.499), 56.7% | P9 (7dd9f26) |
-| top outline | two rows of four around a spine | die 868.1 x 363.2 um, 74.0% | T6 (d67ed6c) |
-| top channels | at most 10 um | 9.77 um, spine 70.2 um | C2 (0df76c6) |
-| pin sides | as the requirements place them | 1,438 partition and 6,379 top ports on their edges | C2 (0df76c6) |
-| clock offsets | partitions within 30 ps of the top's registers | -6.3 to +9.3 ps flat | C2 (0df76c6) |
-| routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition M2-M6; top M2-M7, no signal on M8-M9 | P9; T6 |
-| DRC and LVS | no rule beyond a stock block's | partition clean; top 2 rules fail (see Open); LVS passes on both | P9; T6 (25b28d8) |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.361% (VDD); top not measured (run killed) | P9 (7dd9f26) |
-| power, full load | measured from the bench's activity | 377 mW (group, TT) | PW3 (0df76c6) |
-| idle cell power | at most 15% of full load | 5.98% | PW3 (0df76c6) |
-| two of eight active | at most 40% of full load | 40.06% (fails) | PW3 (0df76c6) |
-| coverage | 90% of lines and branches | partition 100% / 99.5%; top 99.93% / 99.36% | P9 (7dd9f26); T6 whole run (25b28d8) |
-| mutants | 85% of all, 70% of control | partition 29/30, 16/20; top 27/30, 14/20 | P9 (7dd9f26); T6 whole run (25b28d8) |
-| scan shift | every chain flushed | 5 chains a level, all pass | runs/scan_shift.rst (0df76c6) |
-| four-state check | no control output unknown after reset | 0 unknown samples, RTL and netlists | runs/xcheck.rst (0df76c6) |
-| BIST on the routed netlists | BENCH PASS | partition PASS (sign-off gatesim); group PASS (`make bist-gate`) | P9; runs/xcheck.rst (0df76c6) |
+| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | P10 (7d165d8) |
+| sign-off, top | SIGNOFF PASS | FAIL: setup, static drop, exceptions, record (see Open) | T9 whole run (7d165d8) |
+| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +43.9 ps; top -28.6 ps (T9), -1.8 ps in the flow of T10 | P10 (7d165d8); T9 (7d165d8); T10 (5e92c3b, flow only) |
+| hold at FF, 10 ps | slack at least 0 | partition +8.6 ps; top +1.7 ps (T9), +13.7 ps in the flow of T10 | P10 (7d165d8); T9 (7d165d8); T10 (5e92c3b, flow only) |
+| flat timing of the group | slack at least 0 | setup -22.2 ps at SS (1 end); hold +0.2 ps at FF; shift mode passes | C4 on P9 and T9 (97d69df) |
+| hit throughput | `bench_hit_load_pct` at least 100 | 100 | P10, T9 (7d165d8) |
+| store throughput | `bench_store_accept_pct` at least 100 | 100 | P10, T9 (7d165d8) |
+| hit latency | at most 6 cycles | 4, checked in every run | P10, T9 (7d165d8) |
+| partition cells | 52,000 ceiling; 26,000 estimated | 43,679 synthesized, 57,212 placed | P10 (7d165d8) |
+| top cells | 32,000 ceiling; 16,000 estimated | 18,127 synthesized (size check passes); 66,111 placed, partitions as blocks | T9 (7d165d8) |
+| SLVT share | at most 35% of cells | partition 1.0%, top 14.7%, group 2.7% | C3 on P9 and T9 (7d165d8) |
+| partition outline | 3:2 at 56% | core 202.77 x 135.27 um (1.499), 56.7% | P10 (7d165d8) |
+| top outline | two rows of four around a spine | die 868.1 x 363.2 um, 74.2% | T9 (7d165d8) |
+| top channels | at most 10 um | 9.77 um, spine 70.2 um | C3 (7d165d8) |
+| pin sides | as the requirements place them | 1,438 partition and 6,379 top ports on their edges | C3 (7d165d8) |
+| clock offsets | partitions within 30 ps of the top's registers | +10.9 to +47.4 ps from the views, +11.4 to +48.0 ps flat (fails at partition 6) | C3, C4 (97d69df) |
+| routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition M2-M6; top M2-M7, no signal on M8-M9 | P10; T9 |
+| DRC and LVS | no rule beyond a stock block's | clean on both levels (sampled windows); LVS passes on both | P10; T9 (7d165d8) |
+| static IR drop | partition 0.4%, top 2.0% | partition 0.361% (VDD); top 3.12% (VDD) and 2.81% (VSS), fails | P10; T9 (7d165d8) |
+| power, full load | measured from the bench's activity | 380.6 mW (group, TT, macros at the requirements' figures); sign-off's top run 586.7 mW (each partition at its own run's 72.3 mW) | PW4; T9 (7d165d8) |
+| idle cell power | at most 15% of full load | 6.24% | PW4 (7d165d8) |
+| two of eight active | at most 40% of full load | 40.03% (fails) | PW4 (7d165d8) |
+| coverage | 90% of lines and branches | partition 100% / 99.5%; top 99.93% / 99.36% | P10; T9 (7d165d8) |
+| mutants | 85% of all, 70% of control | partition 29/30, 16/20; top 27/30, 14/20 | P10; T9 (7d165d8) |
+| scan shift | every chain flushed | 5 chains a level, all pass | C3 (7d165d8), runs/scan_shift.rst |
+| four-state check | no control output unknown after reset | 0 unknown samples, RTL and netlists | C3 (7d165d8), runs/xcheck.rst |
+| BIST on the routed netlists | BENCH PASS | PASS on both levels: sign-off's gate-level runs (P10, T9) and `make bist-gate` | P10, T9, C3 (7d165d8) |
 
 ## Building and testing
 
