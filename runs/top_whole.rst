@@ -52,12 +52,19 @@ T8, whose placement came from T6.
 
 Drop. The top's own cells drop at most 5.4 mV (0.77%); the worst figures are at
 the partitions, each of which counts as one instance with its own run's
-72.31 mW. The drop therefore lies between the bumps and the partitions' M6
-straps: the M9 and M8 mesh between bumps of one net (a checkerboard on the 50 um
-array, so 71 um apart along a diagonal), the M7 straps over the partitions and
-the V6 arrays onto the partitions' straps. Which of these takes most of it has
-not been measured yet; ``ir/VDD.current.csv`` of the run holds the currents of
-every segment for that.
+72.31 mW. The run's segment currents (``ir/VDD.current.csv``) show where the
+analysis puts that current: on each of the partition's 25 M6 VDD straps it
+enters at a single node, at the partition's centre (x = 112.023 um in
+``u_part4``), and runs along the strap to the nearest M7 straps, 1.8 to 2.9 mA
+through 6.7 um of 0.288 um M6 (about 8.8 ohm, some 16 mV) on one side. Nowhere
+else in the partition's straps does more than 0.2 mA flow. The partition's cells
+draw their current along the whole of each strap, through the partition's own
+grid, which its own run judged (0.361%). So most of the 21.8 mV is the analysis
+lumping a block's current at one node a strap, and the rest (about 6 mV) lies
+in the M8 and M9 mesh around the bumps, where single 2 um straps carry up to
+4.5 mA near a bump. The rows stand in ``signoff/pending`` as 'tool:' items; a
+check of our own that spreads each partition's current along its straps has
+not been written yet, so the top's drop is not yet shown within its limit.
 
 Exceptions. No path of the top crosses between ``clk_core`` and ``clk_ring``: the
 ring master and the ring host port run on ``clk_ring`` alone, and the crossings
@@ -92,5 +99,6 @@ Not checked
 
 * The partial T10 figures are the flow's own; T10 had no sign-off run and no
   whole run.
-* The drop has not been broken down by layer or via level.
+* No own check of the top's drop with each partition's current spread along its
+  straps has been run; the top's drop is open.
 * The partition clock offsets and the flat timing on T10 were not measured.

@@ -27,7 +27,8 @@ stands in `signoff/pending`.
   `make part-gds` from an empty folder (its DEF equals P9's byte for byte).
 - Top: the whole run of layout T9 on commit 7d165d8 ended SIGNOFF FAIL. The real
   misses are one setup end (-28.6 ps), static drop (3.12% on VDD and 2.81% on
-  VSS against 2%), eight crossing exceptions that match no top path, and the
+  VSS against 2%, mostly at the node where the analysis injects each partition's
+  current; see Open), eight crossing exceptions that match no top path, and the
   missing record rows (the run was made without `--record`). Gate-level runs,
   DRC, LVS, routing, grid, clocks, power and the timing audits pass; the other
   groups that the run lists as failed failed only on pending rows left from the
@@ -52,10 +53,13 @@ Open (rows of `signoff/pending`; own checks under keys without a colon):
   behind `l2s0_req_ready`. T10 fixes that end in the flow, and misses by 1.8 ps
   at two cluster request pins of partition 4 there instead; flat timing shows
   the same end on T9 (-22.2 ps).
-- Top static drop: 3.12% (VDD) and 2.81% (VSS) at the partitions, where each
-  partition draws its own run's 72.3 mW; the top's own cells drop at most
-  0.77%. The path from the bumps to the partitions' M6 straps has not yet been
-  broken down.
+- Top static drop: 3.12% (VDD) and 2.81% (VSS) at the partitions; the top's own
+  cells drop at most 0.77%. Sign-off's analysis injects each partition's whole
+  current at one node on each of its M6 straps, at the partition's centre, and
+  about 16 of the 21.8 mV lie on the few microns of strap from there to the next
+  M7 strap. These rows are 'tool:' items; the own check that should stand in
+  (each partition's current spread along its straps) is not written yet, so
+  the top's drop is not shown within its limit.
 - Top exceptions: the four crossing bounds of each top SDC match no path; they
   are removed, and the next run judges that.
 - Top record: `runs/signoff.csv` has no top rows until a whole run with
