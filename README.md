@@ -126,8 +126,9 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
-On commit 019c522, `make ci` from a fresh clone with an empty `HOME` took 19.6
-minutes and ended `10 passed, 0 failed` (sign-off's verdicts are PARTIAL).
+On commit 54c08ed, `make ci` from a fresh clone with an empty `HOME` took 21.4
+minutes, beside a sign-off timing run on the same machine, and ended `10 passed,
+0 failed` (sign-off's verdicts are PARTIAL).
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
 (`make part-gds`, `make views`, `make top-gds`), runs `signoff run` whole on the
