@@ -51,9 +51,9 @@ T9     7d165d8 ccu_top  built from an empty  -28.6    -28.6    +1.7     470 edge
                         folder on P10's                                 over adj.          66,111 placed     868.1 x 363.2 um
                         views; whole
                         sign-off, FAIL
-T10    5e92c3b ccu_top  T9's tree routed     -1.8     -3.1     +13.7    470 edges    --    --                74% of
-       (draft)          again; flow figures                             over adj.                            868.1 x 363.2 um
-                        only
+T10    5e92c3b ccu_top  T9's tree routed     -10.8    -140.5   +11.9    470 edges    --    --                74% of
+       (draft)          again; slack                                    over adj.                            868.1 x 363.2 um
+                        sign-off alone
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -69,7 +69,7 @@ T6's placement, and only sign-off's slack and electrical groups judged them; the
 flow of 1e02d8b builds T8's kind of top. T9 is the top that the flow of 7d165d8
 builds from an empty folder, and the first top that a whole run judged to its end.
 T10 is T9's placement and tree routed again with the global-route stage of
-5e92c3b; only the flow's own figures exist for it. From P8 on, the whole runs are
+5e92c3b; only sign-off's slack group has judged it. From P8 on, the whole runs are
 made from a clean work tree of the named commit, and ``signoff.csv`` holds their
 figures; T9's run was made without ``--record``, so it holds none of the top's.
 

@@ -89,16 +89,27 @@ worst hold, FF (ps)                    +6.8            +13.7
 design area                            233,824 um2     233,706 um2
 ====================================== =============== ===============
 
-T10's two failing ends are cluster request pins of ``u_part4``
+T10's two failing ends in the flow are cluster request pins of ``u_part4``
 (``cl4_req_addr[9]``, ``cl4_req_wstrb[20]``): a port buffer and two hold buffers
-between the port and the partition pin. No sign-off group has judged T10, and
-sign-off read T9's worst end 5.7 ps worse than the flow did.
+between the port and the partition pin.
+
+Sign-off's slack group alone judged T10 at 21:35, on commit 84924d8, with a copy
+of the top's configuration whose files point at T10 (``--only slack``, 32 min)::
+
+    OPEN  slack        35 of 36 items passed, 1943 s
+            fail setup/func/SS: -0.010805 ns (at least 0), cl4_req_addr[9] to u_part4/cl_req_addr[9]; 32 of 17698 endpoints miss, by 0.1405 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.010805 hold_slack_ns=0.011916
+
+The clock gate's end is met; setup now misses by 10.8 ps at 32 cluster request
+pins (TNS -140.5 ps), 9 ps worse than the flow read, and hold has 11.9 ps. The
+cluster request pins of partition 4 hold a window that the port budget (400 ps
+outside, 0 ps minimum) and the partition's view leave narrow at both corners;
+the hold buffers there take the setup side.
 
 Not checked
 -----------
 
-* The partial T10 figures are the flow's own; T10 had no sign-off run and no
-  whole run.
+* T10 had sign-off's slack group only, not a whole run.
 * No own check of the top's drop with each partition's current spread along its
   straps has been run; the top's drop is open.
 * The partition clock offsets and the flat timing on T10 were not measured.

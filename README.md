@@ -35,8 +35,9 @@ stands in `signoff/pending`.
   run of 25b28d8, now removed ([runs/top_whole.rst](runs/top_whole.rst)).
 - After T9, the committed flow swaps clock gates whose enable lacks the setup
   margin for the SLVT cell (commit 5e92c3b), and the top's SDCs drop the
-  crossing bounds (6c34ab9). The flow builds layout T10 from them, which no
-  sign-off run has judged; its own figures are -1.8 ps setup and +13.7 ps hold.
+  crossing bounds (6c34ab9). The flow builds layout T10 from them. Sign-off's
+  slack group alone reads -10.8 ps of setup at 32 cluster request pins of
+  partition 4 and +11.9 ps of hold on it; no whole run has judged T10.
 
 Closed: the specification and interface, the design review table with the third
 review's rows, the two protocol models (`make model`), the reference model, the
@@ -50,9 +51,10 @@ coverage, a whole sign-off run of each level, and the checks that CI runs.
 Open (rows of `signoff/pending`; own checks under keys without a colon):
 
 - Top setup: -28.6 ps on T9 at the request link 0 output clock gate's enable
-  behind `l2s0_req_ready`. T10 fixes that end in the flow, and misses by 1.8 ps
-  at two cluster request pins of partition 4 there instead; flat timing shows
-  the same end on T9 (-22.2 ps).
+  behind `l2s0_req_ready`. T10 meets that end, and misses by 10.8 ps at 32
+  cluster request pins of partition 4 instead (sign-off's slack group alone),
+  where the hold buffers take the setup side; flat timing shows T9's end too
+  (-22.2 ps).
 - Top static drop: 3.12% (VDD) and 2.81% (VSS) at the partitions; the top's own
   cells drop at most 0.77%. Sign-off's analysis injects each partition's whole
   current at one node on each of its M6 straps, at the partition's centre, and
@@ -84,8 +86,8 @@ Open (rows of `signoff/pending`; own checks under keys without a colon):
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | PASS, 29 checks | P10 (7d165d8) |
 | sign-off, top | SIGNOFF PASS | FAIL: setup, static drop, exceptions, record (see Open) | T9 whole run (7d165d8) |
-| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +43.9 ps; top -28.6 ps (T9), -1.8 ps in the flow of T10 | P10 (7d165d8); T9 (7d165d8); T10 (5e92c3b, flow only) |
-| hold at FF, 10 ps | slack at least 0 | partition +8.6 ps; top +1.7 ps (T9), +13.7 ps in the flow of T10 | P10 (7d165d8); T9 (7d165d8); T10 (5e92c3b, flow only) |
+| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +43.9 ps; top -28.6 ps (T9), -10.8 ps (T10, slack group alone) | P10 (7d165d8); T9 (7d165d8); T10 (layout of 5e92c3b, judged on 84924d8) |
+| hold at FF, 10 ps | slack at least 0 | partition +8.6 ps; top +1.7 ps (T9), +11.9 ps (T10, slack group alone) | P10 (7d165d8); T9 (7d165d8); T10 (layout of 5e92c3b, judged on 84924d8) |
 | flat timing of the group | slack at least 0 | setup -22.2 ps at SS (1 end); hold +0.2 ps at FF; shift mode passes | C4 on P9 and T9 (97d69df) |
 | hit throughput | `bench_hit_load_pct` at least 100 | 100 | P10, T9 (7d165d8) |
 | store throughput | `bench_store_accept_pct` at least 100 | 100 | P10, T9 (7d165d8) |
