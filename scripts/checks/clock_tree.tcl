@@ -1,6 +1,7 @@
 # Insertion delay and skew of each clock tree, against the offsets that the budgets assume
 
 source [file join [file dirname [info script]] inputs.tcl]
+source [file join [file dirname [info script]] clock_latency.tcl]
 require_env {CLOCK_LEVEL CHECK_NAME}
 set level $::env(CLOCK_LEVEL)
 set check $::env(CHECK_NAME)
@@ -37,15 +38,6 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# A pin's latency is the middle of its early and late arrival, so the derates cancel.
-proc latency {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
-        error "[get_full_name $pin] has no clock arrival"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
 
 # Latency of each clock pin
 # Clock gates are no sinks. Memories and hardened partitions count apart from the

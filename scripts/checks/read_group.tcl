@@ -1,6 +1,7 @@
 # The whole group, flat: top and partition netlists linked through the hierarchy
 
 source [file join [file dirname [info script]] inputs.tcl]
+source [file join [file dirname [info script]] clock_latency.tcl]
 require_env {GROUP_LEFS GROUP_LIBS GROUP_TOP GROUP_TOP_NETLIST GROUP_TOP_SPEF
              GROUP_PART GROUP_PART_NETLIST GROUP_PART_SPEF GROUP_SDC REPORTS}
 require_files [list {*}$::env(GROUP_LEFS) {*}$::env(GROUP_LIBS) $::env(GROUP_TOP_NETLIST) $::env(GROUP_TOP_SPEF) \
@@ -57,8 +58,8 @@ set_propagated_clock [all_clocks]
 # as the top's sign-off sees them with the partitions as blocks. Read flat, the SDC's
 # mean would take in every partition register as well, so for each clock the top
 # register nearest the top's own mean is named, and the SDC is read again. Clock gates,
-# macros and partition registers are left out; a pin's arrival is the middle of its
-# early and late one.
+# macros and partition registers are left out; a pin's arrival is its latency as
+# the clock checks take it.
 proc group_port_reference {part_instances} {
     set arrivals [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -73,12 +74,7 @@ proc group_port_reference {part_instances} {
         if {[llength $clocks] != 1} {
             continue
         }
-        set early [get_property $pin arrival_min_rise]
-        set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} {
-            error "[get_full_name $pin] has no clock arrival"
-        }
-        dict lappend arrivals [get_name $clocks] [list $pin [expr {($early + $late) / 2.0}]]
+        dict lappend arrivals [get_name $clocks] [list $pin [latency $pin]]
     }
     set reference [dict create]
     dict for {clock entries} $arrivals {
