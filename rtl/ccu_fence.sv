@@ -97,6 +97,11 @@ module ccu_fence
   logic        wack;
   logic        seen;
   logic        apply_fence;
+  logic        wts_above;
+  logic        seen_above;
+  logic        seen_above_wts;
+  logic        take_wts;
+  logic        take_seen;
   logic [31:0] pts_base;
   logic [31:0] pts_next;
   logic [31:0] seen_next;
@@ -144,18 +149,28 @@ module ccu_fence
   assign wack = l2_valid & (l2_op == L2_WACK);
   assign seen = l2_valid & (l2_op != L2_TIME);
 
-  // The fence advance waits for a cycle with no other change of pts, so
-  // that only one comparison sits in front of the register.
-  assign apply_fence = f_advance & ~wack & ~tick;
+  // The fence advance is applied in the cycle it is due, in the same update
+  // as a WACK and a timer tick: pts = max(pts + tick, wts, max_seen). Its wait
+  // is therefore one cycle, whatever the WACKs and the timer period do
+  // (design review PR-2: with ADVANCE_PERIOD 1 a tick comes every cycle, and an
+  // advance that waited for a cycle without one never came). The three
+  // candidates are compared pairwise side by side, so still only one
+  // comparison sits in front of the register.
+  assign apply_fence = f_advance;
   assign pts_base = tick ? pts + 32'd1 : pts;
+  assign wts_above = wack & ts_older(pts_base, l2_wts);
+  assign seen_above = apply_fence & ts_older(pts_base, max_seen);
+  assign seen_above_wts = ts_older(l2_wts, max_seen);
+  assign take_seen = seen_above & (~wts_above | seen_above_wts);
+  assign take_wts = wts_above & ~take_seen;
 
   always_comb begin
     pts_next = pts_base;
-    if (wack) begin
-      pts_next = ts_max(pts_base, l2_wts);
+    if (take_wts) begin
+      pts_next = l2_wts;
     end
-    if (apply_fence) begin
-      pts_next = ts_max(pts, max_seen);
+    if (take_seen) begin
+      pts_next = max_seen;
     end
     if (finish) begin
       pts_next = time_val;
@@ -176,10 +191,10 @@ module ccu_fence
     if (tick && !gap_next[16]) begin
       gap_next = gap_next + 17'd1;
     end
-    if (wack && ts_older(pts_base, l2_wts)) begin
+    if (take_wts) begin
       gap_next = gap_wts;
     end
-    if (apply_fence && ts_older(pts, max_seen)) begin
+    if (take_seen) begin
       gap_next = gap_seen;
     end
     if (finish) begin
@@ -388,6 +403,8 @@ module ccu_fence
     ($rose(f_respond) && !f_acquire) |-> $past(apply_fence));
   a_fence_covers_seen : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     apply_fence |=> !ts_older(pts, $past(max_seen)));
+  a_advance_one_cycle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    f_advance |=> !f_advance);
   a_rebase_idle : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rebase |-> (tag_idle && !sweep_running));
 
