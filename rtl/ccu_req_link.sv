@@ -78,22 +78,30 @@ module ccu_req_link #(
     end
   end
 
-  // Output register, filled from the landing and east registers in turn
+  // Output register, filled from the landing and east registers in turn. Its clock gate opens
+  // on the link's own state, whenever a beat waits in the landing or east register, and the
+  // port's ready only chooses between a new beat and the held one at the register's input. A
+  // port then reaches no clock gate's enable, whose clock leaves the branch well ahead of the
+  // registers that it gates (a late ready missed setup at the gate by 28.6 ps in layout T9).
   logic out_clk;
   logic out_take;
+  logic out_en;
   logic choose_landing;
   logic take_landing;
   logic take_east;
+  logic [WIDTH-1:0] offered_beat;
 
   assign out_take = ~link_valid | link_ready;
   assign choose_landing = landing_valid & (~east_stage_valid | ~last_landing);
   assign take_landing = out_take & choose_landing;
   assign take_east = out_take & east_stage_valid & ~choose_landing;
   assign drain_east = take_east;
+  assign out_en = landing_valid | east_stage_valid;
+  assign offered_beat = choose_landing ? landing_beat : east_stage_beat;
 
   ccu_clock_gate u_out_gate (
     .clk(clk),
-    .en(take_landing | take_east | ~rst_n),
+    .en(out_en | ~rst_n),
     .test_en(scan_en),
     .gclk(out_clk)
   );
@@ -101,8 +109,8 @@ module ccu_req_link #(
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       link_beat <= '0;
-    end else begin
-      link_beat <= choose_landing ? landing_beat : east_stage_beat;
+    end else if (out_take) begin
+      link_beat <= offered_beat;
     end
   end
 
