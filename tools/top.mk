@@ -1,4 +1,4 @@
-# Group top with laypnr: partition views, floorplan to GDS, and the hand-off views of both levels
+# Group top with laypnr: partition views, floorplan to GDS, and the top's own views
 # Stages follow the top synthesis of tools.mk (1_synth.v) in the same folder.
 
 # Keep the includer's default goal
@@ -170,48 +170,23 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/11_final.def $(TOP_DIR)/klayout.lyt $(PART_DIR)
 	  || { tail -30 $(TOP_DIR)/final_gds.log; exit 1; }
 	@grep -c WARNING $(TOP_DIR)/final_gds.log | sed 's/^/empty cells allowed: /'
 
-# Hand-off views
-# Each level's views are written from its routed database, a corner a session, and
-# gathered in one folder a level with the constraints of both modes.
+# The top's own views
+# The abstract and netlists, and each corner's timing model and parasitics, are written
+# from the routed database, a corner a session, like the partition's. mk/views.mk
+# gathers both levels' views for hand-off.
 TOP_VIEW_DIR ?= $(TOP_DIR)/views
-VIEWS_DIR ?= $(BUILD)/views
 
 $(eval $(call view-rules,ccu_top,$(TOP_VIEW_DIR),$(TOP_DIR)/11_final.odb,routed,$(TOP_SDC),$(PART_VIEW_DIR)/ccu_part_%.lib))
 
 $(TOP_VIEW_DIR)/ccu_top_%.spef: $(TOP_VIEW_DIR)/ccu_top_%.lib
 	@test -s $@
 
-# $(1) level, $(2) its view folder, $(3) its GDS, $(4) and $(5) its functional and shift constraints
-level_views = $(VIEWS_DIR)/$(1)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).lef \
-  $(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_logic.v \
-  $(foreach corner,$(PART_VIEW_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).lib $(VIEWS_DIR)/$(1)/$(1)_$(corner).spef) \
-  $(VIEWS_DIR)/$(1)/$(1).sdc $(VIEWS_DIR)/$(1)/$(1)_shift.sdc
-
-define level-view-rules
-$(VIEWS_DIR)/$(1)/$(1).gds: $(3)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(VIEWS_DIR)/$(1)/$(1).sdc: $(4)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(VIEWS_DIR)/$(1)/$(1)_shift.sdc: $(5)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(VIEWS_DIR)/$(1)/%: $(2)/%
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-
-$(eval $(call level-view-rules,ccu_part,$(PART_VIEW_DIR),$(PART_DIR)/final.gds,$(PART_SDC),$(PART_SDC_SHIFT)))
-$(eval $(call level-view-rules,ccu_top,$(TOP_VIEW_DIR),$(TOP_DIR)/final.gds,$(TOP_SDC),$(TOP_SDC_SHIFT)))
+.PHONY: top-views
+top-views: $(TOP_VIEW_DIR)/ccu_top.lef $(foreach corner,$(PART_VIEW_CORNERS),$(TOP_VIEW_DIR)/ccu_top_$(corner).lib)
 
 # The corner views are made through pattern rules, so make would take them for
 # intermediate files and delete them after copying.
 .SECONDARY: $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEW_DIR)/ccu_part_$(corner).lib \
   $(PART_VIEW_DIR)/ccu_part_$(corner).spef $(TOP_VIEW_DIR)/ccu_top_$(corner).lib $(TOP_VIEW_DIR)/ccu_top_$(corner).spef)
-
-.PHONY: views
-views: $(call level_views,ccu_part) $(call level_views,ccu_top)
-	@ls $(VIEWS_DIR)/ccu_part $(VIEWS_DIR)/ccu_top
 
 .DEFAULT_GOAL := $(TOP_MK_GOAL)
