@@ -11,6 +11,7 @@ include scripts/floorplan.mk
 include scripts/checks/checks.mk
 include tools/checks.mk
 -include mk/model.mk
+include mk/views.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
 .PHONY: signoff signoff-part signoff-top top-sources
