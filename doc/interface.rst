@@ -20,8 +20,8 @@ without ``ready``); that cycle is cycle 0 of the request.
 
 Timestamps are 32-bit serial numbers. ``a`` is older than ``b`` when the signed
 32-bit value of ``a - b`` is negative, and ``max(a, b)`` is the younger of the
-two. L2 keeps every live timestamp within 2^31 of every other, which bounds how
-fast L2 time may move (section Required L2 behaviour).
+two. L2 keeps every live timestamp within 2^31 of every other, by the two rules
+of section Required L2 behaviour.
 
 Partition ports
 ---------------
@@ -345,11 +345,13 @@ received). They change only as follows:
    * - FILL, GRANT
      - ``max_seen = max(max_seen, wts)``
    * - RELEASE, ACQUIRE after waits
-     - ``pts = max(pts, max_seen)``, in the first cycle with no WACK and no advance
+     - ``pts = max(pts, max_seen)``, in the cycle after the waits end
    * - every ``ADVANCE_PERIOD`` cycles (the advance)
      - ``pts = pts + 1``, counted on the ungated clock, 0 stops it
-   * - WACK and advance in one cycle
-     - ``pts = max(pts + 1, wts)``
+   * - two or three of these in one cycle
+     - one update, ``pts = max(pts + a, wts, max_seen)``, where ``a`` is 1 with an
+       advance and 0 without, and ``wts`` and ``max_seen`` count only with a WACK
+       and a fence respectively
    * - any change of ``pts``
      - ``max_seen = max(max_seen, pts)``
    * - ``pts - bts`` would pass 0xFFFF
@@ -397,7 +399,8 @@ Required L2 behaviour
 ---------------------
 
 These rules hold for the L2 slices, and the testbench's slice models follow
-them. ``LEASE`` is the slice's own choice of lease length (at least 1).
+them. ``LEASE`` is the slice's own choice of lease length (at least 1). *L2
+time* ``T`` is the youngest timestamp that the slices of the group have issued.
 
 ======= ==============================================================================================================
 request slice action
@@ -413,17 +416,37 @@ its link end is in the group's core reset domain: a core reset discards every
 request, response and partial WRITE on the link. A WRITE whose last beat the
 slice took before its link end was reset takes effect, and its WACK is lost.
 
-L2 time, the youngest timestamp that the slices of a group have issued, must
-never run more than 2^30 ahead of the ``pts`` of any partition, which leaves the
-other 2^30 of the window for leases. The slices see a partition's ``pts`` only
-in its requests, and the ``pts`` of a partition that neither writes nor fences
-moves only by its advance, one every ``ADVANCE_PERIOD`` cycles. Over any ``n``
-cycles L2 time may therefore move by at most 2^30 + ``n / ADVANCE_PERIOD``,
-taking the largest ``ADVANCE_PERIOD`` in use, and by at most 2^30 in all while a
-partition has ``ADVANCE_PERIOD`` 0. The partition sends no SYNC after its
-start-up and cannot catch up by itself. For example, two partitions that write
-one line in turn with ``LEASE`` 1024 move L2 time by about 5 a cycle, which
-breaks the rule for an idle partition at the default period after about 0.2 s.
+The timestamp window. Both sides order timestamps by the sign of their 32-bit
+difference, which is right only for two values less than 2^31 apart. Two rules
+keep every pair that can meet in a compare inside that window, each allowing a
+lag of 2^30 behind ``T``:
+
+* No stored ``wts_l2`` or ``rts_l2`` may age more than 2^30 behind ``T``. Before
+  a GET, RENEW or WRITE uses a line's timestamps, the slice raises each of them
+  to at least ``T - 2^30``, so that a line that nobody writes moves along with L2
+  time. Raising them is safe: a younger ``wts_l2`` only makes a RENEW return the
+  data again, and a younger ``rts_l2`` only moves the next WRITE's ``wts`` up.
+* ``T`` must never run more than 2^30 ahead of the ``pts`` of any partition.
+
+For example, take a line written once, at 0x0000_0F00, and read when ``T`` has
+reached 0x8000_1000 by a partition whose ``pts`` is 0x8000_1101. Without the first
+rule its FILL carries ``wts`` 0x0000_0F00, and 0x0000_0F00 - 0x8000_1101 =
+0x7FFF_FDFF is positive, so the partition takes that ``wts`` for a younger one.
+Its ``max_seen``, and at its next RELEASE its ``pts``, fall back to 0x0000_0F00.
+A flag that it then writes can carry a ``wts`` that a reader with ``pts`` near
+0x8000_1000 takes for an old one, and the reader's ACQUIRE keeps its stale copy
+of the data.
+
+The second rule bounds how fast L2 time may move. The slices see a partition's
+``pts`` only in its requests, and the ``pts`` of a partition that neither writes
+nor fences moves only by its advance, one every ``ADVANCE_PERIOD`` cycles. Over
+any ``n`` cycles L2 time may therefore move by at most 2^30 + ``n /
+ADVANCE_PERIOD``, taking the largest ``ADVANCE_PERIOD`` in use, and by at most
+2^30 in all while a partition has ``ADVANCE_PERIOD`` 0. The partition sends no
+SYNC after its start-up and cannot catch up by itself. For example, two
+partitions that write one line in turn with ``LEASE`` 1024 move L2 time by about
+5 a cycle, which breaks the rule for an idle partition at the default period
+after about 0.2 s.
 
 Collisions
 ----------
