@@ -552,31 +552,107 @@ Ring and registers
 
 The ring runs in ``clk_ring`` through master, p0, p1, p2, p3, p7, p6, p5, p4 and
 back to the master, one register per node. The master takes one host request at
-a time, sends it with ``hop`` set to the partition's place on the ring (0 to 7
-in that order), and returns the response to the host. A node takes a request
-whose ``hop`` is 0, passes any other request on with ``hop`` less one, passes
-responses unchanged, and sends its own response once the access is done. An
-access to an unlisted register, a read of a write-only register and a write to a
-read-only one complete with ``err`` set and have no effect.
+a time, sends it with ``hop`` set to the partition's place on the ring, and
+returns the response to the host:
 
-Registers cross into ``clk_core`` with a request and acknowledge handshake. The
-registers live in the core domain, so ``rst_core_n`` returns ADVANCE_PERIOD and
-DRAIN_LIMIT to their reset values and ``rst_ring_n`` leaves them as they are. Each
-partition has these 32-bit registers:
+=================== == == == == == == == ==
+``ring_req_part``   0  1  2  3  4  5  6  7
+place (``hop``)     0  1  2  3  7  6  5  4
+=================== == == == == == == == ==
 
-====== ============== ====== =========== =========================================================================================================================
-number name           access reset       meaning
-====== ============== ====== =========== =========================================================================================================================
-0x00   ID             RO     0x0CC0_0001 block and version
-0x01   CTRL           W      0           bit 0: write 1 to start BIST
-0x02   STATUS         RO     —           bit 0 BIST running, 1 BIST done, 2 BIST failed, 3 sweep running, 4 taking requests, 5 buffer empty, 6 request table empty
-0x03   BIST_FAIL      RO     0           bits 8:0: failing memory (banks 0 to 3, tag ways 0 to 3, buffer)
-0x04   ADVANCE_PERIOD RW     0x0000_0400 bits 15:0: cycles between ``pts`` advances; 0 stops them
-0x05   DRAIN_LIMIT    RW     0x0000_0040 bits 7:0: cycles an entry may wait before it drains
-0x06   PTS            RO     —           ``pts``
-0x07   BTS            RO     —           ``bts``
-0x08   MAX_SEEN       RO     —           ``max_seen``
-====== ============== ====== =========== =========================================================================================================================
+A node takes a request whose ``hop`` is 0, passes any other request on with
+``hop`` less one, passes responses unchanged, and sends its own response once
+the access is done. An access to an unlisted register, a read of a write-only
+register and a write to a read-only one complete with ``err`` set and have no
+effect.
+
+The ring master has no registers of its own, so the host reaches only the
+partitions' registers. Registers cross into ``clk_core`` with a request and
+acknowledge handshake. They live in the core domain, so ``rst_core_n`` returns
+them to their reset values and ``rst_ring_n`` leaves them as they are.
+
+Register map
+~~~~~~~~~~~~
+
+Each partition has the same nine 32-bit registers, and register numbers 0x09
+to 0xFF are unlisted. In a register with a field table, the bits that the table
+does not name read as zero and are ignored on a write.
+
+====== ================ ====== ============= ==================================================
+number name             access reset         contents
+====== ================ ====== ============= ==================================================
+0x00   ID               RO     0x0CC0_0001   block and version, the same in every partition
+0x01   CTRL             WO     none          BIST start
+0x02   STATUS           RO     0x0000_0070   BIST, sweep and idle flags
+0x03   BIST_FAIL        RO     0x0000_0000   failing memories of the last BIST
+0x04   ADVANCE_PERIOD   RW     0x0000_0400   cycles between ``pts`` advances
+0x05   DRAIN_LIMIT      RW     0x0000_0040   cycles a buffer entry may wait before it drains
+0x06   PTS              RO     0x0000_0000   ``pts``
+0x07   BTS              RO     0x0000_0000   ``bts``
+0x08   MAX_SEEN         RO     0x0000_0000   ``max_seen``
+====== ================ ====== ============= ==================================================
+
+The reset values are those read once the partition has started after a core
+reset and is idle, except PTS, BTS and MAX_SEEN, which read zero until the TIME
+replies of the start-up have arrived and then hold the younger TIME. During the
+start-up STATUS reads 0x0000_0060, with bit 3 set while the tag sweep runs. No
+read has a side effect.
+
+CTRL (0x01, write-only):
+
+===== ============ ==============================================================
+bits  field        effect of a write
+===== ============ ==============================================================
+0     BIST_START   1 starts BIST, unless it is running already; 0 does nothing
+===== ============ ==============================================================
+
+STATUS (0x02, read-only):
+
+===== ================ ===== ===================================================================
+bit   field            reset meaning
+===== ================ ===== ===================================================================
+0     BIST_RUNNING     0     set by a BIST start, cleared when the March test ends
+1     BIST_DONE        0     set when the March test ends, cleared by the next BIST start
+2     BIST_FAILED      0     a memory has read back a wrong word since the last BIST start (OR of BIST_FAIL)
+3     SWEEP_RUNNING    0     a tag sweep runs (start-up, ACQUIRE, rollover or after BIST)
+4     TAKING_REQUESTS  1     ``cl_req_ready``
+5     BUFFER_EMPTY     1     the store queue and every write buffer entry are empty
+6     TABLE_EMPTY      1     no request table entry is in use
+===== ================ ===== ===================================================================
+
+BIST_FAIL (0x03, read-only). A bit is set when its memory reads back a wrong
+word, and every bit is cleared by the next BIST start:
+
+===== =========================================
+bits  memory
+===== =========================================
+3:0   data bank 0 to 3 (256x128), bit ``b`` for bank ``b``
+7:4   tag way 0 to 3 (64x64), bit ``4 + w`` for way ``w``
+8     write buffer data (128x64)
+===== =========================================
+
+ADVANCE_PERIOD (0x04, read-write):
+
+===== ======= ======= ===========================================================================
+bits  field   reset   meaning
+===== ======= ======= ===========================================================================
+15:0  PERIOD  0x0400  ``pts`` advances by one every PERIOD cycles of ``clk_core`` once the start-up
+                      has ended; 0 stops the advance
+===== ======= ======= ===========================================================================
+
+DRAIN_LIMIT (0x05, read-write):
+
+===== ======= ======= ===========================================================================
+bits  field   reset   meaning
+===== ======= ======= ===========================================================================
+7:0   LIMIT   0x40    the drain limit of section STORE, in cycles
+===== ======= ======= ===========================================================================
+
+PTS, BTS and MAX_SEEN (0x06 to 0x08, read-only) hold the 32-bit timestamps of
+section Timestamps.
+
+BIST
+~~~~
 
 A write of 1 to CTRL is answered at once. STATUS bit 0 is set from then on,
 ``cl_req_ready`` falls, loads already taken complete and buffer entries drain
@@ -585,8 +661,11 @@ request table entry, waiting load or waiting response. A fence or a sweep that
 is still running then goes on beside the test and completes as usual. Its tag
 reads and writes are lost to the test, which does no harm, because the test
 ends by clearing every tag and no request is taken before that. A write of 1 to
-CTRL while BIST runs is answered and has no effect. ``cl_req_ready`` stays low
-until BIST ends. It runs a March test over every word
-of the four banks, the four tag memories and the buffer memory, sets BIST done,
-sets BIST failed and BIST_FAIL for any memory that read back a wrong word, and
-then clears every tag with a sweep, since the test overwrites them.
+CTRL while BIST runs is answered and has no effect.
+
+The test runs March C- (10 operations a word) with solid backgrounds over every
+word, first of the four banks together, then of the four tag memories together,
+then of the buffer memory, about 4,500 core cycles in all. It then clears
+STATUS bit 0, sets BIST done, with BIST failed and BIST_FAIL naming any memory
+that read back a wrong word, and clears every tag with a sweep, since the test
+overwrites them. ``cl_req_ready`` stays low until that sweep ends.
