@@ -3,11 +3,166 @@ Ongaret-CCU integration notes
 
 ``ccu_top`` is delivered as a hard block that serves one group of eight
 clusters. The clusters abut it on its north and south edges, cluster ``k``
-on partition ``k``, and the two L2 slices that serve the group connect on its
+over partition ``k``, and the two L2 slices that serve the group connect on its
 east edge. The chip supplies the clocks, the resets, the register ring's host
-and the power bumps. This page lists what the chip must provide and what it
+and the power bumps. This page gives what the chip must provide and what it
 receives. The ports themselves are specified in "Ongaret-CCU interface", and
-the sizes, budgets and power figures in "Ongaret-CCU plan".
+the derivation of sizes, budgets and power in "Ongaret-CCU plan".
+
+Figures marked with a run name come from the current layouts, the partition of
+run P10 and the top of run T9. T9 did not pass sign-off, and those figures will
+be replaced by the signed-off layouts' once they exist.
+
+Outline and pins
+----------------
+
+The top is 868.10 x 363.15 um (0.315 mm2) and the partition 204.93 x 137.43 um.
+Two rows of four partitions face a spine 70.2 um high, and every channel
+between partitions or between a partition and the die edge is under 10 um. The
+spine runs from y = 145.8 um to y = 216.0 um.
+
+===== ========================================== ====== ===============================
+edge  ports                                      layers where
+===== ========================================== ====== ===============================
+north ``cl0_*`` to ``cl3_*``, 602 a cluster      M5     across the channel from each
+                                                        partition's own pin
+south ``cl4_*`` to ``cl7_*``, 602 a cluster      M5     as the north edge
+east  ``l2s0_*``, ``l2s1_*``, 733 a link         M4, M6 every other track, centred on
+                                                        the spine, link 0 above link 1,
+                                                        requests above responses
+west  ``clk_core``                               M6     spine centre line, y = 180.9 um
+west  ``clk_ring``, resets, test and scan ports, M4     0.48 um apart around the
+      ring host port (96 in all)                        core clock
+===== ========================================== ====== ===============================
+
+All 6,379 ports lie on these edges (own check C3 on T9). The exact pin
+positions are in the top's LEF view.
+
+Partition placement
+-------------------
+
+Inside ``ccu_top`` the partition is placed in two orientations only:
+
+============ =================== ========================================= ==================
+row          orientation         partitions, west to east                  lower left (um)
+============ =================== ========================================= ==================
+north        R0                  p0, p1, p2, p3                            x = 9.50, 224.21,
+                                                                           438.91, 653.62;
+                                                                           y = 216.00
+south        R180                p4, p5, p6, p7                            x = 9.56, 224.26,
+                                                                           438.97, 653.67;
+                                                                           y = 8.37
+============ =================== ========================================= ==================
+
+The partition is never mirrored. R180 turns the cluster edge of the south row
+to face the die edge and brings each ring pin next to its neighbour's, so the
+ring runs east along the north row, crosses the spine at the east end and
+returns west along the south row. A mirror would keep the ring pins on the
+wrong ends.
+
+The partition's outline is a whole number of placement sites wide (3,795) and
+of rows tall (509), so both orientations land on the top's rows. The top
+routes over the partitions on M7 only.
+
+Abutment with the clusters
+--------------------------
+
+A cluster abuts the group's north or south edge over its partition. Every
+cluster port of the top sits on M5 straight across the channel from the
+partition pin that it feeds, so its position along the edge follows the
+partition's pin order. Note that in the south row this order runs the other
+way: response bytes 0 to 15 lie at the east half of partitions p4 to p7, and
+the clusters on the south edge must be built for that order.
+
+Inside the top a cluster port passes a port buffer in the channel (in T9 also
+hold buffers) and reaches the partition pin with no register between, so the
+cluster sees the partition's registers through about 10 um of wire.
+
+Port budgets
+------------
+
+Every external delay counts from the mean clock arrival at the top's own
+registers, not from the clock port. Before the clock tree is built the
+constraints take the clock itself, and after it a register at the mean arrival
+as the reference pin. The cluster and slice logic must be timed against the
+same edge.
+
+=================================== ================= ======== =============================
+ports                               input and output  clock    notes
+=================================== ================= ======== =============================
+``cl*_req_*``, ``cl*_rsp_*``        400 ps, min 0     clk_core load 5 fF a port
+``l2s*``                            550 ps, min 0     clk_core load 10 fF a port
+``ring_*``                          4 ns, min 0       clk_ring load 5 fF a port
+``scan_in[3:0]``, ``scan_out[3:0]`` 500 ps, min 0     clk_core load 5 fF a port
+``scan_in[4]``, ``scan_out[4]``     4 ns, min 0       clk_ring load 5 fF a port
+``rst_core_n``, ``rst_ring_n``      at most 1 ns from its own  no hold check; the resets are
+                                    the clock's edge  clock    asynchronous
+=================================== ================= ======== =============================
+
+In the ``shift`` mode every port gets 5 ns, and the resets a bound of 5 ns.
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_R`` in every mode. The budgets hold
+only when the chip's clock reaches the clusters' and slices' registers at the
+same time as the top's registers. If the chip's tree delivers ``clk_core`` to
+the clusters earlier or later than the group's insertion delay below, the
+difference comes out of the budgets.
+
+Clocks
+------
+
+``clk_core`` enters on the west edge at the spine centre line and runs east
+along the spine. Taps feed each partition's clock pin at the middle of its
+spine edge, and the top's tree is balanced against each partition's own
+insertion delay taken from its timing view. ``clk_ring`` enters beside it and
+reaches the ring master and every ring node. Both clocks must run whenever
+either reset is asserted, since every register has a synchronous reset.
+
+Insertion delay, the mean clock arrival at the registers from the clock port,
+in sign-off's whole runs:
+
+======================================== ======== ======== ========
+mean arrival (ps)                        SS       TT       FF
+======================================== ======== ======== ========
+top registers, ``clk_core`` (T9)         775.2    608.6    516.5
+top registers, ``clk_ring`` (T9)         497.5    393.6    336.6
+partition registers from its own pin,    345.4    251.1    197.5
+``clk_core`` (P10)
+partition registers from its own pin,    103.8    77.2     61.8
+``clk_ring`` (P10)
+======================================== ======== ======== ========
+
+In T9 the top's 2,152 port registers lie within 29.6 ps of the top's mean at SS.
+The partitions' registers lie 10.9 to 47.4 ps after it (own check C3), against
+the 30 ps that the partition's cluster budget allows, which partition 6
+misses. The chip's clock tree should take the top's figures as the group's
+insertion delay.
+
+Resets
+------
+
+Each of ``rst_core_n`` and ``rst_ring_n`` is active low, asynchronous, and
+synchronized by two flops of its own clock in the top and in every partition.
+No order between them is required. At power-up both are held low with both
+clocks running for the time that "Ongaret-CCU interface", section Resets,
+gives, and may then be released in either order. The slices' link ends follow
+``rst_core_n`` and must be able to answer SYNC when it rises.
+
+=================== ===================================================================================
+reset alone         what the group does
+=================== ===================================================================================
+``rst_core_n``      The cluster links and L2 links take nothing, and everything in flight is lost:
+                    loads, fences and stores not yet acknowledged. The ring keeps running and answers
+                    every access to a partition with ``err``. ADVANCE_PERIOD and DRAIN_LIMIT return
+                    to their reset values, so the host must write them again. After the release each
+                    partition clears its tags, sends SYNC on both links, takes its timestamps from
+                    the TIME replies and then raises ``cl_req_ready``.
+``rst_ring_n``      The host port and the ring are idle and the group keeps serving its clusters.
+                    An access in flight gets no response, and a write in flight may or may not take
+                    effect. The registers keep their values.
+=================== ===================================================================================
+
+``test_mode`` and ``scan_en`` are held low in function. In ``test_mode`` the
+reset ports drive the resets directly, without the synchronizers.
 
 L2 slices
 ---------
@@ -22,13 +177,17 @@ that are easiest to get wrong are these:
   request table and write buffer entries are reused after the reset.
 * The slice keeps its lines and timestamps through a core reset of the group.
   Only the link end is reset.
-* Every timestamp that the slice issues stays within 2^31 of every other live
-  timestamp, since both sides compare them as serial numbers.
+* No stored ``wts`` or ``rts`` may age more than 2^30 behind L2 time, the
+  youngest timestamp that the group's slices have issued. Before a GET, RENEW
+  or WRITE uses a line's timestamps, the slice raises each to at least L2 time
+  less 2^30. This matters for lines that nobody writes. Both sides compare
+  timestamps by the sign of their 32-bit difference, and a cold line's old
+  ``wts`` would otherwise read as younger than a partition's ``pts`` and undo its
+  fences.
 * L2 time may run at most 2^30 ahead of the ``pts`` of any partition. A
   partition that neither writes nor fences moves its ``pts`` only by its
-  advance, so the slices must bound how fast L2 time moves, as "Ongaret-CCU
-  interface", section Required L2 behaviour, gives. The group cannot keep this
-  rule by itself.
+  advance, so the slices must bound how fast L2 time moves, as the interface
+  section gives. The group cannot keep this rule by itself.
 * A WRITE has one or two beats, and ``l2sS_req_last`` marks the final one. The
   slice sends exactly one WACK per WRITE, after its last beat, carrying the
   write's ``wts``.
@@ -42,130 +201,170 @@ that are easiest to get wrong are these:
 The lease length is the slice's own choice. A short lease costs renewals and
 never correctness.
 
-Clocks and resets
------------------
-
-All clock, reset and test ports enter on the west edge. The frequencies and the
-scan shift rate are given in "Ongaret-CCU plan", section Clocks and resets.
-
-================ =================================================================
-port             chip must provide
-================ =================================================================
-``clk_core``     core clock, running whenever either reset is asserted
-``clk_ring``     ring clock, asynchronous to ``clk_core``, also running during reset
-``rst_core_n``   active low, may be asserted and released at any time
-``rst_ring_n``   active low, may be asserted and released at any time
-``test_mode``    low in function
-``scan_en``      low in function
-================ =================================================================
-
-Every register in the group has a synchronous reset behind a two-flop
-synchronizer, so a reset takes effect only while the clocks run. Hold each
-reset low for at least four cycles of its own clock, with both clocks running.
-The ring nodes must also see a core reset to answer accesses to the partition
-with an error.
-
-Either reset may be applied alone. During a core reset and the start-up that
-follows it, the cluster links take nothing and the ring reports errors for the
-partitions. During a ring reset the group keeps serving its clusters. The
-details are in "Ongaret-CCU interface", section Resets.
-
-Ring host port
---------------
+Ring host port and BIST
+-----------------------
 
 The host port runs in ``clk_ring`` and carries one access at a time. The host
 presents a request with the partition number, the register number and, for a
-write, the data. The response returns the read data or the error bit. The
-register map is in "Ongaret-CCU interface", section Ring and registers, and
-the port's timing budget in "Ongaret-CCU plan", section Timing budgets.
-
-BIST
-----
+write, the data. The response returns the read data or the error bit. The ring
+master has no registers of its own. The register map is in "Ongaret-CCU
+interface", section Ring and registers.
 
 Each partition tests its nine memories when its BIST is started over the ring.
-A test run for the whole group goes as follows:
+A test of the whole group goes as follows:
 
-===== ===================================================== =====================
+===== ===================================================== ======================
 step  action                                                register
-===== ===================================================== =====================
+===== ===================================================== ======================
 1     stop cluster traffic, or accept that the partition    none
       holds ``cl_req_ready`` low while it tests
-2     write 1 to bit 0 in each partition                    CTRL
-3     poll each partition until BIST done is set            STATUS
-4     read BIST failed, and the failing memory if set       STATUS, BIST_FAIL
-===== ===================================================== =====================
+2     write 1 to each partition                             CTRL (0x01)
+3     poll each partition until bit 1, BIST done, is set    STATUS (0x02)
+4     read bit 2, BIST failed, and if it is set the         STATUS (0x02),
+      failing memories                                      BIST_FAIL (0x03)
+===== ===================================================== ======================
 
 A partition starts the test only once its write buffer and request table are
-empty, and clears its tags afterwards, so it returns to service with an empty
-cache. The run time is estimated in "Ongaret-CCU plan", section BIST.
+empty. The test itself takes about 4,500 core cycles, and the partition then
+clears its tags, so it returns to service with an empty cache. All eight
+partitions can test at once.
 
-Scan
-----
+Scan and test
+-------------
 
 The group has five scan chains. Chains 0 to 3 are clocked by ``clk_core`` and
-chain 4 by ``clk_ring``. Each chain runs from its ``scan_in`` through the top's
-own flops and then through the same chain of all eight partitions. For shift,
-set ``test_mode`` and ``scan_en`` high and run both clocks at the shift rate. In
-``test_mode`` the reset ports drive the resets directly, without the
-synchronizers. The chain lengths are estimated in "Ongaret-CCU plan", section
-Scan and test.
+chain 4 by ``clk_ring``. Each chain runs from its ``scan_in`` on the west edge
+through the top's own flops and then through the same chain of every partition
+in ring order (p0 to p3, then p7 to p4), back to its ``scan_out`` on the west
+edge. For shift, set ``test_mode`` and ``scan_en`` high and run both clocks at
+50 MHz. Every clock gate is open while ``scan_en`` is high.
 
-Power
------
+============= ======== =========================== ==========================
+chains        clock    flops a chain (P10, T9)     one load at 50 MHz
+============= ======== =========================== ==========================
+0 to 3        clk_core about 23,900                about 480 us
+4             clk_ring 894                         18 us
+============= ======== =========================== ==========================
 
-The group has one supply pair, ``VDD`` and ``VSS``. Its top two metal layers
-carry power only, and the chip's bumps connect to them. The bumps must lie on
-the group's array, with ``VDD`` and ``VSS`` alternating in a checkerboard, and
-the group's drop budget holds only when each bump feeds the straps under its
-whole pad. The drop inside the group is limited to its share of the chip's
-budget, as derived in "Ongaret-CCU plan", section Power grid and IR drop. The
-drop in the bumps and package is the chip's.
+A chain may invert, since the kit's scan flop has only an inverted output. The
+scan shift simulation traces each chain's length and polarity in the routed
+netlists. The timing modes are ``func`` and ``shift``. A capture cycle, with
+``test_mode`` high and ``scan_en`` low, has no constraints of its own and is
+not timed.
 
-Partition placement
--------------------
+Power grid, bumps and drop
+--------------------------
 
-Inside ``ccu_top`` the partition is placed in two orientations only:
+The group has one supply pair, ``VDD`` and ``VSS``. M8 and M9 carry power only,
+as pairs of 2 um straps on a 6 um pitch, so that each rail takes a third of
+each layer, and M7 joins them to each partition's M6 straps. The grid's pins
+are its M9 straps.
 
-============ =================== =========================================
-row          orientation         partitions, west to east
-============ =================== =========================================
-north        R0                  p0, p1, p2, p3
-south        R180                p4, p5, p6, p7
-============ =================== =========================================
+The bumps lie on a 50 um array centred on the die, 17 columns by 7 rows. The
+first bump, at x = 34.05 um and y = 31.58 um, is ``VDD``, and the rails
+alternate in a checkerboard, 60 ``VDD`` and 59 ``VSS`` bumps. The group's drop
+was analysed with each bump fed at points on the M9 straps of its net under a
+25 um pad, so the chip's bumps must connect to the straps under their whole
+pad.
 
-The partition is never mirrored. R180 turns the cluster edge of the south row
-to face the die edge and brings each ring pin next to its neighbour's, so the
-ring runs east along the north row, crosses the spine at the east end and
-returns west along the south row. A mirror would keep the ring pins on the
-wrong ends. Note that in the south row the cluster's pins run in the opposite
-direction along the edge, so response bytes 0 to 15 are at the east half of
-partitions p4 to p7. The clusters on the south edge must be built for that
-order.
+The static drop limit is 3% at 1.25 times full-load power, which is 2.4% at
+full load. The levels' drops add, so the top takes 2.0% and the partition
+0.4%. The drop in the bumps and the package is the chip's.
 
-The partition's outline is a whole number of placement sites wide and an even
-number of rows tall, so both orientations land on the top's rows. The top
-routes over the partitions on M7 only.
+================= ======== ============================================================
+level             share    measured by sign-off
+================= ======== ============================================================
+``ccu_part``      0.4%     0.361% (P10)
+``ccu_top``       2.0%     3.12% ``VDD``, 2.81% ``VSS`` (T9), not yet shown within its share
+================= ======== ============================================================
+
+Sign-off takes its own full-load power for the drop, with every macro at its
+accessed figure (72.3 mW a partition, 586.7 mW for the group). Its analysis of
+the top puts each partition's whole current on one node of each of its M6
+straps, and how much of T9's drop that lumping adds is still open.
+
+Power figures
+-------------
+
+.. note::
+
+   The figures in this table are those of run PW4, made with an earlier reading
+   of the macro figures, in which each data bank is charged 6 mW at full load
+   whatever its access rate. The power run on the signed-off layouts replaces
+   them, with the drop at each load. Every total rests on the requirements'
+   macro figures and is an estimate.
+
+============ ================ ========== =========== ============ ================
+load         group total (mW) cells (mW) macros (mW) drop at this drop at this
+                                                     power, top   power, partition
+============ ================ ========== =========== ============ ================
+full         380.55           84.55      296.00      not measured not measured
+two of eight 152.32           26.44      125.88      not measured not measured
+idle         118.87           5.27       113.60      not measured not measured
+1.25 x full  not run          not run    not run     not measured not measured
+============ ================ ========== =========== ============ ================
+
+In PW4 idle standard-cell power was 6.24% of its full-load figure (limit 15%),
+and two of eight clusters took 40.03% of full-load power (limit 40%).
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The README names the
-targets.
+``make views`` builds every view of both levels from their routed databases
+into ``build/views/ccu_part`` and ``build/views/ccu_top``, and writes
+``build/views/MANIFEST.txt``. The manifest gives the commit, whether the work
+tree was clean, the SHA-256 of the two databases that the views came from, and
+a line per view with its SHA-256 and its path in the form that ``sha256sum -c``
+reads. The views are built, never committed.
 
-============== ============================= ==============================================
-view           levels                        contents
-============== ============================= ==============================================
-GDS            ``ccu_part``, ``ccu_top``     merged layout, the top's with the eight
-                                             partitions and the macros
-LEF            ``ccu_part``, ``ccu_top``     abstract with pins, blockages and supply pins
-Liberty        ``ccu_part``, ``ccu_top``     timing model at each sign-off corner (SS for
-                                             setup, FF for hold)
-netlist        ``ccu_part``, ``ccu_top``     Verilog after scan insertion, with and without
-                                             physical-only cells
-SPEF           ``ccu_part``, ``ccu_top``     extracted parasitics at each corner
-SDC            ``ccu_part``, ``ccu_top``     constraints for the ``func`` and ``shift`` modes
-============== ============================= ==============================================
+============== ==================================== =================================================
+view           how it is made                       what checked it
+============== ==================================== =================================================
+GDS            the routed DEF merged with the       sign-off's drc (at the top on sampled windows)
+               cells' layouts by KLayout, the       and lvs, on this very file (its SHA-256 is
+               top's with the partition's GDS       among the inputs of the level's sign-off report)
+LEF            the router's abstract of the routed  partition: the top's sign-off, items
+               database, with pins, blockages and   macros:lef, macros:liberty and macros:model of
+               supply pins                          ``ccu_part``; top: nothing
+Liberty SS,    the router's timing model, one       partition: the top's sign-off, items
+TT, FF         corner a session, on extracted       corners:files/SS, TT and FF; top: nothing
+               wires with the built tree, from an
+               SDC without ``set_driving_cell``
+netlist        written from the routed database,    the same database's DEF passed sign-off's
+               with and without physical-only cells equiv and gatesim; the file itself is not
+                                                    compared
+SPEF           extraction of the routed database    not compared; sign-off extracts its own
+               at each corner
+SDC            the committed constraints of the     sign-off's sdc, constrained and exceptions
+               ``func`` and ``shift`` modes
+============== ==================================== =================================================
 
-The memory macros have a typical view only, so every arc in the Liberty models
-that passes through a macro rests on that view with a derate and is an
-estimate.
+Sign-off's rebuilt check has nothing to judge (N/A in P10 and T9), because no
+view is committed. Its corners check passed on both levels. The views of P10,
+written again from its database by ``make views``, were the same, byte for
+byte, as the LEF and Liberty files that T9's sign-off read.
+
+A few points to note when using the views:
+
+* The platform has no layout for the three memory macros, so they are empty
+  cells in both GDS files, and the chip must merge the macros' own layouts.
+* The platform has one set of extraction rules, so the three SPEF files differ
+  in their corner and not in their wires.
+* The partition's bounds on its clock crossings, given with ``-to``, are not
+  carried into its timing models. They bound paths between the partition's own
+  registers.
+* The SDCs take their port reference from the sign-off command's SDC helper. A
+  chip flow without it must set the same reference itself (the clock before the
+  tree is built, a register at the mean arrival after).
+* The top's views come from T9, which missed setup by 28.6 ps at sign-off.
+
+The memory macros have typical timing and power views only. Every Liberty arc
+of either level that starts or ends at a macro pin inside, such as the setup of
+``cl_req_addr`` at the tag macros, rests on those views with a 10% derate and is
+an estimate. The top's Liberty inherits this from the partition's. The power
+figures rest on the requirements' macro figures and are estimates too. The
+GDS, LEF, netlists and SPEF do not depend on the macros' timing.
+
+With the layouts of P10 and T9, ``make views`` took 93 s with four threads a
+session, and the views take 316 MB for the partition and 1.2 GB for the top,
+most of it the top's GDS (397 MB) and its three SPEF files (232 MB each).
