@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] pins.tcl]
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Spares
+# They join no scan chain, since the stitching takes only scan flops.
+source [file join [file dirname [info script]] .. common spares.tcl]
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1

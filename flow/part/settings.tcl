@@ -62,6 +62,21 @@ set place_seed 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 set max_slvt_share 0.35
 
+# Spare cells
+# Groups of tied-off gates for metal-only changes, about 1% of the logic cells. The kit
+# has no 2:1 mux cell, so an AO22 with the group's inverter on its select stands in.
+set spare_share 0.01
+set spare_group {
+    {nand2 NAND2x1_ASAP7_75t_R 2}
+    {nor2 NOR2x1_ASAP7_75t_R 2}
+    {inv INVx1_ASAP7_75t_R 2}
+    {buf BUFx2_ASAP7_75t_R 1}
+    {ao22 AO22x1_ASAP7_75t_R 1}
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_macro_halo $macro_halo
+set spare_edge_keepout 0.0
+
 # Clock tree
 # Tree wires are estimated on M5, whose resistance is far below the platform's
 # average, and routed on M4 to M6 to match.

@@ -11,4 +11,8 @@ puts "cells of the top, with port buffers, taps and end caps: $own_cells"
 # buffers and spine stages near its pins instead of spreading it over the spine.
 global_placement -timing_driven -routability_driven -density 0.70 -pad_left 1 -pad_right 1
 
+# Spares
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/../common/spares.tcl
+
 write_db $::env(RESULTS_DIR)/5_gpl.odb

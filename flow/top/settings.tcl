@@ -1,4 +1,21 @@
-# Group top settings for the stages from the clock tree on
+# Group top settings, by stage of the flow
+
+# Spare cells
+# The same groups as in the partition, about 1% of the top's logic cells, in the spine
+# and the channels. Partitions are kept out by the floorplan's 1.08 um row halo. The
+# east edge's L2 port buffers lost 16 ps at placement to spares among them, so no
+# group comes within 40 um of the die edge.
+set spare_share 0.01
+set spare_group {
+  {nand2 NAND2x1_ASAP7_75t_R 2}
+  {nor2 NOR2x1_ASAP7_75t_R 2}
+  {inv INVx1_ASAP7_75t_R 2}
+  {buf BUFx2_ASAP7_75t_R 1}
+  {ao22 AO22x1_ASAP7_75t_R 1}
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_macro_halo 1.08
+set spare_edge_keepout 40.0
 
 # Clock tree
 # Tree wires are estimated on M5, as in the partition, and routed on M4 to M7. The
