@@ -116,7 +116,8 @@ $(PART_DIR)/4_pdn.odb: $(PART_DIR)/3_taps.odb flow/part/pdn.tcl $(PART_SETTINGS)
 $(PART_DIR)/5_scan_swap.odb: $(PART_DIR)/4_pdn.odb flow/part/scan_swap.tcl $(PART_SETTINGS)
 	$(call part-stage,flow/part/scan_swap.tcl,$<,$(PART_DIR)/5_scan_swap)
 
-$(PART_DIR)/6_gpl.odb: $(PART_DIR)/5_scan_swap.odb flow/part/gpl.tcl flow/part/pins.tcl $(PART_SETTINGS) $(PART_SDC)
+$(PART_DIR)/6_gpl.odb: $(PART_DIR)/5_scan_swap.odb flow/part/gpl.tcl flow/part/pins.tcl flow/common/spares.tcl \
+  $(PART_SETTINGS) $(PART_SDC)
 	$(call part-stage,flow/part/gpl.tcl,$<,$(PART_DIR)/6_gpl)
 
 $(PART_DIR)/7_scan_stitch.odb: $(PART_DIR)/6_gpl.odb flow/part/scan_stitch.tcl flow/part/clock_root.tcl $(PART_SETTINGS)

@@ -117,7 +117,8 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/top/pdn.tcl flow/top/read_
 $(TOP_DIR)/4_scan_swap.odb: $(TOP_DIR)/3_pdn.odb flow/top/scan_swap.tcl flow/top/read_design.tcl
 	$(call top-stage,flow/top/scan_swap.tcl,$<,$(TOP_DIR)/4_scan_swap)
 
-$(TOP_DIR)/5_gpl.odb: $(TOP_DIR)/4_scan_swap.odb flow/top/gpl.tcl flow/top/read_design.tcl $(TOP_SDC)
+$(TOP_DIR)/5_gpl.odb: $(TOP_DIR)/4_scan_swap.odb flow/top/gpl.tcl flow/top/read_design.tcl flow/top/settings.tcl \
+  flow/common/spares.tcl $(TOP_SDC)
 	$(call top-stage,flow/top/gpl.tcl,$<,$(TOP_DIR)/5_gpl)
 
 $(TOP_DIR)/6_scan_stitch.odb: $(TOP_DIR)/5_gpl.odb flow/top/scan_stitch.tcl flow/part/clock_root.tcl flow/top/read_design.tcl
