@@ -390,6 +390,26 @@ add about 4,000 flops and 4,500 selects, and repeaters, arbiters, the ring
 master and the clock tree about 5,000 more. The first synthesis settles the figure and this section is
 corrected to it.
 
+Spare cells. Both levels carry tied-off spare gates, about 1% of their logic
+cells, so that a late fix can be made in metal alone. They are placed right
+after global placement in groups of eight gates: two NAND2, two NOR2, two
+inverters, a buffer and an AO22, all RVT at the smallest size the flow itself
+uses, beside one TIELO cell that holds every input low. The kit has no 2:1 mux
+cell, and the AO22 with the group's inverter on its select makes one. The
+groups stand on a regular grid over the rows, outside the macro halos, and at
+the top only in the spine and channels and at least 40 um from the die edge,
+where the port buffers crowd. They are fixed and dont_touch and hold
+no flop, so scan stitching and the tree builder never take them. The counts
+below come from placing the current netlists of both levels with and without
+them.
+
+============ ====== ===== ========= ========================
+level        groups gates area      utilization before/after
+============ ====== ===== ========= ========================
+``ccu_part`` 58     464   39.7 um2  53.8% / 53.9%
+``ccu_top``  50     400   34.3 um2  73.3% / 73.3%
+============ ====== ===== ========= ========================
+
 Clocks and resets
 -----------------
 
