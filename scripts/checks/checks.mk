@@ -20,6 +20,10 @@ CHECK_TOP_SPEF ?= $(TOP_DIR)/11_final.spef
 CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SPEF)
 CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SPEF)
 
+# The partition's constraints, whose path exceptions flat timing sets on every copy
+CHECK_PART_SDC ?= constraints/ccu_part.sdc
+CHECK_PART_SDC_SHIFT ?= constraints/ccu_part_shift.sdc
+
 # The routed partition's slow timing view, as the top was built with it (its abstract,
 # CHECK_PART_LEF, is named with the floorplan checks)
 CHECK_PART_VIEW_LIB ?= $(PART_DIR)/views/ccu_part_SS.lib
@@ -88,6 +92,7 @@ own-checks-bad:
 
 # Every own check must fail when one of its inputs is missing.
 MISSING_INPUTS := flat-timing-ss-func:CHECK_TOP_SPEF_SS flat-timing-ff-func:CHECK_PART_NETLIST \
+  flat-timing-ss-shift:CHECK_PART_SDC_SHIFT \
   slvt-share:CHECK_PART_NETLIST check-floorplan-part-final:CHECK_PART_DEF \
   check-floorplan-top-final:CHECK_PART_LEF clock-part:CHECK_PART_SPEF_SS clock-top:CHECK_TOP_NETLIST \
   clock-group:CHECK_PART_SPEF_SS
