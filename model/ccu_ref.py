@@ -25,18 +25,23 @@ P_END, P_LOAD, P_STORE, P_RELEASE, P_ACQUIRE, P_POLL, P_ARG, P_WAIT = range(8)
 P_LOOP, P_ENDLOOP, P_BARRIER, P_MARK, P_RESUME = range(8, 13)
 F_ALT, F_MUST_GET, F_ONE_FETCH, F_ACQ_IN_FLIGHT, F_DRAIN, F_MUST_HIT = (1 << n for n in range(6))
 MARK_COUNT_START, MARK_COUNT_STOP, MARK_FULL_START, MARK_FULL_STOP, MARK_CASE = 1, 2, 3, 4, 5
+MARK_WACK_HOLD, MARK_WACK_SEND = 6, 7
 
 # configuration words
 C_T0_SLICE0, C_T0_SLICE1, C_LEASE0 = 0, 1, 2
 C_LATENCY_MIN, C_LATENCY_MAX, C_LATENCY_SLOW = 6, 7, 8
 C_L2_STALL_PCT, C_CL_STALL_PCT, C_ADVANCE_PERIOD, C_DRAIN_LIMIT = 9, 10, 11, 12
 C_SCENARIO, C_EVENT_BARRIER, C_EVENT_DELAY, C_EVENT_LENGTH, C_WATCHDOG = 13, 14, 15, 16, 17
-C_START, C_WINDOW, C_SEED, C_EXACT_RENEW, C_LEASE4, C_WORDS = 18, 26, 27, 28, 32, 40
+C_START, C_WINDOW, C_SEED, C_EXACT_RENEW, C_LEASE4, C_WORDS = 18, 26, 27, 28, 32, 48
 C_HOLD_DELAY, C_STALL_LENGTH = 29, 30
 C_STEER_WACK, C_STEER_FILL_WTS, C_STEER_FILL_RTS, C_RING_HOLD = 36, 37, 38, 39
+C_COLD_LINE, C_COLD_WTS, C_COLD_RTS, C_PERIOD_NEXT = 40, 41, 42, 43
 S_CORE_RESET, S_RING_RESET, S_BIST, S_IDLE, S_ROLLOVER, S_REGISTERS, S_BIST_BUSY, S_RING_ABORT = (1 << n for n in range(8))
-S_SHORT_RESET, S_BIST_FAULT = 1 << 8, 1 << 9
+S_SHORT_RESET, S_BIST_FAULT, S_PERIOD = 1 << 8, 1 << 9, 1 << 10
 UNSET = 0xFFFF_FFFF
+
+# No timestamp that a slice stores or sends lies further behind the slice's time.
+AGE_LIMIT = 1 << 30
 
 # Address regions (addr[34:32]) set the lease in the bench's L2 models: private
 # lines, shared read-only lines, message-passing lines, lines that L2 answers
@@ -93,22 +98,37 @@ def region_of(line):
 
 # L2 slice
 class Slice:
-    def __init__(self, number, start, leases, steer=(0, 0, 0, 0)):
+    def __init__(self, number, start, leases, steer=(0, 0, 0, 0), cold=None):
         self.number = number
         self.time = start
+        self.ts_seen = start
         self.start = start
         self.leases = leases
         self.lines = {}
         self.hold, self.wack, self.fill_wts, self.fill_rts = steer
+        self.cold = cold
 
     def _line(self, line):
         if line not in self.lines:
             self.lines[line] = [initial_line(line), self.start, self.start]
+            if self.cold and line == self.cold[0]:
+                self.lines[line][1:] = self.cold[1:]
         return self.lines[line]
+
+    # A cold line's timestamps are raised to 2^30 behind the youngest timestamp
+    # that the request can leave as the slice's time (the youngest it has issued
+    # or been sent, and for a GET or RENEW its new lease).
+    def _raise(self, entry, ts, reach):
+        self.ts_seen = tmax(self.ts_seen, ts)
+        newest = tmax(tmax(self.time, self.ts_seen), reach)
+        for k in (1, 2):
+            if (newest - entry[k]) & MASK > AGE_LIMIT:
+                entry[k] = (newest - AGE_LIMIT) & MASK
 
     def get(self, line, ts, renew_wts=None):
         entry = self._line(line)
         lease = self.leases[region_of(line)]
+        self._raise(entry, ts, (ts + lease) & MASK)
         if self.hold and region_of(line) == HELD:
             entry[1] = tmax(entry[1], (self.start + self.fill_wts) & MASK)
             entry[2] = tmax(entry[2], (self.start + self.fill_rts) & MASK)
@@ -120,6 +140,7 @@ class Slice:
 
     def write(self, line, ts, data, mask):
         entry = self._line(line)
+        self._raise(entry, ts, ts)
         if self.wack and region_of(line) == STAMPED:
             entry[2] = tmax(entry[2], (self.start + self.wack - 1) & MASK)
         wts = tmax(ts, (entry[2] + 1) & MASK)
@@ -380,6 +401,7 @@ class Case:
         self.config[C_EVENT_BARRIER] = UNSET
         self.config[C_WATCHDOG] = 60000
         self.config[C_SEED] = seed
+        self.config[C_COLD_LINE] = UNSET
 
     # intent memory: the value every load must return
     def read(self, addr):
@@ -454,7 +476,8 @@ class Group:
         config = case.config
         leases = [config[C_LEASE0 + r] for r in range(4)] + [config[C_LEASE4 + r] for r in range(4)]
         steer = (config[C_HOLD_DELAY], config[C_STEER_WACK], config[C_STEER_FILL_WTS], config[C_STEER_FILL_RTS])
-        self.slices = [Slice(s, config[C_T0_SLICE0 + s], leases, steer) for s in range(2)]
+        cold = None if config[C_COLD_LINE] == UNSET else (config[C_COLD_LINE], config[C_COLD_WTS], config[C_COLD_RTS])
+        self.slices = [Slice(s, config[C_T0_SLICE0 + s], leases, steer, cold) for s in range(2)]
         self.advance_period = config[C_ADVANCE_PERIOD] if config[C_ADVANCE_PERIOD] != UNSET else 0x400
         self.drain_limit = config[C_DRAIN_LIMIT] if config[C_DRAIN_LIMIT] != UNSET else 0x40
         self.steered = False
@@ -491,6 +514,8 @@ class Group:
                 elif number == event and scenario & S_BIST:
                     for part in self.partitions:
                         part.clear_tags()
+                elif number == event and scenario & S_PERIOD:
+                    self.advance_period = config[C_PERIOD_NEXT]
                 for s in state:
                     if not s["done"]:
                         s["barrier"] = None
@@ -693,20 +718,92 @@ def build_workload(name="workload", active=range(8), hit_loops=100, store_lines=
     return case
 
 
+def cold_line(case, writer, reader, number):
+    """PR-1: the writer stores X, loads Z, a line that nobody has written for more
+    than 2^31 of L2 time, releases and stores a flag F. The reader holds X with a
+    lease, reads F, acquires and loads X, which must be fetched again. Were Z's old
+    wts taken as young, the writer's release would move its pts back and F would
+    look older than the reader's lease on X."""
+    progs = case.programs
+    x = address(4, (0x31 << 6) | 10)
+    z = address(4, (0x30 << 6) | 9)
+    flag = address(4, (0x32 << 6) | 12)
+    start = case.config[C_T0_SLICE0]
+    case.set(C_COLD_LINE, line_of(z))
+    case.set(C_COLD_WTS, start + 0x8000_0100)
+    case.set(C_COLD_RTS, start + 0x8000_0200)
+    progs[reader].load(x)
+    for c in range(8):
+        progs[c].barrier(number)
+    x_old = case.read(x)
+    p = progs[writer]
+    full_line_stores(p, x, 0x2100)
+    p.release()
+    p.mark(MARK_CASE, 21)
+    p.load(z, flags=F_MUST_GET)
+    p.mark(MARK_CASE, 0)
+    p.release()
+    p.store_word(flag, 0xF1A6_0001)
+    p.release()
+    for c in range(8):
+        progs[c].barrier(number + 1)
+    p = progs[reader]
+    p.load(flag)
+    p.load(x, flags=F_MUST_HIT, alt=x_old)
+    p.acquire()
+    p.load(x, flags=F_MUST_GET)
+
+
 def build_idle():
     case = Case("idle", seed=12)
     case.set(C_SCENARIO, S_IDLE | S_REGISTERS)
-    case.set(C_EVENT_BARRIER, 1)
+    case.set(C_EVENT_BARRIER, 5)
     case.set(C_EVENT_LENGTH, 3000)
     case.set(C_ADVANCE_PERIOD, UNSET)
+    # L2 time as in the review's case of cold lines
+    case.set(C_T0_SLICE0, 0x8000_0E00)
+    case.set(C_T0_SLICE1, 0x8000_0E00)
+    progs = case.programs
     for c in range(8):
-        p = case.programs[c]
+        p = progs[c]
         p.barrier(0)
         lines = [private(c, n) for n in range(4)]
         warm(p, lines)
         p.store_word(lines[0] + 8, 0xABCD_0000 + c)
         p.release()
-        p.barrier(1)
+    cold_line(case, 1, 5, 1)
+    # PR-3: the reader holds X with a lease and has seen the flag that follows the
+    # new X, then sits gated through the window
+    x = address(4, (0x33 << 6) | 14)
+    flag = address(4, (0x34 << 6) | 16)
+    progs[5].load(x)
+    for c in range(8):
+        progs[c].barrier(3)
+    full_line_stores(progs[2], x, 0x2300)
+    progs[2].release()
+    progs[2].store_word(flag, 0xF1A6_0003)
+    progs[2].release()
+    for c in range(8):
+        progs[c].barrier(4)
+    progs[5].load(flag)
+    for c in range(8):
+        progs[c].barrier(5)
+    # the first requests after the window, back to back
+    p = progs[5]
+    p.mark(MARK_CASE, 23)
+    p.acquire()
+    p.load(x, flags=F_MUST_GET)
+    p.mark(MARK_CASE, 0)
+    p = progs[6]
+    merged = private(6, 0x20)
+    p.mark(MARK_CASE, 23)
+    p.store(merged, words(0x2306), 0xFFFF_FFFF)
+    p.store_word(merged + 16, 0x2306_0002)
+    p.mark(MARK_CASE, 0)
+    p.load(merged)
+    for c in range(8):
+        p = progs[c]
+        lines = [private(c, n) for n in range(4)]
         # after the idle window: a load that may hit and one through the buffer
         p.load(lines[1])
         p.store_word(lines[2], 0x5555_0000 + c)
@@ -1037,28 +1134,40 @@ def empty_store(case, c, index):
     p.load(line, flags=F_MUST_HIT)
 
 
+def litmus_round(case, rnd, number, stores_at):
+    shift = 2 * rnd
+    pairs = [((0 + shift) % 8, (1 + shift) % 8), ((2 + shift) % 8, (3 + shift) % 8),
+             ((4 + shift) % 8, (5 + shift) % 8), ((6 + shift) % 8, (7 + shift) % 8)]
+    message_pass(case, pairs[0][0], pairs[0][1], 1 + 10 * rnd, ack_before_release=True)
+    message_pass(case, pairs[1][0], pairs[1][1], 2 + 10 * rnd, ack_before_release=False, in_flight=True)
+    release_waits_for_load(case, pairs[2][0], pairs[2][1], rnd)
+    flag_drains_alone(case, pairs[3][0], pairs[3][1], rnd)
+    for c in range(8):
+        store_load_store(case, c, 0x40 + rnd)
+        fill_then_store(case, c, stores_at)
+        case.programs[c].release()
+        case.programs[c].barrier(number)
+
+
 def build_litmus():
     case = Case("litmus", seed=13)
     # the largest drain limit, so a flag left after a release waits for the timer to saturate
     case.set(C_DRAIN_LIMIT, 0xFF)
+    # The rounds run again with a timer advance in every cycle (PR-2), where a
+    # fence that waits for a cycle without one never answers.
+    case.set(C_SCENARIO, S_PERIOD)
+    case.set(C_EVENT_BARRIER, 5)
+    case.set(C_PERIOD_NEXT, 1)
     for c in range(8):
         case.programs[c].barrier(0)
     for rnd in range(4):
-        shift = 2 * rnd
-        pairs = [((0 + shift) % 8, (1 + shift) % 8), ((2 + shift) % 8, (3 + shift) % 8),
-                 ((4 + shift) % 8, (5 + shift) % 8), ((6 + shift) % 8, (7 + shift) % 8)]
-        message_pass(case, pairs[0][0], pairs[0][1], 1 + 10 * rnd, ack_before_release=True)
-        message_pass(case, pairs[1][0], pairs[1][1], 2 + 10 * rnd, ack_before_release=False, in_flight=True)
-        release_waits_for_load(case, pairs[2][0], pairs[2][1], rnd)
-        flag_drains_alone(case, pairs[3][0], pairs[3][1], rnd)
-        for c in range(8):
-            store_load_store(case, c, 0x40 + rnd)
-            fill_then_store(case, c, 0x50 + 4 * rnd)
-            case.programs[c].release()
-            case.programs[c].barrier(1 + rnd)
+        litmus_round(case, rnd, 1 + rnd, 0x50 + 4 * rnd)
     for c in range(8):
         crowded_entry(case, c, late=8)
         empty_store(case, c, 0x60)
+        case.programs[c].barrier(5)
+    for rnd in range(4, 8):
+        litmus_round(case, rnd, 2 + rnd, 0x70 + 4 * (rnd - 4))
     case.finish()
     return case
 
@@ -1169,8 +1278,33 @@ def build_collide():
         p.wait(2500)
         for addr in far:
             p.load(addr, flags=F_MUST_HIT)
+        p.barrier(3)
+    wack_burst(case, 0, 0)
+    wack_burst(case, 5, 1)
     case.finish()
     return case
+
+
+def wack_burst(case, c, link, distances=range(10)):
+    """PR-2: sixteen write-throughs on one link, their WACKs held at the slice and
+    then sent one a cycle, with the ACQUIRE that follows presented a chosen number
+    of cycles after the first is sent, so that some burst meets the ACQUIRE's
+    advance. The bench holds each ACQUIRE's response to its bound."""
+    p = case.programs[c]
+    p.mark(MARK_CASE, 22)
+    for rnd, distance in enumerate(distances):
+        lines = [private(c, ((0x1C0 + rnd) << 6) | (2 * n + link)) for n in range(16)]
+        p.mark(MARK_WACK_HOLD)
+        for n, addr in enumerate(lines):
+            p.store_word(addr + 8 * (n % 4), 0x2200_0000 + 0x1000 * c + 0x10 * rnd + n)
+        # every entry has been written through well before this wait ends
+        p.wait(400)
+        p.mark(MARK_WACK_SEND)
+        p.wait(distance)
+        p.acquire()
+        p.release()
+        p.load(lines[rnd])
+    p.mark(MARK_CASE, 0)
 
 
 def build_rollover():
