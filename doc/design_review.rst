@@ -377,6 +377,58 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        widths of the only two counts (joined loads, drain timers), and budgets
        the path from the ungated valid flops to the root gate.
      - sign-off timing of the routed partition (clock gating checks)
+   * - PR-1
+     - serious
+     - Line Z was written once, so its slice still holds ``wts`` 0x0000_0F00
+       and ``rts`` 0x0000_1000 while L2 time reaches 0x8000_1000. p1 stores X,
+       whose WACK moves its ``pts`` past p5's lease on X (0x8000_1100), and then
+       loads Z. By serial difference the FILL's ``wts`` reads as younger, so
+       ``max_seen`` and then p1's RELEASE move ``pts`` back, and the flag F
+       that p1 stores next gets a ``wts`` older than that lease. p5 reads F,
+       acquires, keeps its copy of X and returns the old data.
+     - No RTL change. Keeping live timestamps within 2^31 of each other does
+       not cover a line that nobody writes, so the slices get a rule of their
+       own: no stored ``wts`` or ``rts`` may lie more than 2^30 behind the
+       slice's time, and a slice raises a cold line's timestamps before a GET,
+       RENEW or WRITE uses them. The testbench's slice models keep the rule.
+     - idle (slices preloaded with Z, p1 and p5 as in the case, L2 time
+       starting at 0x8000_0E00), and the slice models' assertion in every run
+       that each timestamp they give lies within 2^30 behind their time. Both
+       pass. With the raise switched off (``+no_cold_raise``) the assertion
+       fails on Z's FILL, and p5's LOAD of X hits and returns the old data.
+   * - PR-2
+     - serious
+     - The fence unit applied the advance of a RELEASE or ACQUIRE only in a
+       cycle with no WACK and no timer tick. With ``ADVANCE_PERIOD`` 1, a legal
+       value, a tick comes every cycle, so no fence ever answers. Sixteen WACKs
+       arriving one a cycle at an ACQUIRE's advance push its response past the
+       76-cycle bound.
+     - RTL change: the advance is applied in the same update as the WACK and
+       the tick, ``pts = max(pts + tick, wts, max_seen)``, so it never waits.
+     - litmus, whose second half runs every round again with
+       ``ADVANCE_PERIOD`` 1, and collide, where bursts of 16 WACKs are sent 0
+       to 9 cycles ahead of an ACQUIRE and every ACQUIRE is held to its bound.
+       Both pass (each ACQUIRE of a burst answers in 72 cycles). With the old
+       rule litmus stops at the watchdog with a fence outstanding in every
+       cluster, and collide's ACQUIREs take 79 to 88 cycles.
+   * - PR-3
+     - serious if it fails
+     - A gated partition takes an ACQUIRE and then a LOAD in the next cycle.
+       If ``cl_req_ready`` or its next-state inputs sat on the gated branch,
+       ready could not fall, and the LOAD would hit against the old ``pts``
+       before the ACQUIRE answers. The same holds for a STORE right after a
+       four-word STORE.
+     - No RTL change. ``cl_req_ready`` and its inputs are on the ungated
+       clock, and the cases below pass with the partition gated.
+     - idle: after the idle window each partition's first request is taken
+       with no clock edge at its banks or buffer memory for at least 24
+       cycles. p5 takes an ACQUIRE with a LOAD presented in the next cycle,
+       which is taken 72 cycles later and fetches the new X, and p6 takes a
+       four-word STORE with a STORE presented at once, taken 4 cycles later.
+       An assertion in every run holds ``cl_req_ready`` low in the cycle after
+       a fence is taken, beside the existing one for multi-word STOREs. All
+       pass, and on an RTL copy whose fences leave ready high the assertion
+       fails in every cluster.
 
 Changes after the reviews
 -------------------------
@@ -389,3 +441,13 @@ it waited for. The first three changed the protocol (a rollover turns pending
 RENEWs into GETs, ``bts`` moves before the sweep, and RELEASE advances ``pts`` to
 ``max_seen``), and the fourth fixed where a held STORE waits. The third review
 (R3-1 to R3-14) read these changes.
+
+The changes were then read once more against the requirements, this time with
+the specification as built, and three serious cases came out (PR-1 to PR-3).
+PR-2 changed the fence unit, PR-1 added a rule for the L2 slices, and PR-3
+held. Every other case worked through in that reading held: message passing and
+the relay chain inside the timestamp window, load and store buffering, a lease
+that ends before its fill, STORE-LOAD-STORE to one line, the clipped RENEW
+offset, ACQUIRE against rollover in all three orders, the fill buffer's depth, a
+WACK into a gated partition, a core reset in mid-traffic, a ring reset against a
+register write, and one WACK per WRITE.
