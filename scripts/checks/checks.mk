@@ -68,7 +68,7 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # They run one after the other, so that only one flat session holds memory at a time.
 OWN_CHECKS := flat-timing-ss-func flat-timing-ff-func flat-timing-ss-shift flat-timing-ff-shift \
   slvt-share check-floorplan-part-final check-floorplan-top-final clock-part clock-top clock-group
-OWN_CHECKS_BAD := flat-timing-bad clock-part-bad clock-top-bad clock-group-bad slvt-share-bad \
+OWN_CHECKS_BAD := flat-timing-bad flat-timing-sdc-bad clock-part-bad clock-top-bad clock-group-bad slvt-share-bad \
   check-floorplan-part-bad check-floorplan-bad
 
 # $(1) targets
