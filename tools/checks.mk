@@ -20,7 +20,7 @@ final-group = $(call group-env,$(1),$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF_$(1)),
   $(CHECK_PART_SPEF_$(1)),ccu_top,ccu_part,8)
 BAD_FLAT := tests/cases/checks_flat
 bad-group = $(call group-env,$(1),$(BAD_FLAT)/top.v,$(BAD_FLAT)/$(2),$(BAD_FLAT)/part.v,\
-  $(BAD_FLAT)/part.spef,bad_top,bad_part,2) GROUP_TYPICAL_ONLY=
+  $(BAD_FLAT)/part.spef,bad_top,bad_part,2) GROUP_PART_SDC=$(BAD_FLAT)/part.sdc GROUP_TYPICAL_ONLY=
 
 # $(1) check name, $(2) environment, $(3) script; prints the figures and any fault
 define own-check
@@ -35,19 +35,23 @@ endef
 
 # Setup is judged at SS and hold at FF, each corner in a session of its own.
 flat-timing-ss-func:
-	$(call own-check,flat_ss_func,$(call final-group,SS) GROUP_SDC=constraints/ccu_top.sdc CHECK_JUDGE=setup,\
+	$(call own-check,flat_ss_func,$(call final-group,SS) GROUP_SDC=constraints/ccu_top.sdc \
+	  GROUP_PART_SDC=$(CHECK_PART_SDC) CHECK_JUDGE=setup,\
 	  scripts/checks/flat_timing.tcl)
 
 flat-timing-ff-func:
-	$(call own-check,flat_ff_func,$(call final-group,FF) GROUP_SDC=constraints/ccu_top.sdc CHECK_JUDGE=hold,\
+	$(call own-check,flat_ff_func,$(call final-group,FF) GROUP_SDC=constraints/ccu_top.sdc \
+	  GROUP_PART_SDC=$(CHECK_PART_SDC) CHECK_JUDGE=hold,\
 	  scripts/checks/flat_timing.tcl)
 
 flat-timing-ss-shift:
-	$(call own-check,flat_ss_shift,$(call final-group,SS) GROUP_SDC=constraints/ccu_top_shift.sdc CHECK_JUDGE=setup,\
+	$(call own-check,flat_ss_shift,$(call final-group,SS) GROUP_SDC=constraints/ccu_top_shift.sdc \
+	  GROUP_PART_SDC=$(CHECK_PART_SDC_SHIFT) CHECK_JUDGE=setup,\
 	  scripts/checks/flat_timing.tcl)
 
 flat-timing-ff-shift:
-	$(call own-check,flat_ff_shift,$(call final-group,FF) GROUP_SDC=constraints/ccu_top_shift.sdc CHECK_JUDGE=hold,\
+	$(call own-check,flat_ff_shift,$(call final-group,FF) GROUP_SDC=constraints/ccu_top_shift.sdc \
+	  GROUP_PART_SDC=$(CHECK_PART_SDC_SHIFT) CHECK_JUDGE=hold,\
 	  scripts/checks/flat_timing.tcl)
 
 # The hold case has a short wire into the first copy, whose registers are clocked late.
@@ -58,6 +62,31 @@ flat-timing-bad:
 	$(call expect-failure,$(call bad-group,FF,top_hold.spef) GROUP_SDC=$(BAD_FLAT)/top.sdc CHECK_JUDGE=hold \
 	  CHECK_NAME=flat_hold_bad $(CHECK_RUN) scripts/checks/flat_timing.tcl,$(CHECKS_DIR)/flat_hold_bad.log,\
 	  $(BAD_FLAT)/expected_hold.txt)
+
+# The partition's exceptions on a two-copy group with one crossing from clk_ring to
+# clk_core in each copy. The group passes with the partition's SDC as it stands, and
+# must fail with a copy whose crossing bound is cut to 50 ps or which holds an
+# exception that cannot be set on a copy.
+SDC_FLAT := tests/cases/checks_flat_sdc
+sdc-group = $(call group-env,SS,$(SDC_FLAT)/top.v,$(SDC_FLAT)/top.spef,$(SDC_FLAT)/part.v,$(SDC_FLAT)/part.spef,\
+  cross_top,cross_part,2) GROUP_TYPICAL_ONLY= GROUP_SDC=$(SDC_FLAT)/top.sdc GROUP_PART_SDC=$(1) CHECK_JUDGE=setup
+
+.PHONY: flat-timing-sdc-bad
+
+flat-timing-sdc-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for edit in bound unparsed; do \
+	  sed -f $(SDC_FLAT)/$$edit.sed $(CHECK_PART_SDC) > $(CHECKS_DIR)/flat_sdc_$$edit.sdc; \
+	  if cmp -s $(CHECK_PART_SDC) $(CHECKS_DIR)/flat_sdc_$$edit.sdc; then \
+	    echo "$(SDC_FLAT)/$$edit.sed no longer changes $(CHECK_PART_SDC)"; exit 1; fi; \
+	done
+	@$(call sdc-group,$(CHECK_PART_SDC)) CHECK_NAME=flat_sdc_good $(CHECK_RUN) scripts/checks/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat_sdc_good.log 2>&1; status=$$?; grep -E "^(flat_sdc_good|FAULT|Error)" $(CHECKS_DIR)/flat_sdc_good.log; \
+	  test $$status -eq 0 || { echo "the case fails with the partition's own SDC"; exit 1; }
+	$(call expect-failure,$(call sdc-group,$(CHECKS_DIR)/flat_sdc_bound.sdc) CHECK_NAME=flat_sdc_bound \
+	  $(CHECK_RUN) scripts/checks/flat_timing.tcl,$(CHECKS_DIR)/flat_sdc_bound.log,$(SDC_FLAT)/expected_bound.txt)
+	$(call expect-failure,$(call sdc-group,$(CHECKS_DIR)/flat_sdc_unparsed.sdc) CHECK_NAME=flat_sdc_unparsed \
+	  $(CHECK_RUN) scripts/checks/flat_timing.tcl,$(CHECKS_DIR)/flat_sdc_unparsed.log,$(SDC_FLAT)/expected_unparsed.txt)
 
 # Clocks
 .PHONY: clock-part clock-top clock-group clock-part-bad clock-top-bad clock-group-bad
@@ -75,7 +104,8 @@ clock-top:
 	  REPORTS=$(CHECKS_DIR)/reports,scripts/checks/clock_tree.tcl)
 
 clock-group:
-	$(call own-check,clock_group,$(call final-group,SS) GROUP_SDC=constraints/ccu_top.sdc CLOCK_LEVEL=group,\
+	$(call own-check,clock_group,$(call final-group,SS) GROUP_SDC=constraints/ccu_top.sdc \
+	  GROUP_PART_SDC=$(CHECK_PART_SDC) CLOCK_LEVEL=group,\
 	  scripts/checks/clock_tree.tcl)
 
 clock-group-bad:
