@@ -410,7 +410,7 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        to 9 cycles ahead of an ACQUIRE and every ACQUIRE is held to its bound.
        Both pass (each ACQUIRE of a burst answers in 72 cycles). With the old
        rule litmus stops at the watchdog with a fence outstanding in every
-       cluster, and collide's ACQUIREs take 79 to 88 cycles.
+       cluster, and collide's ACQUIREs take 80 to 88 cycles.
    * - PR-3
      - serious if it fails
      - A gated partition takes an ACQUIRE and then a LOAD in the next cycle.
