@@ -465,6 +465,10 @@ ungated branch:
 * the core side of the ring handshake synchronizer;
 * the core reset synchronizer;
 * the ``ADVANCE_PERIOD`` timer;
+* the ``cl_req_ready`` flop and the two flops of its next state that a taken
+  request sets, the hold count of a multi-word STORE and the fence block flag,
+  so that ready falls in the cycle after a fence or a multi-word STORE taken
+  while the tree is stopped (design review PR-3);
 * the clock pins of the four tag macros.
 
 Each of the flops raises the root gate's enable. The tag macros are on the
