@@ -1,0 +1,239 @@
+# Timing ECO on a routed level, after the level's script has opened it and set the eco_* names
+
+set eco_start [clock seconds]
+set eco_steps {}
+proc step_done {name} {
+    global eco_start eco_steps
+    set now [clock seconds]
+    lappend eco_steps $name [expr {$now - $eco_start}]
+    set eco_start $now
+}
+
+# Margins in ps
+# Ends under these slacks are named and repaired to them. On the partition of run P9
+# our extraction read setup 6 ps worse and hold 1.5 ps better than sign-off, so hold
+# keeps a few ps in hand and setup none. A test may tighten them.
+set eco_setup_margin 0.0
+set eco_hold_margin 3.0
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+    set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+proc worst_slacks {} {
+    with_output_to_variable setup {report_worst_slack -max -digits 1}
+    with_output_to_variable hold {report_worst_slack -min -digits 1}
+    with_output_to_variable tns {report_tns -digits 1}
+    foreach text [list $setup $hold $tns] name {setup hold tns} {
+        if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value($name)]} {
+            error "no slack in '$text'"
+        }
+    }
+    return [list $value(setup) $value(hold) $value(tns)]
+}
+
+# Ends under a margin, as {pin slack} pairs, from the timer's own end report
+proc failing_ends {side margin} {
+    set delay [expr {$side eq "setup" ? "max" : "min"}]
+    with_output_to_variable text {
+        report_checks -path_delay $delay -slack_max $margin -group_path_count 100000 \
+            -endpoint_path_count 1 -format end -digits 1
+    }
+    set ends [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+).*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin slack]} {
+            if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+                dict set ends $pin $slack
+            }
+        }
+    }
+    return $ends
+}
+
+# Ends before
+read_extraction $eco_stem.spef
+lassign [worst_slacks] setup_before hold_before tns_before
+set setup_ends [failing_ends setup $eco_setup_margin]
+set hold_ends [failing_ends hold $eco_hold_margin]
+step_done timing
+
+set record [open $eco_record.tmp w]
+puts $record "Timing ECO on $eco_stem.odb"
+puts $record [format "margins: setup %.1f ps, hold %.1f ps" $eco_setup_margin $eco_hold_margin]
+puts $record [format "ends under them: %d setup, %d hold" [dict size $setup_ends] [dict size $hold_ends]]
+foreach {side ends} [list setup $setup_ends hold $hold_ends] {
+    foreach {pin slack} $ends {
+        puts $record [format "  %-5s %8.1f  %s" $side $slack $pin]
+    }
+}
+
+if {![dict size $setup_ends] && ![dict size $hold_ends]} {
+    puts $record ""
+    puts $record "Nothing to fix: no end is under the margins, and the database, DEF, netlist"
+    puts $record "and SPEF are left as the final stage wrote them."
+    puts $record [format "worst setup %.1f ps, TNS %.1f ps, worst hold %.1f ps" $setup_before $tns_before $hold_before]
+    close $record
+    file rename -force $eco_record.tmp $eco_record
+    puts "eco: nothing to fix"
+    return
+}
+
+# Repair
+# Setup repair may only size cells, swap their threshold and add buffers, and the
+# hold repair adds delay cells, so no cell is removed and the touched nets are those
+# of changed and new cells.
+remove_fillers
+set masters [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+if {[dict size $setup_ends]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer}
+}
+if {[dict size $hold_ends]} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+step_done repair
+
+set sized {}
+set added {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend added [list $name $master]
+        dict set changed $name $inst
+    } elseif {[dict get $masters $name] ne $master} {
+        lappend sized [list $name [dict get $masters $name] $master]
+        dict set changed $name $inst
+    }
+}
+set removed 0
+foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {$removed} {
+    error "timing repair removed $removed cells, whose nets this ECO cannot follow"
+}
+
+# Placement
+# Unchanged cells are LOCKED, so that only new and resized cells move.
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        dict set statuses [$inst getName] PLACED
+        $inst setPlacementStatus LOCKED
+    }
+}
+set locations [dict create]
+foreach inst [dict values $changed] {
+    dict set locations [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach name [dict keys $statuses] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+check_placement -verbose
+set moved 0
+foreach inst [dict values $changed] {
+    if {[$inst getLocation] ne [dict get $locations [$inst getName]]} {
+        incr moved
+    }
+}
+step_done placement
+
+# Route
+# The wires of every net on a changed cell go, and the incremental route gives them
+# new guides.
+set touched [dict create]
+foreach inst [dict values $changed] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $eco_reports/eco_congestion.rpt
+detailed_route -output_drc $eco_reports/eco_route_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+set antenna_faults [check_antennas -report_file $eco_reports/eco_antenna.rpt]
+if {$antenna_faults} {
+    error "$antenna_faults antenna violations after the ECO route"
+}
+step_done route
+
+# Fill and files
+# As in the final stage, the database goes out before extraction. Each file is
+# written aside and moved over the final stage's only when all are written.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $eco_stem.eco.odb
+write_def $eco_stem.eco.def
+write_verilog -remove_cells [list $tap_cell {*}$fill_cells] $eco_stem.eco.v
+extract_parasitics -ext_model_file $eco_platform/rcx_patterns.rules
+write_spef $eco_stem.eco.spef
+read_extraction $eco_stem.eco.spef
+step_done extraction
+
+# Ends after
+lassign [worst_slacks] setup_after hold_after tns_after
+set setup_left [failing_ends setup $eco_setup_margin]
+set hold_left [failing_ends hold $eco_hold_margin]
+report_checks -path_delay max -group_path_count 20 -format end > $eco_reports/eco_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $eco_reports/eco_hold.rpt
+report_design_area
+step_done timing_after
+
+foreach extension {odb def v spef} {
+    file rename -force $eco_stem.eco.$extension $eco_stem.$extension
+}
+
+puts $record ""
+puts $record [format "changes: %d cells sized, %d added, none removed, %d moved by legalization" \
+    [llength $sized] [llength $added] $moved]
+foreach item $sized {
+    puts $record [format "  sized %s %s -> %s" {*}$item]
+}
+foreach item $added {
+    puts $record [format "  added %s %s" {*}$item]
+}
+puts $record [format "nets rerouted: %d" [dict size $touched]]
+puts $record ""
+puts $record [format "%-26s %10s %10s" "" before after]
+puts $record [format "%-26s %10.1f %10.1f" "worst setup slack (ps)" $setup_before $setup_after]
+puts $record [format "%-26s %10.1f %10.1f" "setup TNS (ps)" $tns_before $tns_after]
+puts $record [format "%-26s %10.1f %10.1f" "worst hold slack (ps)" $hold_before $hold_after]
+puts $record [format "%-26s %10d %10d" "setup ends under margin" [dict size $setup_ends] [dict size $setup_left]]
+puts $record [format "%-26s %10d %10d" "hold ends under margin" [dict size $hold_ends] [dict size $hold_left]]
+puts $record ""
+foreach {side ends} [list setup $setup_left hold $hold_left] {
+    foreach {pin slack} $ends {
+        puts $record [format "  still under: %-5s %8.1f  %s" $side $slack $pin]
+    }
+}
+set drc_count 0
+if {[file exists $eco_reports/eco_route_drc.rpt]} {
+    set stream [open $eco_reports/eco_route_drc.rpt]
+    set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+puts $record [format "route violations left: %d (%s)" $drc_count $eco_reports/eco_route_drc.rpt]
+puts $record "seconds by step: $eco_steps"
+close $record
+file rename -force $eco_record.tmp $eco_record
+puts "eco: [llength $sized] sized, [llength $added] added, setup $setup_before -> $setup_after ps, hold $hold_before -> $hold_after ps"
