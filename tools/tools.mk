@@ -170,6 +170,27 @@ $(PART_DIR)/12_final.odb: $(PART_DIR)/11_route.odb flow/part/final.tcl $(PART_LA
 $(PART_DIR)/12_final.def $(PART_DIR)/12_final.v: $(PART_DIR)/12_final.odb
 	@test -s $@
 
+# Timing ECO on the routed partition
+# The ECO reads the final stage's files and, where ends miss, writes them again under
+# the same names, so every later step reads the repaired layout. Its run record is the
+# target, written last.
+.PHONY: part-eco
+part-eco: $(PART_DIR)/12_final_eco.txt
+
+$(PART_DIR)/12_final.spef: $(PART_DIR)/12_final.odb
+	@test -s $@
+
+$(PART_DIR)/12_final_eco.txt: $(PART_DIR)/12_final.odb $(PART_DIR)/12_final.spef flow/part/eco.tcl \
+  flow/common/eco.tcl $(PART_LATE_SETTINGS) $(PART_SDC)
+	@mkdir -p $(PART_DIR)/reports
+	@echo "$(PNR) flow/part/eco.tcl -> $@"
+	@STAGE_IN=$(PART_DIR)/12_final.odb STAGE_OUT=$(PART_DIR)/12_final REPORTS=$(PART_DIR)/reports ECO_RECORD=$@ \
+	  $(PART_LATE_RUN) flow/part/eco.tcl > $(PART_DIR)/12_final_eco.log 2>&1 \
+	  || { tail -30 $(PART_DIR)/12_final_eco.log; exit 1; }
+	@cat $@
+
+$(PART_DIR)/final.gds: $(PART_DIR)/12_final_eco.txt
+
 # GDS, merged by KLayout with the open flow's script. The technology file names the
 # LEFs relative to the DEF's folder. The macros have no layout in the platform, so
 # they stay empty cells (black boxes at sign-off).

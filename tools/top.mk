@@ -152,6 +152,25 @@ $(TOP_DIR)/7_place.def: $(TOP_DIR)/7_place.odb
 $(TOP_DIR)/11_final.def $(TOP_DIR)/11_final.v: $(TOP_DIR)/11_final.odb
 	@test -s $@
 
+# Timing ECO on the routed top
+# As in the partition, the final stage's files are written again under the same names
+# where ends miss, and the run record, written last, is the target.
+.PHONY: top-eco
+top-eco: $(TOP_DIR)/11_final_eco.txt
+
+$(TOP_DIR)/11_final.spef: $(TOP_DIR)/11_final.odb
+	@test -s $@
+
+$(TOP_DIR)/11_final_eco.txt: $(TOP_DIR)/11_final.odb $(TOP_DIR)/11_final.spef flow/top/eco.tcl flow/common/eco.tcl \
+  $(TOP_LATE_INPUTS)
+	@mkdir -p $(TOP_DIR)/reports
+	@echo "$(PNR) flow/top/eco.tcl > $(TOP_DIR)/11_final_eco.log"
+	@STAGE_IN=$(TOP_DIR)/11_final.odb ECO_RECORD=$@ $(TOP_RUN) flow/top/eco.tcl > $(TOP_DIR)/11_final_eco.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/11_final_eco.log; exit 1; }
+	@cat $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/11_final_eco.txt
+
 # Top GDS
 # KLayout merges the top's DEF with the cells' GDS and the routed partition's GDS. The
 # technology file names the LEFs relative to the DEF's folder, and the partition's
@@ -184,6 +203,12 @@ $(TOP_VIEW_DIR)/ccu_top_%.spef: $(TOP_VIEW_DIR)/ccu_top_%.lib
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_DIR)/ccu_top.lef $(foreach corner,$(PART_VIEW_CORNERS),$(TOP_VIEW_DIR)/ccu_top_$(corner).lib)
+
+# Views of either level are written after its ECO.
+$(PART_VIEW_DIR)/ccu_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEW_DIR)/ccu_part_$(corner).lib): \
+  $(PART_DIR)/12_final_eco.txt
+$(TOP_VIEW_DIR)/ccu_top.lef $(foreach corner,$(PART_VIEW_CORNERS),$(TOP_VIEW_DIR)/ccu_top_$(corner).lib): \
+  $(TOP_DIR)/11_final_eco.txt
 
 # The corner views are made through pattern rules, so make would take them for
 # intermediate files and delete them after copying.
