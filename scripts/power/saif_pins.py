@@ -102,12 +102,15 @@ def main():
     parser.add_argument("--scope", required=True, help="instance path of the netlist's module in the SAIF")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--module", required=True)
+    parser.add_argument("--clock", required=True, help="the module's clock net, whose toggles are reported")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     nets, duration, timescale = read_saif(arguments.saif, arguments.scope)
     if not nets or duration is None or timescale is None:
         sys.exit(f"saif_pins: no activity below {arguments.scope} in {arguments.saif}")
+    if arguments.clock not in nets:
+        sys.exit(f"saif_pins: no clock net {arguments.clock} below {arguments.scope} in {arguments.saif}")
     cells = read_cells(arguments.netlist, arguments.module)
     if not cells:
         sys.exit(f"saif_pins: no cells in {arguments.module} of {arguments.netlist}")
@@ -142,7 +145,8 @@ def main():
     share = 100.0 * pins_found / pins_total if pins_total else 0.0
     print(f"saif_pins {arguments.module} {arguments.scope}: {len(cells)} cells, "
           f"{pins_found} of {pins_total} connected pins with activity ({share:.1f}%), "
-          f"{len(missing)} nets without activity, duration {duration} x {timescale}")
+          f"{len(missing)} nets without activity, duration {duration} x {timescale}, "
+          f"clock {arguments.clock} {nets[arguments.clock][3]} toggles")
     if missing:
         print("saif_pins: nets without activity, first few: " + " ".join(sorted(missing)[:5]))
 
