@@ -124,10 +124,10 @@ xcheck-bad-caught:
 
 # Load power
 # Each load's window comes from an RTL run of its bench test. The final netlists then
-# run that test again, and the simulator writes the activity of the window. Its net
-# activity is moved onto the cells' pins of each level, and laypnr reports each
-# partition copy and the top at the typical corner. The top links the partitions as
-# empty boxes, so its report holds its own cells only.
+# run that test again, and the simulator writes the activity of the window and counts
+# each macro's accessed cycles in it. The net activity is moved onto the cells' pins of
+# each level, and laypnr reports each partition copy and the top at the typical corner.
+# The top links the partitions as empty boxes, so its report holds its own cells only.
 POWER_DIR ?= $(BUILD)/power
 POWER_TESTS := workload two_active idle
 POWER_PART_NETLIST ?= $(PART_DIR)/12_final.v
@@ -142,7 +142,21 @@ POWER_RATIOS := scripts/power/power_ratios.py
 POWER_PARTS := 0 1 2 3 4 5 6 7
 POWER_SCOPE := ccu_power_dump/bench/dut
 
-.PHONY: power power-bad power-bad-caught
+.PHONY: power power-bad power-bad-caught FORCE
+
+# Layouts under test
+# The run takes the netlists and parasitics as they stand and never rebuilds a layout.
+# Their checksums stand in for them as a prerequisite, so that a new layout reruns
+# every load and an unchanged one reruns nothing.
+POWER_LAYOUTS := $(strip $(POWER_PART_NETLIST) $(POWER_PART_SPEF) $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF))
+POWER_STAMP := $(POWER_DIR)/layouts.sha256
+
+$(POWER_STAMP): FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_LAYOUTS) > $@.new || { echo "a netlist or SPEF of the power run is missing"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+FORCE:
 
 $(POWER_DIR)/%/window.log: $(SIM_CELLS) $(RTL_FILES) $(SIM_BENCH) tests/cases/%.cfg
 	@mkdir -p $(@D)
@@ -156,21 +170,24 @@ $(POWER_DIR)/%/window.log: $(SIM_CELLS) $(RTL_FILES) $(SIM_BENCH) tests/cases/%.
 	@mv $@.part $@
 
 # The simulator counts --activity-from in ticks of 1 ps.
-$(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/window.log $(POWER_DUMP) $(SIM_CELLS) $(POWER_PART_NETLIST) $(POWER_TOP_NETLIST)
+$(POWER_DIR)/%/activity.saif $(POWER_DIR)/%/counts.txt: $(POWER_DIR)/%/window.log $(POWER_DUMP) $(SIM_CELLS) \
+  $(POWER_STAMP)
 	@$(call sim-file-list,$(@D)/gate_files.f,$(POWER_TOP_NETLIST),$(POWER_PART_NETLIST),$(POWER_DUMP))
 	@from=$$(awk '/_start_ns /{print $$3}' $<); to=$$(awk '/_end_ns /{print $$3}' $<); \
-	echo "$(SIM) sim ccu_power_dump +test=$* from $$from to $$to ns -> $@"; \
+	echo "$(SIM) sim ccu_power_dump +test=$* from $$from to $$to ns -> $(@D)/activity.saif"; \
 	$(SIM) sim -f $(@D)/gate_files.f -nospecify --top ccu_power_dump $(SIM_OPTIONS) +test=$* \
-	  +window_from_ns=$$from +window_to_ns=$$to --activity $@.part --activity-scope $(subst /,.,$(POWER_SCOPE)) \
+	  +window_from_ns=$$from +window_to_ns=$$to --activity $(@D)/activity.saif.part \
+	  --activity-scope $(subst /,.,$(POWER_SCOPE)) \
 	  --activity-from $$((from * 1000)) > $(@D)/gate.log 2>&1 || { tail -20 $(@D)/gate.log; exit 1; }
 	@grep -E '^POWER WINDOW .*, 0 errors so far' $(@D)/gate.log || { grep -E '^(POWER|ERROR)' $(@D)/gate.log | head; \
 	  echo "the netlist run of $* did not reach its window's end cleanly"; exit 1; }
-	@mv $@.part $@
+	@grep -E '^POWER (CYCLES|COUNT) ' $(@D)/gate.log > $(@D)/counts.txt || { echo "the netlist run of $* counted nothing"; exit 1; }
+	@mv $(@D)/activity.saif.part $(@D)/activity.saif
 
-$(POWER_DIR)/%/part.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRIPT) $(POWER_PART_NETLIST) $(POWER_PART_SPEF)
+$(POWER_DIR)/%/part.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRIPT) $(POWER_STAMP)
 	@for part in $(POWER_PARTS); do \
 	  python3 $(POWER_PINS) --saif $< --scope $(POWER_SCOPE)/u_part$$part --netlist $(POWER_PART_NETLIST) \
-	    --module ccu_part --out $(@D)/part$$part.saif || exit 1; done > $(@D)/pins_part.log
+	    --module ccu_part --clock clk_core --out $(@D)/part$$part.saif || exit 1; done > $(@D)/pins_part.log
 	@echo "$(PNR) $(POWER_SCRIPT) ccu_part -> $@"
 	@POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_PART_NETLIST) POWER_MODULE=ccu_part \
 	  POWER_SPEF=$(POWER_PART_SPEF) POWER_SDC=constraints/ccu_part.sdc \
@@ -178,9 +195,9 @@ $(POWER_DIR)/%/part.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRI
 	  $(PNR) -exit -no_init -threads $(SIM_THREADS) $(POWER_SCRIPT) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@cat $(@D)/pins_part.log $@.log > $@
 
-$(POWER_DIR)/%/top.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRIPT) $(POWER_TOP_NETLIST) $(POWER_TOP_SPEF)
+$(POWER_DIR)/%/top.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRIPT) $(POWER_STAMP)
 	@python3 $(POWER_PINS) --saif $< --scope $(POWER_SCOPE) --netlist $(POWER_TOP_NETLIST) --module ccu_top \
-	  --out $(@D)/top.saif > $(@D)/pins_top.log
+	  --clock clk_core --out $(@D)/top.saif > $(@D)/pins_top.log
 	@echo "$(PNR) $(POWER_SCRIPT) ccu_top -> $@"
 	@POWER_LIBS="$(POWER_LIBS)" POWER_NETLIST=$(POWER_TOP_NETLIST) POWER_MODULE=ccu_top \
 	  POWER_SPEF=$(POWER_TOP_SPEF) POWER_SDC=constraints/ccu_top.sdc POWER_ACTIVITY="top $(@D)/top.saif" \
@@ -188,21 +205,44 @@ $(POWER_DIR)/%/top.rpt: $(POWER_DIR)/%/activity.saif $(POWER_PINS) $(POWER_SCRIP
 	@cat $(@D)/pins_top.log $@.log > $@
 
 # The activity files are kept for a rerun of a report alone.
-.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/activity.saif)
+.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/activity.saif $(POWER_DIR)/$(test)/counts.txt)
 
 POWER_REPORTS := $(foreach test,$(POWER_TESTS),$(POWER_DIR)/$(test)/part.rpt $(POWER_DIR)/$(test)/top.rpt \
-  $(POWER_DIR)/$(test)/window.log)
+  $(POWER_DIR)/$(test)/window.log $(POWER_DIR)/$(test)/counts.txt)
 
 power: $(POWER_REPORTS) $(POWER_RATIOS)
-	python3 $(POWER_RATIOS) --runs $(POWER_DIR) --out $(POWER_DIR)/power.txt
+	python3 $(POWER_RATIOS) --runs $(POWER_DIR) --liberty $(MACRO_LIBS) --out $(POWER_DIR)/power.txt
 
-# Bad case
-# The recipe swaps the activity of the idle and the full-load runs, so the idle
-# standard-cell power is several times the full-load figure, and the check must fail.
+# Bad cases
+# The first map swaps the activity of the idle and the full-load runs, so the idle
+# standard-cell power is several times the full-load figure. The second recipe takes
+# every toggle out of the two-of-eight activity, a window in which nothing ran, which
+# would otherwise read as a low ratio. The check must fail on each.
 POWER_BAD_RECIPE ?= tests/cases/power_swapped.map
+POWER_QUIET_RECIPE ?= tests/cases/power_quiet.sed
+POWER_QUIET_MAP ?= tests/cases/power_quiet.map
+POWER_QUIET_DIR := $(POWER_DIR)/two_active_quiet
+
+.PHONY: power-quiet
 
 power-bad: $(POWER_REPORTS) $(POWER_RATIOS) $(POWER_BAD_RECIPE)
-	python3 $(POWER_RATIOS) --runs $(POWER_DIR) --map $(POWER_BAD_RECIPE) --out $(POWER_DIR)/power_bad.txt
+	python3 $(POWER_RATIOS) --runs $(POWER_DIR) --map $(POWER_BAD_RECIPE) --liberty $(MACRO_LIBS) \
+	  --out $(POWER_DIR)/power_bad.txt
+
+$(POWER_QUIET_DIR)/activity.saif: $(POWER_DIR)/two_active/activity.saif $(POWER_QUIET_RECIPE)
+	@mkdir -p $(@D)
+	sed -f $(POWER_QUIET_RECIPE) $< > $@.part
+	@! grep -q '(TC [1-9]' $@.part || { echo "the recipe left toggles in $@"; exit 1; }
+	@mv $@.part $@
+
+$(POWER_QUIET_DIR)/window.log $(POWER_QUIET_DIR)/counts.txt: $(POWER_QUIET_DIR)/%: $(POWER_DIR)/two_active/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+power-quiet: $(POWER_REPORTS) $(POWER_RATIOS) $(POWER_QUIET_MAP) $(foreach file,part.rpt top.rpt window.log counts.txt,\
+  $(POWER_QUIET_DIR)/$(file))
+	python3 $(POWER_RATIOS) --runs $(POWER_DIR) --map $(POWER_QUIET_MAP) --liberty $(MACRO_LIBS) \
+	  --out $(POWER_DIR)/power_quiet.txt
 
 power-bad-caught:
 	@mkdir -p $(POWER_DIR)
@@ -212,5 +252,11 @@ power-bad-caught:
 	grep -q '^FAIL idle_cell_ratio_pct' $(POWER_DIR)/bad.log \
 	  || { echo "the power check failed the bad case, but not on the idle ratio"; exit 1; }; \
 	echo "the power check fails the swapped activity on the idle ratio, as it must"
+	@$(MAKE) --no-print-directory -f $(POWER_MAKEFILE) power-quiet > $(POWER_DIR)/quiet.log 2>&1; status=$$?; \
+	cat $(POWER_DIR)/quiet.log; \
+	test $$status -ne 0 || { echo "the power check passed a window without activity"; exit 1; }; \
+	grep -q '^FAIL activity two_active: clock clk_core of u_part0 toggled 0 times' $(POWER_DIR)/quiet.log \
+	  || { echo "the power check failed the quiet window, but not on its clock"; exit 1; }; \
+	echo "the power check fails the window without activity on its clock, as it must"
 
 .DEFAULT_GOAL := $(POWER_MK_GOAL)
