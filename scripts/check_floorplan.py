@@ -8,6 +8,7 @@ from collections import defaultdict
 
 # Targets of the plan
 PART_UTILIZATION = 56.0
+PART_DIE = (204.93, 137.43)
 UTILIZATION_TOLERANCE = 3.0
 PART_ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
@@ -469,7 +470,8 @@ def read_settings(paths):
 def check_settings(level, variables, failures):
     if level != "part":
         return
-    expected = {"core_utilization": PART_UTILIZATION / 100.0, "macro_halo": MACRO_HALO, "bank_gap": BANK_PAIR_GAP}
+    expected = {"die_width_frozen": PART_DIE[0], "die_height_frozen": PART_DIE[1], "macro_halo": MACRO_HALO,
+                "bank_gap": BANK_PAIR_GAP}
     for name, value in expected.items():
         if name not in variables:
             failures.fail("settings", f"the flow settings do not set {name}")

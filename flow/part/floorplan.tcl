@@ -54,13 +54,11 @@ foreach inst [$block getInsts] {
     }
 }
 set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $late_growth)}]
-set core_area [expr {($placed_area + $macro_area) / $core_utilization}]
 puts [format "cells %.0f um2, scan %.0f um2, expected after repair %.0f um2, macros %.0f um2" \
     $cell_area $scan_growth $placed_area $macro_area]
 
 # Outline
-# The bank pairs and the tag row set a least width; a 3:2 core of the computed area
-# is kept unless it is narrower than that.
+# The bank pairs and the tag row set a least width.
 set bank [macro_named u_data_array.u_bank0.*]
 set tag [macro_named u_tag_array.u_way0.*]
 set bank_width [um [[$bank getMaster] getWidth]]
@@ -73,9 +71,13 @@ set least_width [expr {2 * $pair_width + 2 * $macro_halo + $tag_row_width}]
 
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {max(sqrt($core_area * $core_aspect), $least_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+# The outline was frozen with the RTL from the first placed cell area, and later
+# netlists are placed inside it.
+set core_width [expr {$die_width_frozen - 2 * $core_margin}]
+set core_height [expr {$die_height_frozen - 2 * $core_margin}]
+if {$core_width < $least_width} {
+    error [format "the frozen core is %.3f um wide, the macros need %.3f um" $core_width $least_width]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

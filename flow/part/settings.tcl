@@ -1,11 +1,12 @@
 # Partition settings, by stage of the flow
 
 # Floorplan
-# The outline is 3:2 and sized for 56% utilization (cells, taps and macros over the
-# core) from the synthesized cell area. Swapping to scan flops is counted exactly;
-# the clock tree and timing repair are expected to add the share below.
-set core_utilization 0.56
-set core_aspect 1.5
+# The outline is 3:2 and was sized for 56% utilization (cells, taps and macros over
+# the core) from the synthesized cell area at RTL freeze, with scan flops counted
+# exactly and the share below for the clock tree and timing repair. It is frozen at
+# that size (204.93 x 137.43 um) and the utilization is only reported now.
+set die_width_frozen 204.930
+set die_height_frozen 137.430
 set late_growth 0.15
 set core_margin 1.08
 set macro_halo 2.0
