@@ -14,17 +14,32 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$:
 
 # Partition clock entries
 # The builder balances the top's registers against the latest register of each
-# partition, while the cluster links run straight through the partitions and their
-# budgets count from the top's mean arrival. A short delay ahead of every partition
-# clock pin brings the two closer. On global routes two LVT buffers cut the ends that
-# miss setup from 129 to 6 and those within 5 ps of a hold miss from 4,083 to 2,597.
-# Four buffers did worse than two.
-foreach pin [get_pins u_part*/clk_core] {
-  regexp {u_part([0-7])} [get_full_name $pin] -> index
-  for {set stage 0} {$stage < $partition_clock_stages} {incr stage} {
+# partition, so the mean of a partition's registers comes out ahead of the top's, from
+# which the cluster budgets count. Each partition gets the delay ahead of its clock
+# pin that brings its registers nearest that mean, measured on its view, and at most
+# the stages that the settings allow.
+source [file join [file dirname [info script]] clock_entry.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set reference [top_register_mean]
+set step 27.0
+foreach index {0 1 2 3 4 5 6 7} {
+  set pin [get_pins u_part${index}/clk_core]
+  set stage 0
+  while {$stage < $partition_clock_stages} {
+    set offset [partition_offset $index $reference]
+    if {abs($offset + $step) >= abs($offset)} {
+      break
+    }
+    set before [get_property $pin arrival_max_rise]
     insert_buffer -buffer_cell $partition_clock_buffer -load_pins $pin \
       -buffer_name part${index}_clock_delay -net_name part${index}_clock_delay
+    estimate_parasitics -placement
+    set step [expr {[get_property $pin arrival_max_rise] - $before}]
+    incr stage
   }
+  puts [format "u_part%d: clock entry stages %d, offset %+.1f ps against the top's mean %.1f ps" \
+    $index $stage [partition_offset $index $reference] $reference]
 }
 
 # Constraints on the built tree

@@ -38,8 +38,11 @@ report_clock_skew -digits 1
 # window. The delay ahead of the partition's clock pin moves it from one side to the
 # other. One more LVT buffer there gives the response side about 13 ps and takes
 # about 22 ps from the request side, so it goes in only where the request side leads
-# by more than that, and only while every path that the partition launches keeps
-# positive setup at SS.
+# by more than that, only while every path that the partition launches keeps
+# positive setup at SS, and only while the partition's registers stay within 22 ps of
+# the top's mean, which leaves 8 ps of the 30 ps that the cluster budgets allow for
+# the change to extracted wires.
+source [file join [file dirname [info script]] clock_entry.tcl]
 proc worst_path_slack {delay from to} {
   set path [find_timing_paths -path_delay $delay -from $from -to $to]
   if {![llength $path]} {
@@ -49,17 +52,21 @@ proc worst_path_slack {delay from to} {
 }
 
 set trim_threshold 22
+set trim_offset_limit 22.0
+set trim_step 27.0
 for {set round 0} {$round < 3} {incr round} {
   set trimmed 0
+  set reference [top_register_mean]
   for {set index 0} {$index < 8} {incr index} {
     set clock_pin [get_pins u_part${index}/clk_core]
     set response [worst_path_slack min $clock_pin [get_ports cl${index}_rsp_*]]
     set request [worst_path_slack min [get_ports cl${index}_req_*] [get_pins u_part${index}/cl_req_*]]
     set launch [worst_path_slack max $clock_pin [all_outputs]]
     set launch [expr {min($launch, [worst_path_slack max $clock_pin [all_registers -data_pins]])}]
-    puts [format "u_part%d round %d: response hold %.1f, request hold %.1f, launch setup %.1f" \
-      $index $round $response $request $launch]
-    if {$request - $response > $trim_threshold && $launch > 0} {
+    set offset [partition_offset $index $reference]
+    puts [format "u_part%d round %d: response hold %.1f, request hold %.1f, launch setup %.1f, offset %+.1f" \
+      $index $round $response $request $launch $offset]
+    if {$request - $response > $trim_threshold && $launch > 0 && $offset + $trim_step <= $trim_offset_limit} {
       insert_buffer -buffer_cell $partition_clock_buffer -load_pins $clock_pin \
         -buffer_name part${index}_clock_trim$round -net_name part${index}_clock_trim$round
       incr trimmed

@@ -27,7 +27,7 @@ set clock_route_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set partition_clock_buffer BUFx4_ASAP7_75t_L
-set partition_clock_stages 2
+set partition_clock_stages 3
 
 # Timing repair after the tree, in ps and percent
 # Hold is repaired on global routes with the partition's 15 ps margin on paths into

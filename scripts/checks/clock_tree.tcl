@@ -133,47 +133,6 @@ if {$level eq "part"} {
 set offset_limit 30.0
 set offset_clock clk_core
 
-# Clock tree path of a timing view's clock pin, at the slew that the pin sees
-# The tables depend on the input slew alone, and are read between their points.
-proc view_tree_path {path pin_name pin} {
-    set stream [open [input_file $path]]
-    set text [read $stream]
-    close $stream
-    set start [string first "pin(\"$pin_name\")" $text]
-    if {$start < 0} {
-        error "$path has no pin $pin_name"
-    }
-    set end [string first "\n    pin(" $text [expr {$start + 1}]]
-    set block [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set found {}
-    foreach side {min max} {
-        set at [string first "timing_type : ${side}_clock_tree_path;" $block]
-        if {$at < 0 || ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} [string range $block $at end] \
-                -> template values]} {
-            error "$path gives $pin_name no ${side}_clock_tree_path"
-        }
-        set values [split [string map {" " ""} $values] ,]
-        if {$template eq "scalar"} {
-            lappend found [lindex $values 0]
-            continue
-        }
-        set pattern {lu_table_template\(NAME\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}
-        if {![regexp [string map [list NAME $template] $pattern] $text -> points]} {
-            error "$path: template $template is not a table of input slew"
-        }
-        set points [split [string map {" " ""} $points] ,]
-        set slew [get_property $pin slew_${side}_rise]
-        set index 0
-        while {$index < [llength $points] - 2 && $slew > [lindex $points [expr {$index + 1}]]} {
-            incr index
-        }
-        lassign [lrange $points $index [expr {$index + 1}]] x0 x1
-        lassign [lrange $values $index [expr {$index + 1}]] y0 y1
-        lappend found [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
-    }
-    return [mean $found]
-}
-
 if {$level in {top group}} {
     set reference [register_mean $latencies $offset_clock top]
     if {$level eq "top"} {
@@ -195,7 +154,7 @@ if {$level in {top group}} {
     foreach instance $instances {
         if {$level eq "top"} {
             set arrival [mean [dict get $latencies [list $offset_clock pin $instance]]]
-            set inside [view_tree_path $::env(CLOCK_PART_VIEW_LIB) $offset_clock [get_pins $instance/$offset_clock]]
+            set inside [view_tree_path [input_file $::env(CLOCK_PART_VIEW_LIB)] $offset_clock [get_pins $instance/$offset_clock]]
             set offset [expr {$arrival + $inside - $reference}]
             puts $stream [format "%-10s %-8s pin at %.1f ps, the view's clock tree path %.1f ps" \
                 $offset_clock $instance $arrival $inside]
