@@ -199,8 +199,19 @@ report_checks -path_delay min -group_path_count 20 -format end > $eco_reports/ec
 report_design_area
 step_done timing_after
 
+# Result
+# A repair can trade one end for others. The new files replace the final stage's
+# only if no worst slack, TNS or count of ends under the margins got worse.
+set ends_before [expr {[dict size $setup_ends] + [dict size $hold_ends]}]
+set ends_after [expr {[dict size $setup_left] + [dict size $hold_left]}]
+set kept [expr {$setup_after >= $setup_before && $hold_after >= $hold_before
+    && $tns_after >= $tns_before && $ends_after <= $ends_before}]
 foreach extension {odb def v spef} {
-    file rename -force $eco_stem.eco.$extension $eco_stem.$extension
+    if {$kept} {
+        file rename -force $eco_stem.eco.$extension $eco_stem.$extension
+    } else {
+        file delete $eco_stem.eco.$extension
+    }
 }
 
 puts $record ""
@@ -226,14 +237,22 @@ foreach {side ends} [list setup $setup_left hold $hold_left] {
         puts $record [format "  still under: %-5s %8.1f  %s" $side $slack $pin]
     }
 }
-set drc_count 0
 if {[file exists $eco_reports/eco_route_drc.rpt]} {
     set stream [open $eco_reports/eco_route_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
+    puts $record "route violations left: $drc_count (eco_route_drc.rpt)"
+} else {
+    puts $record "route violations left: none reported (the router wrote no eco_route_drc.rpt)"
 }
-puts $record [format "route violations left: %d (%s)" $drc_count $eco_reports/eco_route_drc.rpt]
 puts $record "seconds by step: $eco_steps"
+puts $record ""
+if {$kept} {
+    puts $record "The repaired database, DEF, netlist and SPEF replace the final stage's."
+} else {
+    puts $record "The repair made the timing worse, so its files were dropped and the final"
+    puts $record "stage's database, DEF, netlist and SPEF stand unchanged."
+}
 close $record
 file rename -force $eco_record.tmp $eco_record
-puts "eco: [llength $sized] sized, [llength $added] added, setup $setup_before -> $setup_after ps, hold $hold_before -> $hold_after ps"
+puts "eco: [llength $sized] sized, [llength $added] added, setup $setup_before -> $setup_after ps, hold $hold_before -> $hold_after ps, [expr {$kept ? "kept" : "dropped"}]"
