@@ -424,7 +424,10 @@ lag of 2^30 behind ``T``:
 * No stored ``wts_l2`` or ``rts_l2`` may age more than 2^30 behind ``T``. Before
   a GET, RENEW or WRITE uses a line's timestamps, the slice raises each of them
   to at least ``T - 2^30``, so that a line that nobody writes moves along with L2
-  time. Raising them is safe: a younger ``wts_l2`` only makes a RENEW return the
+  time. ``T`` here already counts the request itself: ``ts + LEASE`` for a GET or
+  RENEW and ``ts`` for a WRITE, where that is younger. Every timestamp that the
+  slice then returns lies within 2^30 behind its time, and the bench's slice
+  models assert exactly that. Raising them is safe: a younger ``wts_l2`` only makes a RENEW return the
   data again, and a younger ``rts_l2`` only moves the next WRITE's ``wts`` up.
 * ``T`` must never run more than 2^30 ahead of the ``pts`` of any partition.
 
