@@ -534,10 +534,10 @@ BIST
 WCB macro through the wrapper multiplexers. It is started by a ring write and
 read back over the ring. The registers and the start conditions are in
 "Ongaret-CCU interface", section Ring and registers. The test overwrites the
-tags, so a sweep follows it. The length depends on the March algorithm chosen
-in the RTL. With a 10N algorithm and the nine macros tested in parallel, the
-banks set it at 10 x 256 = 2,560 cycles, about 2.6 us (an estimate). The
-testbench runs BIST of all 72 macros over the ring, and the same run is
+tags, so a sweep follows it. The RTL runs March C- (10N) on the four banks
+together, then on the four tag ways together, then on the WCB macro, so the
+length is 10 x (256 + 64 + 128) = 4,480 cycles, about 4.5 us, before the
+sweep. The testbench runs BIST of all 72 macros over the ring, and the same run is
 repeated on the final netlist.
 
 Partition floorplan
