@@ -131,7 +131,13 @@ foreach pin [all_registers -clock_pins] {
 }
 set_clock_uncertainty -hold [expr {10 + $hold_margin - $port_hold_margin}] $top_clock_pins
 set_clock_uncertainty -hold [expr {10 + $l2_response_hold_margin - $port_hold_margin}] $l2_response_clock_pins
+# The platform bars the HB delay cells with the other weak cells. For hold they give
+# far more delay per cell than the smallest buffer: on T9's placement they cut the
+# main round from 20,744 cells to 13,109, which the spine's east end needs most.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $port_hold_margin -max_buffer_percent $hold_buffer_share
+set_dont_use $delay_cells
 
 # Setup once more
 # Hold buffers on the L2 ready inputs, which also feed the link grant, cost up to
