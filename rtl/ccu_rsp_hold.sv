@@ -42,19 +42,27 @@ module ccu_rsp_hold #(
   end
 
   // Beat registers
+  // The gates open on the buffer's own state, a superset of the loads, so that the
+  // port's valid reaches no clock gate's enable. A beat taken into a register that
+  // stays empty is never read.
   logic head_clk;
   logic second_clk;
+  logic head_open;
+  logic second_open;
+
+  assign head_open = head_free & (second_valid | in_ready);
+  assign second_open = in_ready & ~(head_free & ~second_valid);
 
   ccu_clock_gate u_head_gate (
     .clk(clk),
-    .en(load_head | ~rst_n),
+    .en(head_open | ~rst_n),
     .test_en(scan_en),
     .gclk(head_clk)
   );
 
   ccu_clock_gate u_second_gate (
     .clk(clk),
-    .en(load_second | ~rst_n),
+    .en(second_open | ~rst_n),
     .test_en(scan_en),
     .gclk(second_clk)
   );
