@@ -9,6 +9,7 @@ include tools/top.mk
 include tools/scan.mk
 include scripts/floorplan.mk
 include scripts/checks/checks.mk
+include scripts/drop/drop.mk
 include tools/checks.mk
 -include mk/model.mk
 include mk/views.mk
