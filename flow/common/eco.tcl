@@ -1,4 +1,5 @@
-# Timing ECO on a routed level, after the level's script has opened it and set the eco_* names
+# Timing and routing ECO on a routed level, after the level's script has opened it and set
+# the eco_* names
 
 set eco_start [clock seconds]
 set eco_steps {}
@@ -52,6 +53,33 @@ proc failing_ends {side margin} {
     return $ends
 }
 
+# Route violations of the final routing
+# Nets that the router left a violation on are routed again with the repaired ones.
+proc route_violation_nets {path} {
+    set nets {}
+    if {![file exists $path]} {
+        return $nets
+    }
+    set stream [open $path]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                lappend nets $name
+            }
+        }
+    }
+    close $stream
+    return [lsort -unique $nets]
+}
+set violation_nets {}
+foreach name [route_violation_nets $eco_route_report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend violation_nets $net
+    }
+}
+set route_before [llength [route_violation_nets $eco_route_report]]
+
 # Ends before
 read_extraction $eco_stem.spef
 lassign [worst_slacks] setup_before hold_before tns_before
@@ -69,7 +97,9 @@ foreach {side ends} [list setup $setup_ends hold $hold_ends] {
     }
 }
 
-if {![dict size $setup_ends] && ![dict size $hold_ends]} {
+puts $record [format "signal nets with route violations: %d" [llength $violation_nets]]
+
+if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $violation_nets]} {
     puts $record ""
     puts $record "Nothing to fix: no end is under the margins, and the database, DEF, netlist"
     puts $record "and SPEF are left as the final stage wrote them."
@@ -161,6 +191,9 @@ foreach inst [dict values $changed] {
         }
     }
 }
+foreach net $violation_nets {
+    dict set touched [$net getName] $net
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -201,11 +234,16 @@ step_done timing_after
 
 # Result
 # A repair can trade one end for others. The new files replace the final stage's
-# only if no worst slack, TNS or count of ends under the margins got worse.
+# only if the count of ends under the margins and of route violations does not
+# rise, TNS does not get worse, and neither worst slack falls below its margin
+# where it was above it, or below where it was.
 set ends_before [expr {[dict size $setup_ends] + [dict size $hold_ends]}]
 set ends_after [expr {[dict size $setup_left] + [dict size $hold_left]}]
-set kept [expr {$setup_after >= $setup_before && $hold_after >= $hold_before
-    && $tns_after >= $tns_before && $ends_after <= $ends_before}]
+set route_after [llength [route_violation_nets $eco_reports/eco_route_drc.rpt]]
+set setup_floor [expr {min($setup_before, $eco_setup_margin)}]
+set hold_floor [expr {min($hold_before, $eco_hold_margin)}]
+set kept [expr {$setup_after >= $setup_floor && $hold_after >= $hold_floor
+    && $tns_after >= $tns_before && $ends_after <= $ends_before && $route_after <= $route_before}]
 foreach extension {odb def v spef} {
     if {$kept} {
         file rename -force $eco_stem.eco.$extension $eco_stem.$extension
@@ -241,16 +279,16 @@ if {[file exists $eco_reports/eco_route_drc.rpt]} {
     set stream [open $eco_reports/eco_route_drc.rpt]
     set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
-    puts $record "route violations left: $drc_count (eco_route_drc.rpt)"
+    puts $record "route violations: on $route_before nets before, $drc_count left (eco_route_drc.rpt)"
 } else {
-    puts $record "route violations left: none reported (the router wrote no eco_route_drc.rpt)"
+    puts $record "route violations: on $route_before nets before, none reported after (the router wrote no eco_route_drc.rpt)"
 }
 puts $record "seconds by step: $eco_steps"
 puts $record ""
 if {$kept} {
     puts $record "The repaired database, DEF, netlist and SPEF replace the final stage's."
 } else {
-    puts $record "The repair made the timing worse, so its files were dropped and the final"
+    puts $record "The repair made the timing or the routing worse, so its files were dropped and the final"
     puts $record "stage's database, DEF, netlist and SPEF stand unchanged."
 }
 close $record
