@@ -162,6 +162,36 @@ proc track_near {layer_name coordinate} {
   return [ord::dbu_to_microns $best]
 }
 
+# The power grid stage stacks vias from the edge rows' rails up to each M7 strap, every
+# 5.4 um from 2.7 um, and their M5 fill ends 0.23 um from the strap's centre. A port pin
+# there is too close to it (two pins on layout T11's first route), so such a pin moves to
+# the nearest track 0.4 um or more from the centre.
+set strap_first 2.7
+set strap_step 5.4
+set strap_keepout 0.4
+proc strap_centre {x} {
+  global strap_first strap_step
+  return [expr {$strap_first + round(($x - $strap_first) / $strap_step) * $strap_step}]
+}
+
+# $side: -1 or 1 to leave a strap to that side, 0 for the nearer one
+proc clear_of_straps {x {side 0}} {
+  global strap_keepout
+  set centre [strap_centre $x]
+  if {abs($x - $centre) >= $strap_keepout} {
+    return $x
+  }
+  if {!$side} {
+    set side [expr {$x < $centre ? -1 : 1}]
+  }
+  set moved [track_near M5 [expr {$centre + $side * ($strap_keepout + 0.03)}]]
+  if {abs($moved - $centre) < $strap_keepout} {
+    error "no M5 track beside the strap at $centre um"
+  }
+  return $moved
+}
+
+set m5_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
 foreach port [get_ports -quiet cl*] {
   set name [get_full_name $port]
   if {![regexp {^cl([0-7])_(.*)$} $name -> index pin_name]} {
@@ -173,6 +203,12 @@ foreach port [get_ports -quiet cl*] {
   }
   set box [$iterm getBBox]
   set x [track_near M5 [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  set x [clear_of_straps $x]
+  set edge [expr {$index < 4 ? "north" : "south"}]
+  while {[info exists port_at($edge,$x)]} {
+    set x [clear_of_straps [expr {$x + $m5_pitch}] 1]
+  }
+  set port_at($edge,$x) $name
   if {$index < 4} {
     place_pin -pin_name $name -layer M5 -location "$x $die_height" -force_to_die_boundary
   } else {
