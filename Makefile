@@ -13,6 +13,7 @@ include scripts/drop/drop.mk
 include tools/checks.mk
 -include mk/model.mk
 include mk/views.mk
+include mk/pictures.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
 .PHONY: signoff signoff-part signoff-top top-sources
