@@ -125,9 +125,37 @@ global_route -start_incremental
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer}
 }
-if {[dict size $hold_ends]} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+# Hold ends get delay cells of their own, right ahead of the end, as long as the
+# end's setup slack covers them. A design-wide hold repair here touched thousands of
+# cells for three ends on layout T11 and cost another end its setup.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+set delay_count 0
+foreach {pin_name slack} $hold_ends {
+    set pin [get_pins $pin_name]
+    for {set step 0} {$step < 3} {incr step} {
+        set hold_path [find_timing_paths -path_delay min -to $pin]
+        set setup_path [find_timing_paths -path_delay max -to $pin]
+        if {![llength $hold_path] || ![llength $setup_path]} {
+            error "$pin_name has no timed path to repair"
+        }
+        set hold [get_property $hold_path slack]
+        set setup [get_property $setup_path slack]
+        if {$hold >= $eco_hold_margin} {
+            break
+        }
+        set need [expr {$eco_hold_margin - $hold}]
+        set cell [lindex $delay_cells [expr {$need > 20 ? 2 : ($need > 10 ? 1 : 0)}]]
+        if {$setup < $eco_setup_margin + 3 * $need} {
+            puts "eco: $pin_name keeps hold $hold ps, since its setup slack is $setup ps"
+            break
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+            -buffer_name eco_hold_$delay_count -net_name eco_hold_net_$delay_count
+        incr delay_count
+    }
 }
+set_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
 step_done repair
 
 set sized {}
