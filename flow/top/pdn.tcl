@@ -29,9 +29,26 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Each partition offers its M6 straps, which the M7 straps cross. V6 needs a wider cut pitch too.
-define_pdn_grid -name partition -macro -cells ccu_part -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+# Each partition offers its M6 straps, which the M7 straps cross. The top's own M7 pitch left
+# up to 6.7 um of M6 between a partition's draw and the next M7 strap of its net, and with each
+# partition's current along its straps the top dropped 2.12% (VDD) and 2.33% (VSS) on T9,
+# against 2.0%. A grid over each partition repeats the top's M7 straps and adds one of the same
+# net 2.7 um east of each, which brought both rails to 1.7 to 1.8% in the same check. V6 needs
+# a wider cut pitch too.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ccu_part"} {
+    continue
+  }
+  set name [$inst getName]
+  set inst_x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  define_pdn_grid -name partition_$name -macro -instances $name -voltage_domains CORE
+  foreach position {2.7 5.4} {
+    set offset [expr {fmod($position - $inst_x + 1080.0, 10.8)}]
+    add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset $offset
+  }
+  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition_$name -layers {M7 M8}
+}
 
 pdngen
 
