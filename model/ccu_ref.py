@@ -1557,19 +1557,53 @@ def dead_victims(case, c, index):
     return rest
 
 
-def victim_race(case, c, index):
+def victim_race(case, c, index, first_set=40):
     """A miss into a full set while all four old lines are read, both halves in turn,
     so that some read of the victim falls between its first new beat and the tag write."""
     p = case.programs[c]
     for k in range(8):
-        lines = [private(c, ((index + n) << 6) | (40 + k)) for n in range(4)]
+        lines = [private(c, ((index + n) << 6) | (first_set + k)) for n in range(4)]
         warm(p, lines)
-        p.load(private(c, ((index + 4 + k) << 6) | (40 + k)))
+        p.load(private(c, ((index + 4 + k) << 6) | (first_set + k)))
         for n in range(64):
             p.load(lines[n % 4] | (0x20 if n % 8 >= 4 else 0))
         p.wait(0, drain=True)
 
 
+
+
+def crowded_sets(case, c, sets):
+    """Five misses into each set at once, three sets at a time, so that the fifth of
+    each must wait for one of the four ways that the others hold busy."""
+    p = case.programs[c]
+    for first in range(0, len(sets), 3):
+        group = sets[first:first + 3]
+        for n in range(5):
+            for s in group:
+                p.load(address(SHARED, (c << 14) | ((0xC0 + n) << 6) | s))
+        p.wait(0, drain=True)
+
+
+def way_swap(case, c, index, holders):
+    """Two lines of one set, in different ways, whose fills come back after a WACK has
+    moved pts past their lease. Each entry then serves its loads and stays while loads
+    keep joining it, so that an id which last waited for one line replays from the way
+    of the other. Loads of one slow line hold the ids below the first one tried."""
+    p = case.programs[c]
+    held = private(c, (index << 6) | 9)
+    slow = address(SLOW, (c << 14) | ((index + 3) << 6) | 10)
+    pair = [address(MESSAGE, (c << 14) | ((index + 1 + n) << 6) | 9) for n in range(2)]
+    p.load(held)
+    p.wait(0, drain=True)
+    for n in range(holders):
+        p.load(slow | (0x20 if n % 2 else 0))
+    full_line_stores(p, held, 0x5A00 + c)
+    p.wait(10)
+    for n in range(32 - holders):
+        p.load(pair[n % 2] | (0x20 if n % 4 >= 2 else 0))
+    for n in range(32):
+        p.load(pair[1 - n % 2] | (0x20 if n % 4 < 2 else 0))
+    p.wait(0, drain=True)
 
 
 # Cases of the third protocol review. Each opens with a case mark, so that the
@@ -1871,6 +1905,19 @@ def build_models():
     p.load(line)
     for addr in same_set:
         p.load(addr | 0x20)
+    # Each swap starts from another id. Whether the ids after the first one join a done
+    # entry depends on the cycle in which the replays end, so not every id is reached.
+    for c, holders in enumerate((0, 1, 8, 9, 16, 17, 24, 25)):
+        way_swap(case, c, 0xB0, holders)
+    # A rollover leaves pts equal to bts, and with no advance it stays there until the
+    # next WACK or fence, so the victim race then meets an idle completion register
+    # whose word reads valid.
+    p = progs[6]
+    full_line_stores(p, address(STAMPED, (0x1C << 6) | 43), 0x6C00)
+    p.wait(0, drain=True)
+    victim_race(case, 6, 0x30, first_set=48)
+    for c in range(8):
+        crowded_sets(case, c, [8 * c + n for n in range(8)])
     for c in range(8):
         progs[c].release()
     case.finish()
