@@ -205,7 +205,9 @@ and ``clk_ring`` match no top path, and they left the top's SDCs. Flat, though, 
 partitions' own crossings are in the design, and without bounds the check timed
 them as synchronous (hold -171 ps at FF in a run between C3 and C4). The flat
 session now gives them the bounds of the partition's SDC: one core period,
-ignoring clock latency, and no hold check.
+ignoring clock latency, and no hold check. Since commit 64bc3a1 it reads them
+from the partition's SDC of each mode and sets them on every copy, and a line
+it cannot set stops the check.
 
 Clock offsets. Partition 6 sits 47 ps after the top's mean, partitions 3 and 7
 27 ps. The top's global-route stage puts one more LVT buffer ahead of a
@@ -216,6 +218,40 @@ already came 14 ps later than the others. That trims hold, but leaves partition
 for. The flat cluster paths still pass (setup into the partitions +14.7 ps at SS
 in C4, hold +0.2 ps at FF), so the budget's assumption is broken without a path
 failing. The trim needs a bound from this offset; that is open.
+
+Run C5 (partition P11, top T11)
+-------------------------------
+
+C5 ran the ten checks of ``make own-checks`` one by one at 00:55 on the layouts
+that the whole runs P11 and T11 judge: the partition built from commit a23ad40
+(fence change, spares, frozen outline) and the top built on its views with the
+flow of 17014ba. The top drop check, which needs the top's sign-off power, ran
+after the whole run (runs/top_drop.rst).
+
+========================================= ============================ ============================ ========== =======
+figure                                    C4 (P9, T9)                  C5 (P11, T11)                limit      C5
+========================================= ============================ ============================ ========== =======
+flat setup WNS at SS, func                -22.2 ps, 1 endpoint         +22.8 ps                     0          pass
+flat hold WNS at FF, func                 +0.2 ps                      +4.9 ps                      0          pass
+flat setup WNS at SS, shift               +264.0 ps                    +352.8 ps                    0          pass
+flat hold WNS at FF, shift                +7.5 ps                      +4.9 ps                      0          pass
+SLVT share, top / partition / group       14.7% / 1.0% / 2.7% (C3)     17.8% / 4.0% / 5.6%          35%        pass
+partition core and utilization            202.77 x 135.27 um, 56.7%    202.77 x 135.27 um, 56.8%    3:2, 56%   pass
+top die                                   868.1 x 363.2 um             868.10 x 363.15 um           --         --
+widest top channel                        9.77 um (spine 70.20 um)     9.77 um (spine 70.20 um)     10 um      pass
+pins on their edges                       1,438 and 6,379 ports        1,438 and 6,379 ports        --         pass
+partition root gate to latest register    279.1 ps (gate at 78.9 ps)   296.4 ps (gate at 76.4 ps)   390 ps     pass
+top ``clk_core`` registers at SS          715.2 to 768.5 ps, mean 753  668.2 to 731.3 ps, mean      --         --
+                                                                       711.5
+partition registers against the top's     +10.9 to +47.4 ps (views),   +7.2 to +27.1 ps (views),    30 ps      pass
+mean, ``clk_core``                        +11.4 to +48.0 ps (flat)     +8.4 to +28.3 ps (flat)
+========================================= ============================ ============================ ========== =======
+
+The flat setup end of C4 is gone with the request link's gate (its enable no
+longer sees the L2 ready). The clock entries ahead of the partition pins now
+follow each partition's view, and the hold trim stops at 22 ps, so no partition
+passes 30 ps; partitions 3 and 7 sit closest, at +27 to +28 ps, since the trim
+added its buffer there on global routes and extraction put them a few ps later.
 
 Bad cases
 ---------
@@ -233,6 +269,11 @@ case                                   what it holds                            
 ``tests/cases/checks_slvt``            a partition of two-thirds SLVT cells                  ``slvt-share-bad``
 ``tests/cases/checks_floorplan_part``  a 2:1 partition, almost empty, with every pin on the  ``check-floorplan-part-bad``
                                        wrong edge
+``tests/cases/checks_flat_sdc``        a two-copy group with one crossing in each copy, and  ``flat-timing-sdc-bad``
+                                       two edits of the partition SDC: a bound cut from
+                                       1,000 to 50 ps, and an exception that cannot be set
+                                       on a copy
+``tests/cases/top_drop_bad``           the top's M7 straps cut over ``u_part4``              ``check-top-drop-bad``
 ====================================== ===================================================== ====================
 
 Each of them fails its check for every listed reason (``make own-checks-bad``).

@@ -370,3 +370,35 @@ In the full-load window each cluster model presents a request in 1,361 of the
 1,362 cycles, and 92.7 to 93.9% of the cycles accept one. The gaps are the
 partitions' own back-pressure, so the window is as close to full load as the
 design lets the bench drive it.
+
+Run PW6: the layouts of P11 and T11
+-----------------------------------
+
+PW6 ran ``make power`` at 01:02 on the layouts of the whole runs P11 (partition,
+``12_final.v`` 8d06525f16b5, ``12_final.spef`` ed1a5de2868d) and T11 (top,
+``11_final.v`` 3403bd3c6c3c, ``11_final.spef`` e873e63c6afa), with the scripts
+and bench of commit 17014ba, on four threads, in 6.1 minutes. The fence change
+moved the idle window to 11,096 to 14,096 ns, and the access counts agree with
+PW5's. From its report::
+
+    PASS idle_cell_ratio_pct 7.74 (limit 15)
+    PASS two_active_total_ratio_pct 32.28 (limit 40)
+    bound two_active_total_ratio_pct 62.54 (limit 40, over) with every register file at its figure in every cycle
+    power PASS
+
+============== ========== ========== ========== ========== ========== ===============
+load           window ns  all cells  banks      register   total      total, register
+                          mW         mW         files mW   mW         files flat, mW
+============== ========== ========== ========== ========== ========== ===============
+full           1,362      80.25      58.58      95.25      234.08     242.83
+two-of-eight   1,367      25.98      21.88      27.69      75.56      151.87
+idle           3,000      6.21       9.60       5.16       20.97      119.81
+============== ========== ========== ========== ========== ========== ===============
+
+The partition copies take 7.72 to 7.86 mW in their cells at full load, against
+7.76 to 7.91 mW in PW5. The top's cells take 18.19 mW at full load and 2.49 mW
+idle, against 20.00 and 1.27 mW in PW5: the L2 response holding registers now clock
+whenever they can take a beat, so that the L2 valid inputs reach no clock gate's
+enable, and in an idle group that is every cycle. The idle ratio rises from
+6.24% to 7.74%, within its 15%, and the two-of-eight ratio from 31.89% to
+32.28%.
