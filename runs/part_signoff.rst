@@ -138,3 +138,34 @@ figures with P9's rows in ``signoff.csv`` and passed all 24 items; the figures o
 its summary line equal P9's. Its excerpt is
 ``excerpts/p10_ccu_part_signoff.txt``. The top's whole run reads this verdict.
 
+
+P11 is the whole run of commit a23ad40 with ``--record``, from a clean work tree,
+on the partition that commit's flow builds: the fence unit applies its advance in
+the same update as a WACK and a tick (design review PR-2), 58 groups of spare
+gates stand on a grid after global placement, and the outline is frozen at
+204.93 x 137.43 um (the new netlist would otherwise have grown it to 28,249 um2,
+over the 28,200 um2 goal). It passed whole (SIGNOFF PASS, 28 checks, the goals
+included), and its record group wrote the figures to ``signoff.csv``.
+
+====================================== =================== ===================
+figure                                 P10 (7d165d8)       P11 (a23ad40)
+====================================== =================== ===================
+setup at SS, functional                +43.9 ps            +57.0 ps
+hold, worst corner (FF)                +8.6 ps             +12.8 ps
+static drop, VDD                       0.361%              0.322%
+power in the workload run (TT)         72.3 mW             72.1 mW
+synthesized cells                      43,679              43,967
+die                                    28,164 um2          28,164 um2
+coverage, lines and branches           100%, 99.5%         100%, 99.5%
+mutants, all and control               29/30, 16/20        29/30, 16/20
+verdict                                PASS                PASS
+====================================== =================== ===================
+
+The run took 48 minutes beside the top's layout runs. Its mutants group left
+five survivors (one of all, four of control). Three of them have tests since
+(commits e931a16, 3cde50d and e47c90a: a victim race after a rollover, a bound
+of four misses of one set in flight, and the count of bank enables in a BIST
+at rest), each seen to catch its mutant in a hand-made copy; one (``dep[16]``'s
+reset in the load table) is equivalent, since every path into a state that
+reads ``dep[i]`` writes it on the same edge; and one (slot 13's park-time way)
+is not caught. The excerpt is ``excerpts/p11_ccu_part_signoff.txt``.

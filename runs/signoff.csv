@@ -1,23 +1,35 @@
 name,figure,value
 ccu_part,bench_cycles,8730
+ccu_part,bench_full_load_accept_pct,92.8
+ccu_part,bench_full_load_accept_pct_cluster0,93.4
+ccu_part,bench_full_load_accept_pct_cluster1,93.9
+ccu_part,bench_full_load_accept_pct_cluster2,93.6
+ccu_part,bench_full_load_accept_pct_cluster3,93
+ccu_part,bench_full_load_accept_pct_cluster4,93.5
+ccu_part,bench_full_load_accept_pct_cluster5,92.8
+ccu_part,bench_full_load_accept_pct_cluster6,93.6
+ccu_part,bench_full_load_accept_pct_cluster7,93.4
 ccu_part,bench_full_load_end_ns,5511
 ccu_part,bench_full_load_start_ns,4149
 ccu_part,bench_hit_load_pct,100
-ccu_part,bench_idle_end_ns,13494
-ccu_part,bench_idle_start_ns,10494
+ccu_part,bench_idle_end_ns,14096
+ccu_part,bench_idle_start_ns,11096
 ccu_part,bench_store_accept_pct,100
+ccu_part,bench_two_active_accept_pct,93.3
+ccu_part,bench_two_active_accept_pct_cluster0,93.3
+ccu_part,bench_two_active_accept_pct_cluster4,93.5
 ccu_part,bench_two_active_end_ns,3562
 ccu_part,bench_two_active_start_ns,2195
-ccu_part,cell_area_um2,8621.01
+ccu_part,cell_area_um2,8636.11
 ccu_part,core_area_um2,27428.7
 ccu_part,die_area_um2,28163.5
-ccu_part,excepted_endpoints,23322
+ccu_part,excepted_endpoints,23324
 ccu_part,exceptions,16
-ccu_part,hold_slack_ns,0.008583
+ccu_part,hold_slack_ns,0.012837
 ccu_part,max_delays_ns,6
 ccu_part,period_ns,1
-ccu_part,power_mw,72.3129
-ccu_part,setup_slack_ns,0.043865
-ccu_part,synth_cells,43679
-ccu_part,timed_endpoints,49580
-ccu_part,wire_length_um,379483
+ccu_part,power_mw,72.13
+ccu_part,setup_slack_ns,0.057036
+ccu_part,synth_cells,43967
+ccu_part,timed_endpoints,49581
+ccu_part,wire_length_um,372788
