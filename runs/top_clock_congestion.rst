@@ -96,3 +96,51 @@ density   overflow before       overflow after        slack at end    hold cells
 The tightest gcell stays at 110% of what detailed routing can fill, at
 (655, 181) um, in the mouth of the channel between columns 2 and 3. Density
 0.60 went into the flow. The remaining overflow is listed as open.
+
+T11 as built
+------------
+
+T11 is the top that the flow of commit 17014ba builds on the partition of run
+P11: the request link's and the response hold's clock gates open on their own
+state, the clock entries follow the views, hold repair may use the HB delay
+cells, placement density is 0.60, the M7 grid over each partition is twice the
+top's, and cluster ports keep clear of the straps' via stacks. Before and after
+(T9, the first whole run, against T11):
+
+=============================================== ====================== ======================
+figure                                          T9                     T11
+=============================================== ====================== ======================
+buffers ahead of the partitions' clock pins      2 each, 3 at u_part6   0 after the tree, 1
+                                                                        each after the trim
+top ``clk_core`` registers at SS (C4, C5)        mean 753.0 ps          mean 711.5 ps
+partition registers from the top's mean, SS      +10.9 to +47.4 ps      +7.2 to +27.1 ps
+(views)
+hold cells in the top                           26,150                 20,084 (14,629 HB)
+hold cells in the cluster channels (north and   15,150                 6,371
+south of the partitions)
+hold cells in the spine                         11,000                 13,713
+gcell edges over before / after repair          470 / 1,387            223 / 586
+route violations after detailed routing          0                      0
+slack at the final stage, our extraction         -22.9 / --             +16.7 / -6.0, and
+(setup / hold)                                                          +21.8 / +4.8 after the
+                                                                        grid change and ECO
+=============================================== ====================== ======================
+
+The clock tree of the top still waits for the partitions' 367 to 387 ps of
+insertion delay through chains of small buffers, so the top's registers sit
+about 710 ps after the clock port at SS, and two registers of the spine share
+little of their paths. The trunk itself was not redesigned in this round; the
+hold cells moved from the cluster channels, where the entries and the trim now
+balance the windows, to the spine.
+
+An earlier route of T11 left two M5 spacing violations at the north edge, where
+cluster ports ``cl0_req_addr[38]`` and ``cl1_req_wdata[20]`` stood 54 nm from the
+M5 fill of the via stack between the edge row's rail and an M7 strap. The
+floorplan now keeps ports 0.4 um from each strap's centre (commit 11e835a), and
+the ECO stage routes again any net that the final route left a violation on.
+On that route the ECO's design-wide hold repair fixed three ends at the
+partitions' cluster pins (-6.0 ps) with 2,258 new cells and left another end at
+-7.6 ps of setup; it was dropped. The ECO now puts delay cells of its own ahead
+of each hold end (commit b801d18): three HB cells, hold -6.0 to +3.7 ps, setup
+unchanged. The grid change that followed moved the route again, and T11's final
+stage ended with no end under the margins, so its ECO changed nothing.
