@@ -61,6 +61,7 @@ class Grid:
         self.xy = []
         self.edges = []
         self.current = defaultdict(float)
+        self.groups = defaultdict(lambda: defaultdict(float))
         self.fixed = set()
         self.pins = set()
         self.reach = {}
@@ -81,6 +82,11 @@ class Grid:
             if xlo <= x <= xhi and ylo <= y <= yhi:
                 return f" in {instance}"
         return ""
+
+    def draw(self, group, index, amps):
+        """Current drawn at a node, kept by its source so that a load can scale each source."""
+        self.current[index] += amps
+        self.groups[group][index] += amps
 
     def resistor(self, a, b, ohms):
         if a != b:
@@ -203,7 +209,7 @@ def build(net, args, resistance, tables):
             for _, layer, xlo, ylo, xhi, yhi in straps:
                 middle = grid.node(layer, (xlo + xhi) // 2, (ylo + yhi) // 2)
                 grid.resistor(centre, middle, 1e-6)
-            grid.current[centre] += block_current
+            grid.draw(instance, centre, block_current)
             continue
         for (x, y), share in draws.items():
             px, py = place(orient, width, height, x, y)
@@ -213,7 +219,7 @@ def build(net, args, resistance, tables):
                 raise InputError(f"{net}: the partition draws current at ({x / 1000:.3f}, {y / 1000:.3f}), "
                                  f"which lies on {len(strap)} of {instance}'s pins")
             _, layer, xlo, ylo, xhi, yhi = strap[0]
-            grid.current[grid.node(layer, px, (ylo + yhi) // 2)] += share * block_current
+            grid.draw(instance, grid.node(layer, px, (ylo + yhi) // 2), share * block_current)
 
     # Top cells
     rails_by_y = defaultdict(list)
@@ -229,7 +235,7 @@ def build(net, args, resistance, tables):
             missing += 1
             continue
         for rect in rails:
-            grid.current[grid.node("M2", x, (rect[1] + rect[3]) // 2)] += watts / args.supply / len(rails)
+            grid.draw("top", grid.node("M2", x, (rect[1] + rect[3]) // 2), watts / args.supply / len(rails))
     if missing:
         raise InputError(f"{net}: {missing} cells that draw current lie on no rail of the net")
 
@@ -278,15 +284,21 @@ def build(net, args, resistance, tables):
     return grid
 
 
-def solve(grid, tolerance=1e-10, limit=50000):
+def solve(grid, factors=None, tolerance=1e-10, limit=50000):
+    """Drop of every node; factors scale each source's current (a load), none keeps them as built."""
     count = len(grid.layer_of)
     edges = np.array([(a, b) for a, b, _ in grid.edges], dtype=np.int64)
     conductance = 1.0 / np.array([ohms for _, _, ohms in grid.edges])
     fixed = np.zeros(count, dtype=bool)
     fixed[list(grid.fixed)] = True
     current = np.zeros(count)
-    for index, amps in grid.current.items():
-        current[index] += amps
+    if factors is None:
+        for index, amps in grid.current.items():
+            current[index] += amps
+    else:
+        for group, draws in grid.groups.items():
+            for index, amps in draws.items():
+                current[index] += factors[group] * amps
 
     # Nodes that reach no feed point must carry no current.
     parent = np.arange(count)
@@ -362,6 +374,35 @@ def solve(grid, tolerance=1e-10, limit=50000):
     return result, iteration
 
 
+def read_limit(path):
+    path = Path(path)
+    if not path.is_file():
+        raise InputError(f"missing input: {path}")
+    try:
+        return float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
+    except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
+        raise InputError(f"{path}: no [limits] ir_drop_pct ({error})")
+
+
+def read_loads(path, blocks):
+    """Power of every partition copy and of the top's cells at each load, in mW."""
+    loads = {}
+    for load, instance, _, _, power in read_table(path, ["load", "instance", "cells_mw", "macros_mw", "power_mw"]):
+        value = float(power)
+        if value < 0 or instance in loads.setdefault(load, {}):
+            raise InputError(f"{path}: {instance} has a negative or second power in load {load}")
+        loads[load][instance] = value
+    expected = set(blocks) | {"top"}
+    for load, powers in loads.items():
+        if set(powers) != expected:
+            missing = sorted(expected - set(powers)) or sorted(set(powers) - expected)
+            raise InputError(f"{path}: load {load} does not give exactly the partitions and the top, "
+                             f"see {', '.join(missing)}")
+    if "full" not in loads:
+        raise InputError(f"{path}: no full load")
+    return loads
+
+
 def read_inputs(args):
     folder = Path(args.grid)
     tables = {
@@ -423,13 +464,25 @@ def read_inputs(args):
     args.part_power_mw = float(figures["power_mw"])
     args.part_drop_pct = float(figures["ir_drop_pct"])
 
-    limits = Path(args.limits)
-    if not limits.is_file():
-        raise InputError(f"missing input: {limits}")
-    try:
-        args.limit = float(tomllib.loads(limits.read_text())["limits"]["ir_drop_pct"])
-    except (tomllib.TOMLDecodeError, KeyError, TypeError, ValueError) as error:
-        raise InputError(f"{limits}: no [limits] ir_drop_pct ({error})")
+    args.limit = read_limit(args.limits)
+    if args.part_limits:
+        args.part_limit = read_limit(args.part_limits)
+
+    cell_table = (Path(args.rails) if args.rails else folder) / "cells.tsv"
+    blocks = {row[0] for row in tables["blocks"]}
+
+    # Top cells by area
+    # Without the top's instance power, 1 mW is spread over the placed cells in proportion
+    # to their area, and each load scales it to the top's own figure.
+    if args.top_by_area:
+        cells = [(name, int(xlo), int(ylo), int(xhi), int(yhi))
+                 for name, xlo, ylo, xhi, yhi in read_table(cell_table, ["instance", "xlo", "ylo", "xhi", "yhi"])]
+        area = sum((xhi - xlo) * (yhi - ylo) for _, xlo, ylo, xhi, yhi in cells)
+        if not cells or area <= 0:
+            raise InputError(f"{cell_table} holds no placed cells")
+        tables["cells"] = [(*cell, 1e-3 * (cell[3] - cell[1]) * (cell[4] - cell[2]) / area) for cell in cells]
+        tables["top_watts"] = 1e-3
+        return tables
 
     # Top cells at their own power
     power = Path(args.top_power)
@@ -447,10 +500,8 @@ def read_inputs(args):
             value = float(fields[-1])
             if value > 0:
                 watts[fields[0]] = value
-    blocks = {row[0] for row in tables["blocks"]}
     cells = []
     # The layout escapes the brackets in instance names, the power table does not.
-    cell_table = (Path(args.rails) if args.rails else folder) / "cells.tsv"
     for name, xlo, ylo, xhi, yhi in read_table(cell_table, ["instance", "xlo", "ylo", "xhi", "yhi"]):
         value = watts.pop(name.replace("\\", ""), 0.0)
         if value > 0:
@@ -463,12 +514,106 @@ def read_inputs(args):
     return tables
 
 
+def run_loads(args, resistance, tables, loads):
+    """The drop of each rail at each load, with the partitions' own drop scaled to their power."""
+    label = f" on {args.label}" if args.label else ""
+    top_source = ("sign-off's instance power" if args.top_power else "cell area, for want of sign-off's instance power")
+    print(f"load drop{label}: {len(tables['blocks'])} partitions and {len(tables['cells'])} top cells, "
+          f"{args.supply:.3f} V, partition current along its straps as its own drop run draws it")
+    print(f"each partition scaled from its sign-off power {args.part_power_mw:.2f} mW, at which its own drop "
+          f"is {args.part_drop_pct:.3f}%; the top cells scaled from {tables['top_watts'] * 1000:.2f} mW "
+          f"by {top_source}")
+    top_base_mw = tables["top_watts"] * 1000
+    factors = {}
+    for load, powers in loads.items():
+        factors[load] = {name: power / args.part_power_mw for name, power in powers.items() if name != "top"}
+        factors[load]["top"] = powers["top"] / top_base_mw
+
+    results = {load: {} for load in loads}
+    for net in NETS:
+        try:
+            grid = build(net, args, resistance, tables)
+        except InputError as error:
+            print(f"Error: {error}")
+            return 2
+        layers = np.array(grid.layer_of)
+        xy = np.array(grid.xy)
+        pins = np.zeros(len(grid.layer_of), dtype=bool)
+        pins[list(grid.pins)] = True
+        inside = {}
+        for instance, (xlo, ylo, xhi, yhi) in grid.outlines.items():
+            inside[instance] = pins & (xy[:, 0] >= xlo) & (xy[:, 0] <= xhi) & (xy[:, 1] >= ylo) & (xy[:, 1] <= yhi)
+        for load in loads:
+            try:
+                drop, iterations = solve(grid, factors[load])
+            except InputError as error:
+                print(f"Error: {error}")
+                return 2
+            worst = int(np.argmax(drop))
+            x, y = grid.xy[worst]
+            both = {}
+            for instance, mask in inside.items():
+                part_pct = args.part_drop_pct * factors[load][instance]
+                both[instance] = (100 * drop[mask].max() / args.supply, part_pct)
+            at = max(both, key=lambda name: sum(both[name]))
+            results[load][net] = {"top_pct": 100 * drop[worst] / args.supply, "both": both, "at": at,
+                                  "part_pct": max(value[1] for value in both.values())}
+            print(f"{net} {load}: {iterations} iterations, worst {drop[worst] * 1000:.2f} mV at "
+                  f"{grid.layer_of[worst]} ({x / 1000:.3f}, {y / 1000:.3f}){grid.place_name(x, y)}, "
+                  f"{drop[layers == 'M2'].max() * 1000:.2f} mV on the top's rails")
+            print(f"  {net} {load} at each partition's pins + in the partition (%): "
+                  + ", ".join(f"{name} {pin:.3f} + {part:.3f}" for name, (pin, part) in both.items()))
+
+    # Table
+    # The network is linear, so the peak is the full load's drop times the factor.
+    peak = f"{args.peak_factor:g} x full"
+    rows = []
+    for load in loads:
+        powers = loads[load]
+        parts = [power for name, power in powers.items() if name != "top"]
+        group = sum(powers.values())
+        for net in NETS:
+            result = results[load][net]
+            both_pct = sum(result["both"][result["at"]])
+            rows.append((load, f"{min(parts):.2f}-{max(parts):.2f}", powers["top"], group, net, result["top_pct"],
+                         result["part_pct"], both_pct, result["at"],
+                         (args.limit, args.part_limit, args.total_limit) if load == "full" else None))
+        if load == "full":
+            for net in NETS:
+                result = results[load][net]
+                both_pct = args.peak_factor * sum(result["both"][result["at"]])
+                rows.append((peak, f"{args.peak_factor * min(parts):.2f}-{args.peak_factor * max(parts):.2f}",
+                             args.peak_factor * powers["top"], args.peak_factor * group, net,
+                             args.peak_factor * result["top_pct"], args.peak_factor * result["part_pct"],
+                             both_pct, result["at"], (None, None, args.peak_limit)))
+    print()
+    print(f"{'load':<12} {'partition_mw':>13} {'top_cells_mw':>12} {'group_mw':>9} {'rail':<4} {'top_pct':>7} "
+          f"{'part_pct':>8} {'both_pct':>8} {'at':<8} {'limits_pct':<16} verdict")
+    failed = False
+    for load, parts, top, group, net, top_pct, part_pct, both_pct, at, limits in rows:
+        if limits is None:
+            limit_text, verdict = "none", "-"
+        else:
+            judged = [(value, limit) for value, limit in zip((top_pct, part_pct, both_pct), limits) if limit is not None]
+            verdict = "PASS" if all(value <= limit for value, limit in judged) else "FAIL"
+            failed |= verdict == "FAIL"
+            limit_text = "/".join("-" if limit is None else f"{limit:.2f}" for limit in limits)
+        print(f"{load:<12} {parts:>13} {top:>12.2f} {group:>9.2f} {net:<4} {top_pct:>7.3f} {part_pct:>8.3f} "
+              f"{both_pct:>8.3f} {at:<8} {limit_text:<16} {verdict}")
+    print("top_pct is the worst drop of the top's network, part_pct the largest partition drop (its sign-off "
+          "drop scaled by its power), both_pct the largest sum at one partition (at), limits top/part/both")
+    print("load drop FAIL" if failed else "load drop PASS")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--grid", required=True, help="folder of the exported supply wiring")
     parser.add_argument("--rails", help="folder of another export whose rails, via stacks and cells replace the grid's")
     parser.add_argument("--sources", required=True, help="feed points of the bumps ([power] sources)")
-    parser.add_argument("--top-power", required=True, help="the top's instance power table")
+    parser.add_argument("--top-power", help="the top's instance power table")
+    parser.add_argument("--top-by-area", action="store_true",
+                        help="spread the top cells' power by cell area, for want of an instance power table")
     parser.add_argument("--part-ir", required=True, help="folder of the partition's own drop run")
     parser.add_argument("--part-report", required=True, help="the partition's sign-off report")
     parser.add_argument("--supply", type=float, required=True, help="supply voltage (V)")
@@ -480,7 +625,18 @@ def main():
     parser.add_argument("--injection", choices=("straps", "centre"), default="straps",
                         help="partition current along its straps, or at one node joined to each strap's middle")
     parser.add_argument("--label", default="", help="name of the layout, printed with the figures")
+    parser.add_argument("--loads", help="table of each load's power by partition copy and for the top cells")
+    parser.add_argument("--part-limits", help="the partition's limits file, whose ir_drop_pct is its share")
+    parser.add_argument("--peak-factor", type=float, default=1.25, help="multiple of full-load power for the peak")
+    parser.add_argument("--peak-limit", type=float, default=3.0,
+                        help="the limit of both levels' drops added, at the peak (%% of supply)")
     args = parser.parse_args()
+    if bool(args.top_power) == args.top_by_area:
+        parser.error("give exactly one of --top-power and --top-by-area")
+    if args.top_by_area and not args.loads:
+        parser.error("--top-by-area needs --loads, which sets the top cells' power")
+    if args.loads and not args.part_limits:
+        parser.error("--loads needs --part-limits")
 
     try:
         overrides = {}
@@ -489,9 +645,13 @@ def main():
             overrides[layer] = float(value)
         resistance = read_layers(Path(args.grid), overrides)
         tables = read_inputs(args)
+        if args.loads:
+            loads = read_loads(args.loads, [row[0] for row in tables["blocks"]])
     except (InputError, ValueError) as error:
         print(f"Error: {error}")
         return 2
+    if args.loads:
+        return run_loads(args, resistance, tables, loads)
 
     label = f" on {args.label}" if args.label else ""
     injection = "along its straps" if args.injection == "straps" else "at one node joined to each strap's middle"
