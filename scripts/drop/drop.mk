@@ -44,11 +44,12 @@ DROP_SHEETS := M8=0.4 M9=0.4
 
 DROP_EXPORT = DROP_LEFS="$(DROP_LEFS)" DROP_LIB=$(DROP_LIB) DROP_RC=$(DROP_RC) \
   openroad -no_init -threads $(DROP_THREADS) -exit scripts/drop/export_grid.tcl
-DROP_SOLVE = OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3 scripts/drop/top_drop.py \
-  --top-power $(DROP_TOP_SIGNOFF)/power/instances.tsv --part-ir $(DROP_PART_SIGNOFF)/ir \
+DROP_SOLVER = OMP_NUM_THREADS=$(DROP_THREADS) OPENBLAS_NUM_THREADS=$(DROP_THREADS) python3 scripts/drop/top_drop.py \
+  --part-ir $(DROP_PART_SIGNOFF)/ir \
   --part-report $(DROP_PART_SIGNOFF)/report.json --limits signoff/ccu_top.limits.toml \
   --supply $(DROP_SUPPLY) --total-limit $(DROP_TOTAL_LIMIT) $(foreach sheet,$(DROP_SHEETS),--sheet $(sheet)) \
   --injection $(DROP_INJECTION)
+DROP_SOLVE = $(DROP_SOLVER) --top-power $(DROP_TOP_SIGNOFF)/power/instances.tsv
 DROP_INPUTS = $(DROP_DEF) $(DROP_SOURCES) $(DROP_LEFS) $(DROP_TOP_SIGNOFF)/power/instances.tsv \
   $(DROP_PART_SIGNOFF)/ir/VDD.current.csv $(DROP_PART_SIGNOFF)/ir/VSS.current.csv $(DROP_PART_SIGNOFF)/report.json
 
@@ -63,7 +64,7 @@ endef
 
 # The project's own checks
 OWN_CHECKS += check-top-drop
-OWN_CHECKS_BAD += check-top-drop-bad
+OWN_CHECKS_BAD += check-top-drop-bad load-drop-bad
 MISSING_INPUTS += check-top-drop:DROP_SOURCES
 
 check-top-drop:
@@ -120,5 +121,54 @@ top-drop-what-if:
 	@$(DROP_SOLVE) --grid $(DROP_WHAT_IF_OUT)/grid --rails $(DROP_OUT)/grid \
 	  --sources $(DROP_WHAT_IF_OUT)/power_sources.toml --label "$(DROP_LABEL) with $(or $(DROP_PDN_EDIT),its own grid)" \
 	  > $(DROP_WHAT_IF_OUT)/top_drop.txt 2>&1; status=$$?; cat $(DROP_WHAT_IF_OUT)/top_drop.txt; exit $$status
+
+# Drop at each load
+# The power run gives each partition copy and the top's cells their power at full,
+# two-of-eight and idle load. The network is linear, so each partition's current along its
+# straps and the top cells' sign-off instance power are scaled to that load, and the
+# partition's own sign-off drop is scaled by its power. The export is kept between runs and
+# redone only when the DEF is newer. LOAD_TOP_BY_AREA=1 spreads the top cells' power by cell
+# area, for a top whose sign-off run has no instance power yet.
+LOAD_POWER_DIR ?= $(BUILD)/power
+LOAD_PART_NETLIST ?= $(PART_DIR)/12_final.v
+LOAD_TOP_NETLIST ?= $(DROP_LAYOUT)/11_final.v
+LOAD_DROP_OUT ?= $(BUILD)/load_drop/$(notdir $(DROP_LAYOUT))
+LOAD_TABLE := $(LOAD_DROP_OUT)/loads.tsv
+LOAD_TOP_BY_AREA ?=
+LOAD_TOP_POWER := $(if $(LOAD_TOP_BY_AREA),--top-by-area,--top-power $(DROP_TOP_SIGNOFF)/power/instances.tsv)
+LOAD_SOLVE = $(DROP_SOLVER) $(LOAD_TOP_POWER) --part-limits signoff/ccu_part.limits.toml \
+  --peak-factor 1.25 --peak-limit 3.0
+LOAD_INPUTS = $(filter-out $(if $(LOAD_TOP_BY_AREA),$(DROP_TOP_SIGNOFF)/power/instances.tsv),$(DROP_INPUTS)) \
+  $(LOAD_POWER_DIR)/power.txt $(LOAD_PART_NETLIST) $(LOAD_TOP_NETLIST) $(MACRO_LIBS)
+
+.PHONY: load-drop load-drop-grid load-drop-bad
+
+load-drop-grid:
+	$(call drop-require,$(DROP_DEF) $(DROP_LEFS))
+	@mkdir -p $(LOAD_DROP_OUT)
+	@if [ $(LOAD_DROP_OUT)/grid/cells.tsv -nt $(DROP_DEF) ]; then echo "grid of $(DROP_DEF) kept"; \
+	else echo "export $(DROP_DEF) -> $(LOAD_DROP_OUT)/grid"; rm -rf $(LOAD_DROP_OUT)/grid; \
+	  DROP_DEF=$(DROP_DEF) DROP_GRID_DIR=$(LOAD_DROP_OUT)/grid $(DROP_EXPORT) > $(LOAD_DROP_OUT)/export.log 2>&1 \
+	  || { tail -20 $(LOAD_DROP_OUT)/export.log; exit 1; }; fi
+
+load-drop:
+	$(call drop-require,$(LOAD_INPUTS))
+	@mkdir -p $(LOAD_DROP_OUT)
+	python3 scripts/drop/load_power.py --runs $(LOAD_POWER_DIR) --liberty $(MACRO_LIBS) \
+	  --netlist $(LOAD_PART_NETLIST) --netlist $(LOAD_TOP_NETLIST) --out $(LOAD_TABLE)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) load-drop-grid
+	@$(LOAD_SOLVE) --grid $(LOAD_DROP_OUT)/grid --sources $(DROP_SOURCES) --loads $(LOAD_TABLE) \
+	  --label $(DROP_LABEL) > $(LOAD_DROP_OUT)/load_drop.txt 2>&1; status=$$?; \
+	  cat $(LOAD_DROP_OUT)/load_drop.txt; exit $$status
+
+MISSING_INPUTS += load-drop:LOAD_POWER_DIR
+
+# Bad case: a two-of-eight load that leaves out one partition copy, which the check must
+# refuse rather than solve with that copy unloaded
+LOAD_BAD_CASE := tests/cases/load_drop_bad
+
+load-drop-bad: load-drop-grid
+	$(call expect-failure,$(LOAD_SOLVE) --grid $(LOAD_DROP_OUT)/grid --sources $(DROP_SOURCES) \
+	  --loads $(LOAD_BAD_CASE)/loads.tsv --label bad-case,$(LOAD_DROP_OUT)/bad.txt,$(LOAD_BAD_CASE)/expected.txt)
 
 .DEFAULT_GOAL := $(DROP_MK_GOAL)
