@@ -286,26 +286,38 @@ straps, and how much of T9's drop that lumping adds is still open.
 Power figures
 -------------
 
-.. note::
+The group's power at each load comes from the bench's own window for that load,
+timed on the final netlists at the typical corner (run PW6, on the layouts of
+the whole runs P11 and T11). The drop at that power comes from ``make
+load-drop`` (run LD1), which loads the top's supply network of T11 with each
+partition copy's power and the top cells' power of the load, and scales the
+partition's own sign-off drop (0.322% at 72.13 mW, P11) by the copy's power. The
+drops of the two levels add, so "both" is the largest sum of a copy's worst pin
+and its own drop. Figures marked * are estimates: the partitions' power rests
+on the specification's macro figures and a typical-only register file model,
+and every drop rests on that power. In LD1 the top cells' power was also
+spread by cell area, because T11's instance power was not yet written.
 
-   The figures in this table are those of run PW4, made with an earlier reading
-   of the macro figures, in which each data bank is charged 6 mW at full load
-   whatever its access rate. The power run on the signed-off layouts replaces
-   them, with the drop at each load. Every total rests on the requirements'
-   macro figures and is an estimate.
+============ ============= ========== ========== ========= =================== =================== =========
+load         partition     top cells  group      partition top drop,           both levels,        limit,
+             copy (mW)     (mW)       total (mW) drop (%)  ``VDD`` / ``VSS``   ``VDD`` / ``VSS``   both (%)
+                                                           (%)                 (%)
+============ ============= ========== ========== ========= =================== =================== =========
+full         26.86-27.13 * 18.19      234.08 *   0.121 *   0.631 / 0.668 *     0.751 / 0.788 *     2.4
+1.25 x full  33.58-33.91 * 22.74      292.60 *   0.151 *   0.789 / 0.835 *     0.939 / 0.985 *     3.0
+two of eight 2.37 (idle),  7.58       75.56 *    0.120 *   0.517 / 0.659 *     0.637 / 0.779 *     none
+             26.85 and
+             26.92
+             (active) *
+idle         2.31 *        2.49       20.97 *    0.010 *   0.054 / 0.058 *     0.065 / 0.068 *     none
+============ ============= ========== ========== ========= =================== =================== =========
 
-============ ================ ========== =========== ============ ================
-load         group total (mW) cells (mW) macros (mW) drop at this drop at this
-                                                     power, top   power, partition
-============ ================ ========== =========== ============ ================
-full         380.55           84.55      296.00      not measured not measured
-two of eight 152.32           26.44      125.88      not measured not measured
-idle         118.87           5.27       113.60      not measured not measured
-1.25 x full  not run          not run    not run     not measured not measured
-============ ================ ========== =========== ============ ================
-
-In PW4 idle standard-cell power was 6.24% of its full-load figure (limit 15%),
-and two of eight clusters took 40.03% of full-load power (limit 40%).
+At full load the top stays within its 2.0% share and the partition within its
+0.4%. In two of eight only copies 0 and 4 are active, and each draws its
+full-load current, so the drop at their pins is close to the full-load figure
+while the six idle copies fall to 0.05%. In PW6 idle standard-cell power was
+7.74% of its full-load figure (limit 15%), and two of eight clusters took 32.28%
+of full-load power (limit 40%).
 
 Hand-off views
 --------------
