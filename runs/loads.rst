@@ -63,7 +63,9 @@ scaled partition drop and ``both_pct`` the largest sum of a copy's worst pin and
 its own drop. At full load the worst points are the M6 pins of ``u_part3`` at
 (780.713, 320.577) um on ``VDD`` (4.42 mV) and of ``u_part5`` at
 (333.072, 41.607) um on ``VSS`` (4.68 mV), and the top's own rails drop 2.07 and
-2.36 mV.
+2.36 mV. T11 carries the M7 grid over each partition that the what-if runs on
+T9 proposed (``runs/top_drop.rst``), which read 11.82 mV on ``VDD`` with 72.31 mW a
+partition. Scaled to 27 mW that is 4.4 mV, as LD1 reads.
 
 At full load a partition copy takes 27 mW, of which 19.3 mW are its macros by
 the specification's figures at the counted access rates. Sign-off's 72.13 mW for
