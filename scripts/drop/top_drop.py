@@ -555,8 +555,13 @@ def run_loads(args, resistance, tables, loads):
             for instance, mask in inside.items():
                 part_pct = args.part_drop_pct * factors[load][instance]
                 both[instance] = (100 * drop[mask].max() / args.supply, part_pct)
+            # A top cell sees the top's drop alone, a partition's cell its pin's drop plus its own.
+            top_pct = 100 * drop[worst] / args.supply
             at = max(both, key=lambda name: sum(both[name]))
-            results[load][net] = {"top_pct": 100 * drop[worst] / args.supply, "both": both, "at": at,
+            both_pct = sum(both[at])
+            if top_pct > both_pct:
+                at, both_pct = "top", top_pct
+            results[load][net] = {"top_pct": top_pct, "both": both, "at": at, "both_pct": both_pct,
                                   "part_pct": max(value[1] for value in both.values())}
             print(f"{net} {load}: {iterations} iterations, worst {drop[worst] * 1000:.2f} mV at "
                   f"{grid.layer_of[worst]} ({x / 1000:.3f}, {y / 1000:.3f}){grid.place_name(x, y)}, "
@@ -574,14 +579,14 @@ def run_loads(args, resistance, tables, loads):
         group = sum(powers.values())
         for net in NETS:
             result = results[load][net]
-            both_pct = sum(result["both"][result["at"]])
+            both_pct = result["both_pct"]
             rows.append((load, f"{min(parts):.2f}-{max(parts):.2f}", powers["top"], group, net, result["top_pct"],
                          result["part_pct"], both_pct, result["at"],
                          (args.limit, args.part_limit, args.total_limit) if load == "full" else None))
         if load == "full":
             for net in NETS:
                 result = results[load][net]
-                both_pct = args.peak_factor * sum(result["both"][result["at"]])
+                both_pct = args.peak_factor * result["both_pct"]
                 rows.append((peak, f"{args.peak_factor * min(parts):.2f}-{args.peak_factor * max(parts):.2f}",
                              args.peak_factor * powers["top"], args.peak_factor * group, net,
                              args.peak_factor * result["top_pct"], args.peak_factor * result["part_pct"],
@@ -601,7 +606,8 @@ def run_loads(args, resistance, tables, loads):
         print(f"{load:<12} {parts:>13} {top:>12.2f} {group:>9.2f} {net:<4} {top_pct:>7.3f} {part_pct:>8.3f} "
               f"{both_pct:>8.3f} {at:<8} {limit_text:<16} {verdict}")
     print("top_pct is the worst drop of the top's network, part_pct the largest partition drop (its sign-off "
-          "drop scaled by its power), both_pct the largest sum at one partition (at), limits top/part/both")
+          "drop scaled by its power), both_pct the worst that a cell sees with both levels added, in a partition "
+          "or among the top's cells (at), limits top/part/both")
     print("load drop FAIL" if failed else "load drop PASS")
     return 1 if failed else 0
 
