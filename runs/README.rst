@@ -85,7 +85,7 @@ Records:
 * ``top_whole.rst``: T9, the top's first whole sign-off run to its end, and T10
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
-* ``loads.rst``: LD1, power and static drop at full, two-of-eight and idle load on P11 and T11
+* ``loads.rst``: LD1 and LD2, power and static drop at full, two-of-eight and idle load on P11 and T11
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
 * ``excerpts/``: the verdict lines of each whole sign-off run
 
