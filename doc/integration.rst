@@ -289,35 +289,41 @@ Power figures
 The group's power at each load comes from the bench's own window for that load,
 timed on the final netlists at the typical corner (run PW6, on the layouts of
 the whole runs P11 and T11). The drop at that power comes from ``make
-load-drop`` (run LD1), which loads the top's supply network of T11 with each
-partition copy's power and the top cells' power of the load, and scales the
-partition's own sign-off drop (0.322% at 72.13 mW, P11) by the copy's power. The
-drops of the two levels add, so "both" is the largest sum of a copy's worst pin
-and its own drop. Figures marked * are estimates: the partitions' power rests
-on the specification's macro figures and a typical-only register file model,
-and every drop rests on that power. In LD1 the top cells' power was also
-spread by cell area, because T11's instance power was not yet written.
+load-drop`` (run LD2 on T11). It loads the top's supply network with each
+partition copy's power of the load, drawn along the copy's straps, and with the
+top cells at T11's sign-off instance power scaled to the load's top figure. The
+partition's own drop is its sign-off drop (0.322% at 72.13 mW, P11) scaled by
+the copy's power. The levels' drops add, so "both levels" is the worst drop
+that any cell sees, its copy's pins plus the copy's own drop for a partition
+cell and the top's drop for a top cell. Figures marked * are estimates,
+because the partitions' power rests on the specification's macro figures and a
+typical-only register file model, and every drop rests on that power.
 
-============ ============= ========== ========== ========= =================== =================== =========
-load         partition     top cells  group      partition top drop,           both levels,        limit,
-             copy (mW)     (mW)       total (mW) drop (%)  ``VDD`` / ``VSS``   ``VDD`` / ``VSS``   both (%)
-                                                           (%)                 (%)
-============ ============= ========== ========== ========= =================== =================== =========
-full         26.86-27.13 * 18.19      234.08 *   0.121 *   0.631 / 0.668 *     0.751 / 0.788 *     2.4
-1.25 x full  33.58-33.91 * 22.74      292.60 *   0.151 *   0.789 / 0.835 *     0.939 / 0.985 *     3.0
-two of eight 2.37 (idle),  7.58       75.56 *    0.120 *   0.517 / 0.659 *     0.637 / 0.779 *     none
+============ ============= ========== ========== ========= ================= ================= ========
+load         partition     top cells  group      partition top drop (%),     both levels (%),  limit,
+             copy (mW)     (mW)       total (mW) drop (%)  ``VDD`` / ``VSS`` ``VDD`` / ``VSS`` both (%)
+============ ============= ========== ========== ========= ================= ================= ========
+full         26.86-27.13 * 18.19      234.08 *   0.121 *   1.678 / 1.089 *   1.678 / 1.089 *   2.4
+1.25 x full  33.58-33.91 * 22.74      292.60 *   0.151 *   2.098 / 1.361 *   2.098 / 1.361 *   3.0
+two of eight 2.37 (idle),  7.58       75.56 *    0.120 *   0.703 / 0.659 *   0.703 / 0.779 *   none
              26.85 and
              26.92
              (active) *
-idle         2.31 *        2.49       20.97 *    0.010 *   0.054 / 0.058 *     0.065 / 0.068 *     none
-============ ============= ========== ========== ========= =================== =================== =========
+idle         2.31 *        2.49       20.97 *    0.010 *   0.229 / 0.149 *   0.229 / 0.149 *   none
+============ ============= ========== ========== ========= ================= ================= ========
 
 At full load the top stays within its 2.0% share and the partition within its
-0.4%. In two of eight only copies 0 and 4 are active, and each draws its
-full-load current, so the drop at their pins is close to the full-load figure
-while the six idle copies fall to 0.05%. In PW6 idle standard-cell power was
-7.74% of its full-load figure (limit 15%), and two of eight clusters took 32.28%
-of full-load power (limit 40%).
+0.4%, and at 1.25 times full load both levels stay within 3%. The top's worst
+points are on its own rails under clock buffers: the core clock's root at the
+clock entry on ``VDD`` and a spine buffer on ``VSS``. Every top cell is scaled
+by the load, clock buffers included, though their power hardly changes with the
+load, so those figures are on the high side. At the partition pins the worst
+sums at full load are 0.751% (``VDD``) and 0.788% (``VSS``). In two of eight only
+copies 0 and 4 are active, and each draws its full-load current, so the drop
+at their pins is close to the full-load figure while the six idle copies fall
+to 0.05%. In PW6 idle standard-cell power was 7.74% of its full-load figure
+(limit 15%), and two of eight clusters took 32.28% of full-load power (limit
+40%).
 
 Hand-off views
 --------------
