@@ -99,7 +99,39 @@ foreach {side ends} [list setup $setup_ends hold $hold_ends] {
 
 puts $record [format "signal nets with route violations: %d" [llength $violation_nets]]
 
-if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $violation_nets]} {
+# Ports without a buffer
+# Every signal port must meet a buffer before any logic. Timing-driven placement can
+# take a port's buffer out again (560 L2 response inputs of layout T11), so such a
+# port gets one of the cell that buffer_ports uses. A hold repair's delay cell is a
+# buffer too. Clock ports are left alone, as sign-off leaves them.
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set port [get_ports [$bterm getName]]
+    if {[get_property $port is_clock]} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        lappend bare_ports $bterm
+    }
+}
+puts $record [format "signal ports without a buffer: %d" [llength $bare_ports]]
+
+if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $violation_nets] && ![llength $bare_ports]} {
     puts $record ""
     puts $record "Nothing to fix: no end is under the margins, and the database, DEF, netlist"
     puts $record "and SPEF are left as the final stage wrote them."
@@ -122,6 +154,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+set port_count 0
+foreach bterm $bare_ports {
+    set port [get_ports [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+            -buffer_name eco_port_$port_count -net_name eco_port_net_$port_count
+    } else {
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins $port \
+            -buffer_name eco_port_$port_count -net_name eco_port_net_$port_count
+    }
+    incr port_count
+}
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $eco_setup_margin -sequence {size vt_swap buffer}
 }
