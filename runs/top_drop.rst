@@ -211,3 +211,41 @@ Not checked
   via stacks on the ``VSS`` rail along the south edge; the what-if keeps T9's own
   rails and stacks, so an edit must leave the top's M7 straps over the rows
   where they are.
+
+T11: the stand-in on the signed-off top
+---------------------------------------
+
+Layout T11 carries the grid that the what-if above proposed (commit 3b9f96f: M7
+over each partition at twice the top's density). ``make check-top-drop`` ran on
+it at 02:25 with the power of T11's whole sign-off run (8 partitions at 72.13 mW
+each, as P11's run gives, and the top's 61,146 cells at 7.96 mW) and P11's own
+drop run for each partition's current along its straps::
+
+    top drop on T11: 8 partitions at 72.13 mW each, 61146 top cells at 7.96 mW, 0.700 V, partition current along its straps
+    VDD: 211383 nodes, 246774 resistors, 3831 iterations, 783 feed points
+      worst on M9: 6.36 mV
+      worst on M8: 6.50 mV
+      worst on M7: 7.54 mV
+      worst at the partition pins: 11.82 mV
+      worst on the top's rails: 5.25 mV
+      worst at each partition's pins (mV): u_part0 9.71, u_part1 7.89, u_part2 10.56, u_part3 11.82, u_part4 8.75, u_part5 7.95, u_part6 9.95, u_part7 11.03
+    PASS VDD top drop 11.82 mV = 1.689% of 0.700 V at M6 (780.713, 320.577) in u_part3, limit 2.00%
+    PASS VDD both levels 1.689% at the partition pins + 0.322% in the partition = 2.011%, limit 2.40%
+    VSS: 214523 nodes, 251178 resistors, 5740 iterations, 708 feed points
+      worst on M9: 8.03 mV
+      worst on M8: 8.08 mV
+      worst on M7: 8.97 mV
+      worst at the partition pins: 12.53 mV
+      worst on the top's rails: 5.22 mV
+      worst at each partition's pins (mV): u_part0 12.28, u_part1 12.25, u_part2 11.66, u_part3 10.73, u_part4 12.37, u_part5 12.53, u_part6 11.93, u_part7 11.01
+    PASS VSS top drop 12.53 mV = 1.791% of 0.700 V at M6 (333.072, 41.607) in u_part5, limit 2.00%
+    PASS VSS both levels 1.791% at the partition pins + 0.322% in the partition = 2.113%, limit 2.40%
+
+Both rails now pass the top's 2.0% share, with 0.31 and 0.21 points to spare,
+and the sum with the partition's own 0.322% (P11) stays within 2.4%. The
+worst points moved from the tag macros' straps to the M7-to-M6 junctions at
+the partitions' far corners, and the drop on M8 and M9 is about 1 mV less than
+on T9, since the partitions' current now spreads over more V7 cuts. The stand-in
+for ``ccu_top:ir:drop/VDD`` and ``drop/VSS`` therefore passes on the layout that
+sign-off judged; sign-off's own figures for T11, read at its single node a
+strap, are in ``runs/top_whole.rst``.
