@@ -243,9 +243,8 @@ drop run for each partition's current along its straps::
 
 Both rails now pass the top's 2.0% share, with 0.31 and 0.21 points to spare,
 and the sum with the partition's own 0.322% (P11) stays within 2.4%. The
-worst points moved from the tag macros' straps to the M7-to-M6 junctions at
-the partitions' far corners, and the drop on M8 and M9 is about 1 mV less than
-on T9, since the partitions' current now spreads over more V7 cuts. The stand-in
+worst drop at the partition pins fell from 14.81 to 11.82 mV (VDD) and from
+16.29 to 12.53 mV (VSS); on M8 and M9 it fell by about 0.4 mV. The stand-in
 for ``ccu_top:ir:drop/VDD`` and ``drop/VSS`` therefore passes on the layout that
 sign-off judged; sign-off's own figures for T11, read at its single node a
 strap, are in ``runs/top_whole.rst``.
