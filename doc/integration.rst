@@ -10,8 +10,9 @@ receives. The ports themselves are specified in "Ongaret-CCU interface", and
 the derivation of sizes, budgets and power in "Ongaret-CCU plan".
 
 Figures marked with a run name come from the current layouts, the partition of
-run P10 and the top of run T9. T9 did not pass sign-off, and those figures will
-be replaced by the signed-off layouts' once they exist.
+run P11, which passed sign-off, and the top of run T11, whose whole sign-off run
+did not reach its end. The current top, T12, is T11 with a buffer on 564 more
+ports; the figures below hold for both unless marked.
 
 Outline and pins
 ----------------
@@ -74,8 +75,8 @@ partition's pin order. Note that in the south row this order runs the other
 way: response bytes 0 to 15 lie at the east half of partitions p4 to p7, and
 the clusters on the south edge must be built for that order.
 
-Inside the top a cluster port passes a port buffer in the channel (in T9 also
-hold buffers) and reaches the partition pin with no register between, so the
+Inside the top a cluster port passes a port buffer in the channel (and in T11
+some hold delay cells) and reaches the partition pin with no register between, so the
 cluster sees the partition's registers through about 10 um of wire.
 
 Port budgets
@@ -117,25 +118,25 @@ insertion delay taken from its timing view. ``clk_ring`` enters beside it and
 reaches the ring master and every ring node. Both clocks must run whenever
 either reset is asserted, since every register has a synchronous reset.
 
-Insertion delay, the mean clock arrival at the registers from the clock port,
-in sign-off's whole runs:
+Insertion delay, the mean clock arrival at the registers from the clock port:
 
 ======================================== ======== ======== ========
 mean arrival (ps)                        SS       TT       FF
 ======================================== ======== ======== ========
+top registers, ``clk_core`` (T11, C5)    711.5    --       --
 top registers, ``clk_core`` (T9)         775.2    608.6    516.5
 top registers, ``clk_ring`` (T9)         497.5    393.6    336.6
-partition registers from its own pin,    345.4    251.1    197.5
-``clk_core`` (P10)
-partition registers from its own pin,    103.8    77.2     61.8
-``clk_ring`` (P10)
+partition port registers from its own    356.8    259.9    204.6
+pin, ``clk_core`` (P11)
+partition port registers from its own    95.9     67.4     51.6
+pin, ``clk_ring`` (P11)
 ======================================== ======== ======== ========
 
-In T9 the top's 2,152 port registers lie within 29.6 ps of the top's mean at SS.
-The partitions' registers lie 10.9 to 47.4 ps after it (own check C3), against
-the 30 ps that the partition's cluster budget allows, which partition 6
-misses. The chip's clock tree should take the top's figures as the group's
-insertion delay.
+T11's TT and FF figures were not measured, since its whole run stopped before
+writing them; T9's are given for scale. In T11 the partitions' registers lie
+7.2 to 27.1 ps after the top's mean at SS (own check C5), within the 30 ps that
+the partition's cluster budget allows. The chip's clock tree should take the
+top's figures as the group's insertion delay.
 
 Resets
 ------
@@ -272,16 +273,21 @@ full load. The levels' drops add, so the top takes 2.0% and the partition
 0.4%. The drop in the bumps and the package is the chip's.
 
 ================= ======== ============================================================
-level             share    measured by sign-off
+level             share    measured
 ================= ======== ============================================================
-``ccu_part``      0.4%     0.361% (P10)
-``ccu_top``       2.0%     3.12% ``VDD``, 2.81% ``VSS`` (T9), not yet shown within its share
+``ccu_part``      0.4%     0.322% (sign-off, P11)
+``ccu_top``       2.0%     1.689% ``VDD``, 1.791% ``VSS`` (own check, T11); sign-off read
+                           3.12% and 2.81% on T9 at one node a strap
 ================= ======== ============================================================
 
 Sign-off takes its own full-load power for the drop, with every macro at its
-accessed figure (72.3 mW a partition, 586.7 mW for the group). Its analysis of
-the top puts each partition's whole current on one node of each of its M6
-straps, and how much of T9's drop that lumping adds is still open.
+accessed figure (72.13 mW a partition, about 585 mW for the group). Its analysis
+of the top puts each partition's whole current on one node of each of its M6
+straps, at the partition's centre, which the partition draws along the whole
+strap. The own check ``make check-top-drop`` loads each partition's current
+along its straps as the partition's own run draws it, and reads the top within
+its share on T11 (runs/top_drop.rst). Sign-off's own figure for T11 was not
+reached.
 
 Power figures
 -------------
@@ -374,7 +380,8 @@ A few points to note when using the views:
 * The SDCs take their port reference from the sign-off command's SDC helper. A
   chip flow without it must set the same reference itself (the clock before the
   tree is built, a register at the mean arrival after).
-* The top's views come from T9, which missed setup by 28.6 ps at sign-off.
+* ``make views`` has been run on the layouts of P10 and T9 only, and not yet on
+  those of P11 and T12.
 
 The memory macros have typical timing and power views only. Every Liberty arc
 of either level that starts or ends at a macro pin inside, such as the setup of

@@ -54,6 +54,16 @@ T9     7d165d8 ccu_top  built from an empty  -28.6    -28.6    +1.7     470 edge
 T10    5e92c3b ccu_top  T9's tree routed     -10.8    -140.5   +11.9    470 edges    --    --                74% of
        (draft)          again; slack                                    over adj.                            868.1 x 363.2 um
                         sign-off alone
+P11    a23ad40 ccu_part whole sign-off with  +57.0    0        +12.8    none         0     43,967 synth,     56.8% of
+                        --record, PASS                                                     58,199 placed     204.93 x 137.43 um
+T11    17014ba ccu_top  whole sign-off with  +36.0    0        +1.0     223 / 586    0     18,929 synth,     74.0% of
+                        --record; killed for                            edges over         61,146 placed     868.10 x 363.15 um
+                        memory after 25                                 adj.
+                        groups, electrical
+                        failed
+T12    5ee113e ccu_top  T11 through the      +36.7    0        +1.0     --           --    18,929 synth,     74.0% of
+       (ECO)            ECO's port buffers;                                                61,710 placed     868.10 x 363.15 um
+                        sign-off groups only
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -72,6 +82,12 @@ T10 is T9's placement and tree routed again with the global-route stage of
 5e92c3b; only sign-off's slack group has judged it. From P8 on, the whole runs are
 made from a clean work tree of the named commit, and ``signoff.csv`` holds their
 figures; T9's run was made without ``--record``, so it holds none of the top's.
+T11 is the top that the flow of 17014ba builds on the views of P11; its whole run
+with ``--record`` was killed by the system for memory after 25 groups, so it has
+no verdict and wrote no rows. T12 is T11's routed database through the ECO stage
+of 5ee113e, judged by sign-off's groups with ``--only``. ``signoff.csv`` holds
+P11's rows, with the bench figures of both levels from bench-only runs on commit
+af1fe50.
 
 Records:
 
@@ -79,15 +95,19 @@ Records:
 * ``part_sizing_and_paths.rst``: P3 and P4, the request table at 16 entries and the long paths
 * ``part_route.rst``: P5 and P6, the partition's clock tree, routing, GDS and first sign-off runs
 * ``top_placement.rst``: T1 to T4, the group top's placement and its scan chains
-* ``part_signoff.rst``: P7 to P10, the drop at the tag macros and the passing sign-off runs
+* ``part_signoff.rst``: P7 to P11, the drop at the tag macros and the passing sign-off runs
 * ``top_route.rst``: T5 and T6, the top's clock tree, routing, GDS and views
 * ``top_closure.rst``: T7 and T8, the top's hold at the ports and setup on the L2 ready inputs
-* ``top_whole.rst``: T9, the top's first whole sign-off run to its end, and T10
+* ``top_whole.rst``: T9, the top's first whole sign-off run to its end, T10, the
+  whole run of T11 (killed for memory) and the groups that judged T12
+* ``top_clock_congestion.rst``: the clock entry, hold cell and density trials, the
+  partition tree attempts and T11 as built against T9
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``loads.rst``: LD1 and LD2, power and static drop at full, two-of-eight and idle load on P11 and T11
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
 * ``excerpts/``: the verdict lines of each whole sign-off run
 
-The pictures ``ccu_part_placed.png`` and ``ccu_top_placed.png`` are from P4 and T4
-(``make pictures``).
+The pictures (``make pictures``) are of P11 (``ccu_part_placed.png``,
+``ccu_part_routed.png``) and T11 (``ccu_top_placed.png``, ``ccu_top_routed.png``, and
+``ccu_top_spine.png``, the east end of the spine).

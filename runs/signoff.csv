@@ -12,8 +12,8 @@ ccu_part,bench_full_load_accept_pct_cluster7,93.4
 ccu_part,bench_full_load_end_ns,5511
 ccu_part,bench_full_load_start_ns,4149
 ccu_part,bench_hit_load_pct,100
-ccu_part,bench_idle_end_ns,14096
-ccu_part,bench_idle_start_ns,11096
+ccu_part,bench_idle_end_ns,14389
+ccu_part,bench_idle_start_ns,11389
 ccu_part,bench_store_accept_pct,100
 ccu_part,bench_two_active_accept_pct,93.3
 ccu_part,bench_two_active_accept_pct_cluster0,93.3
@@ -33,3 +33,24 @@ ccu_part,setup_slack_ns,0.057036
 ccu_part,synth_cells,43967
 ccu_part,timed_endpoints,49581
 ccu_part,wire_length_um,372788
+ccu_top,bench_cycles,8730
+ccu_top,bench_full_load_accept_pct,92.8
+ccu_top,bench_full_load_accept_pct_cluster0,93.4
+ccu_top,bench_full_load_accept_pct_cluster1,93.9
+ccu_top,bench_full_load_accept_pct_cluster2,93.6
+ccu_top,bench_full_load_accept_pct_cluster3,93
+ccu_top,bench_full_load_accept_pct_cluster4,93.5
+ccu_top,bench_full_load_accept_pct_cluster5,92.8
+ccu_top,bench_full_load_accept_pct_cluster6,93.6
+ccu_top,bench_full_load_accept_pct_cluster7,93.4
+ccu_top,bench_full_load_end_ns,5511
+ccu_top,bench_full_load_start_ns,4149
+ccu_top,bench_hit_load_pct,100
+ccu_top,bench_idle_end_ns,14389
+ccu_top,bench_idle_start_ns,11389
+ccu_top,bench_store_accept_pct,100
+ccu_top,bench_two_active_accept_pct,93.3
+ccu_top,bench_two_active_accept_pct_cluster0,93.3
+ccu_top,bench_two_active_accept_pct_cluster4,93.5
+ccu_top,bench_two_active_end_ns,3562
+ccu_top,bench_two_active_start_ns,2195

@@ -1,5 +1,5 @@
-Group top: first whole sign-off run (T9) and the next layout (T10)
-===================================================================
+Group top: whole sign-off runs (T9, T11) and the layouts between (T10, T12)
+===========================================================================
 
 T9 is the top as the committed flow of commit 7d165d8 builds it from an empty
 folder: ``make top-gds`` on the views of the partition of run P10 (P9's layout,
@@ -113,3 +113,84 @@ Not checked
 * No own check of the top's drop with each partition's current spread along its
   straps has been run; the top's drop is open.
 * The partition clock offsets and the flat timing on T10 were not measured.
+
+T11: the whole run of the closure flow
+======================================
+
+T11 is the top that the flow of commit 17014ba builds on the views of P11, the
+partition that passed whole at a23ad40 (``runs/top_clock_congestion.rst`` gives
+what changed since T9 and why). ``signoff run signoff/ccu_top.toml --record``
+judged it from a clean work tree of 17014ba, from 00:53. Beside it ran the own
+checks C5, the power run PW6, the drop runs and the bench reruns, on four
+threads or fewer. At 03:02, 2 h 9 min in, the system killed the run for memory
+while its drop group was analysing ``VDD``: a landing check had been started
+beside it. The run therefore has no verdict and wrote no record rows. Its log
+up to then is ``excerpts/t11_ccu_top_signoff.txt``.
+
+Verdict
+-------
+
+Twenty-five groups had ended, and one failed:
+
+========================== =========================================== ==========================
+group, item                figure                                      limit
+========================== =========================================== ==========================
+electrical, port_buffers   560 ports meet logic with no buffer:        a buffer or pad at every
+                           ``l2s0_rsp_data[0]`` and 559 more, the L2   signal port
+                           response inputs
+========================== =========================================== ==========================
+
+``buffer_ports`` had put a buffer on these inputs, and the repairs inside the
+timing-driven global placement took them out again at the new density (the
+net of ``l2s0_rsp_data[0]`` holds a buffer just after ``buffer_ports`` and none
+in ``5_gpl.odb``). The ECO stage now gives such a port its buffer back
+(commit 5ee113e), and layout T12 is T11 through it: 564 port buffers, setup
++21.8 ps and hold +3.6 ps by the flow's extraction, no route violation.
+
+Setup at SS is +36.0 ps and hold +1.0 ps at TT (+2.8 ps at FF), read from the
+slack group's reports; shift-mode setup is +3.74 ns. The others passed: lock,
+size, structure, design, equiv, rtl, bench (16 of 16),
+coverage, gate-level runs (24 of 24), placement, mutants (27 of 30, 14 of 20),
+grid, crossings, LVS, parasitics, slack (36 of 36), corners, power, DRC (644
+sampled windows), macros, exceptions (every exception matches a path now),
+clocks, constrained and sdc. Not run to their end: ir, routing, levels, goals
+and record.
+
+Mutants
+-------
+
+The mutants group passed (27 of 30, 14 of 20). Of its nine survivors, five
+are equivalent or change only what no check can see, with these arguments:
+
+* 1, ``win_age[q]`` not cleared: the age and its valid bit are written together
+  on every edge, and an age whose valid bit is low never reaches the oldest pick.
+* 18, the tag array's write enable forced during reset: with no sweep, fill or
+  allocation the ways to write are 0000, and the forced edge only reloads the
+  write address and data, which are read under a non-zero way mask alone. It
+  changes clock-gate and macro pin activity, which no check counts.
+* 101, the ORT's ``send_wts_off`` loaded without a pick: it reaches only
+  ``l2_req_wts``, which the port has already sampled or which the interface
+  leaves undefined for the GET that the request has just become.
+* 104, the buffer engine's busy flag cleared on every issue: its last-word state
+  implies an issue, so the change is never seen.
+* 105, a load table slot's way not reset: every way into the forced-read state
+  writes the way on the same edge.
+
+Four have no test yet: 14 (the east request stage's round robin when only
+partitions 3 and 7 offer on link 1), 91 (the BIST's group after a start that
+meets a busy core twice), 97 (the ring node's request age under a short core
+reset, where the specification promises nothing that separates the two) and
+106 (an ORT entry's waiter count when a load joins between two serves at 32
+waiters). Each was tried in a hand-made copy of the RTL and none was caught, so
+they stay listed as misses.
+
+T12: T11 through the ECO's port buffers
+---------------------------------------
+
+T12 is T11's routed database through the ECO stage of commit 5ee113e (564 port
+buffers, 1,128 nets routed again). No whole run has judged it. Sign-off's groups
+equiv, placement, parasitics, electrical, slack and corners judged it from
+02:21 (``--only``, on a configuration that points at T12's files), and all
+passed: electrical 13 of 13 with the port buffers in place, setup +36.7 ps at SS,
+hold +1.0 ps at TT and +1.8 ps at FF. Its DRC, LVS, grid, gate-level runs and routing checks were still running when
+this record was written.

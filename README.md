@@ -9,105 +9,130 @@ two L2 slice links, returns fills and acknowledgments, and hosts the register
 ring master. The design is described in [doc/plan.rst](doc/plan.rst), its ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
-![routed partition](runs/ccu_part_routed.png)
+![routed top](runs/ccu_top_routed.png)
 
-The picture is the routed partition of run P8 (commit 4fbf51c), drawn by
-`make runs/ccu_part_routed.png`: the four data banks stand in pairs on the
-west and east edges, the tag macros and the buffer memory in the middle, the
-cluster link on the north edge and the L2 link on the south edge.
+The picture is the routed top of run T11 (commit 17014ba), drawn by `make
+pictures`: the eight partitions in two rows facing the spine, the clusters
+abutting north and south, the L2 links leaving the east edge. The spine's
+wiring at its east end is in [runs/ccu_top_spine.png](runs/ccu_top_spine.png),
+and the routed partition of run P11 in [runs/ccu_part_routed.png](runs/ccu_part_routed.png).
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen at commit 5c79b1a. Both
-levels reach GDS, and each has had a whole sign-off run to its end. Figures come
-from the runs in [runs/](runs/README.rst), each named with its commit; every miss
-stands in `signoff/pending`.
+**The design is not signed off.** The partition is. The top's whole run of layout
+T11 failed one electrical item, which the ECO stage now fixes, and was then
+killed for memory before its drop, routing and record groups ended, so the
+current top (T12) has had sign-off's groups only in part. Figures come from the
+runs in [runs/](runs/README.rst), each named with its commit, and every open
+item stands in `signoff/pending` or below. Changes to the RTL after its freeze
+at 5c79b1a each name their reason in the commit: the fence advance (design
+review PR-2), and the clock gates of the request link and the response hold,
+which no longer see a port (records finding LR-3, the setup miss of T9).
 
-- Partition: SIGNOFF PASS, run P10 on commit 7d165d8, on P9's layout rebuilt by
-  `make part-gds` from an empty folder (its DEF equals P9's byte for byte).
-- Top: the whole run of layout T9 on commit 7d165d8 ended SIGNOFF FAIL. The real
-  misses are one setup end (-28.6 ps), static drop (3.12% on VDD and 2.81% on
-  VSS against 2%, mostly at the node where the analysis injects each partition's
-  current; see Open), eight crossing exceptions that match no top path, and the
-  missing record rows (the run was made without `--record`). Gate-level runs,
-  DRC, LVS, routing, grid, clocks, power and the timing audits pass; the other
-  groups that the run lists as failed failed only on pending rows left from the
-  run of 25b28d8, now removed ([runs/top_whole.rst](runs/top_whole.rst)).
-- After T9, the committed flow swaps clock gates whose enable lacks the setup
-  margin for the SLVT cell (commit 5e92c3b), and the top's SDCs drop the
-  crossing bounds (6c34ab9). The flow builds layout T10 from them. Sign-off's
-  slack group alone reads -10.8 ps of setup at 32 cluster request pins of
-  partition 4 and +11.9 ps of hold on it; no whole run has judged T10.
+- Partition: SIGNOFF PASS, whole run P11 with `--record` on commit a23ad40, on
+  the layout that commit's `make part-gds` builds (fence change, spare cells,
+  outline frozen at 204.93 x 137.43 um).
+- Top: the whole run of layout T11 with `--record` on commit 17014ba, on P11's
+  views, ran 2 h 9 min and was killed by the system for memory (a landing check
+  had been started beside it) while its drop group ran. Of its 25 groups that
+  ended, 24 passed, among them setup (+36.0 ps at SS), hold (+1.0 ps at TT), DRC,
+  LVS, the gate-level runs, power, clocks, exceptions and the timing audits.
+  `electrical/port_buffers` failed: 560 L2 response inputs met logic with no
+  buffer, since the repairs inside timing-driven global placement took out the
+  buffers that `buffer_ports` had put there. Its drop, routing, levels, goals
+  and record groups did not end, so it has no verdict and no record rows
+  ([runs/top_whole.rst](runs/top_whole.rst)).
+- The top's drop: the own check with each partition's current along its straps
+  reads 1.689% (VDD) and 1.791% (VSS) on T11 against 2.0%
+  ([runs/top_drop.rst](runs/top_drop.rst)). Sign-off's analysis of T9 read 3.12%
+  and 2.81% at the one node a strap where it injects each partition's whole
+  current; its rows stay 'tool:' items.
+- The ECO stage now gives such a port its buffer back (commit 5ee113e). Layout
+  T12 is T11 through that ECO (564 port buffers). Sign-off's groups equiv, placement, parasitics, electrical, slack and corners
+  have judged it, and they pass (setup +36.7 ps, hold +1.0 ps). No whole run has
+  judged T12.
+- Own checks on P11 and T11 (C5, PW6, LD2): flat timing at SS and FF in both
+  modes, scan shift, four-state, BIST on both routed netlists, SLVT share,
+  outlines, pin sides, channels, clock offsets, the power ratios, the drop at each
+  load and the top drop's stand-in all pass.
 
-Closed: the specification and interface, the design review table with the third
-review's rows, the two protocol models (`make model`), the reference model, the
-RTL of both levels, the testbench (twelve runs a level, all passing, with BIST
-fault injection, link share and the review's cases), the flow of both levels
-to GDS, the hand-off views (`make views`), the scan shift simulation, the
-four-state check, the power ratios, the own physical checks, BIST on the routed
-netlists of both levels (the project's run and sign-off's gate-level runs),
-coverage, a whole sign-off run of each level, and the checks that CI runs.
+Closed: the specification and interface with the complete ring register map and
+the 2^30 rule for stored timestamps, the design review table with the protocol
+review's PR-1 to PR-3 and their tests, the two protocol models, the reference
+model, the RTL of both levels, the testbench (twelve runs a level, all passing),
+the flow of both levels to GDS with spare cells and a scripted ECO stage, the
+hand-off views with their manifest (`make views`), the integration notes, the
+own checks above, and the checks that CI runs.
 
-Open (rows of `signoff/pending`; own checks under keys without a colon):
+Open:
 
-- Top setup: -28.6 ps on T9 at the request link 0 output clock gate's enable
-  behind `l2s0_req_ready`. T10 meets that end, and misses by 10.8 ps at 32
-  cluster request pins of partition 4 instead (sign-off's slack group alone),
-  where the hold buffers take the setup side; flat timing shows T9's end too
-  (-22.2 ps).
-- Top static drop: 3.12% (VDD) and 2.81% (VSS) at the partitions; the top's own
-  cells drop at most 0.77%. Sign-off's analysis injects each partition's whole
-  current at one node on each of its M6 straps, at the partition's centre, and
-  about 16 of the 21.8 mV lie on the few microns of strap from there to the next
-  M7 strap. These rows are 'tool:' items; the own check that should stand in
-  (each partition's current spread along its straps) is not written yet, so
-  the top's drop is not shown within its limit.
-- Top exceptions: the four crossing bounds of each top SDC match no path; they
-  are removed, and the next run judges that.
-- Top record: `runs/signoff.csv` has no top rows until a whole run with
-  `--record`.
-- Clock offsets: partition 6's registers sit 47 ps after the top's mean against
-  the 30 ps of the partition's cluster budget, from the hold trim ahead of its
-  clock pin; the flat cluster paths still pass.
+- The top's whole run of the current flow (T12) with `--record`, and with it the
+  single `make signoff` of one commit and the release 1.0, which needs that run.
+  The partition and the top were judged at two commits (a23ad40 and 17014ba);
+  no commit between them changes an input of the partition's layout.
+- Record rows for the top: `runs/signoff.csv` holds the top's bench figures of
+  commit af1fe50 only, since T11's run wrote none.
+- Sign-off's drop rows `ccu_top:ir:drop/VDD` and `drop/VSS` stay as 'tool:' rows:
+  the analysis puts each partition's current into one node a strap. The own
+  stand-in passes on T11.
+- Global route overflow at the top: 223 gcell edges over before repair and 586
+  after on T11 (470 and 1,387 on T9), at the east end of the spine. Detailed
+  routing ends with no violation. Three changes cut it (HB delay cells for hold,
+  placement density 0.60, no fixed clock entry buffers); none removed it.
+- Clock insertion delay: the top's registers sit 711.5 ps after the port at SS
+  (753.0 on T9), and the partition's 344 to 373 ps. Eight changes to the
+  partition's tree builder left its depth as it was ([runs/top_clock_congestion.rst](runs/top_clock_congestion.rst));
+  the top's trunk was not redesigned. Offsets and hold now pass with it.
+- Mutants that survive with no test: the partition's slot 13 park-time way
+  (control), and the top's 14, 91, 97 and 106 (the request stage's round robin
+  when only two east sources offer, the BIST group after a core-busy start, the
+  ring node's age under a short core reset, and an ORT entry's waiter count at
+  32). Six more (partition 91, top 1, 18, 101, 104, 105) are equivalent or change
+  only activity, with the argument in [runs/part_signoff.rst](runs/part_signoff.rst)
+  and [runs/top_whole.rst](runs/top_whole.rst). Both levels pass the mutant bars.
 - Known weaknesses: L2 time must not run more than 2^30 ahead of an idle
-  partition, a rule for the slices that the group cannot keep by itself
-  ("Ongaret-CCU interface", section Required L2 behaviour); the macros' timing
-  and power views are typical only, so their figures are estimates; the
-  partition has 43,679 cells against the requirements' estimate of 26,000; top
-  hold at sign-off is thin (+1.7 ps on T9); the three macro models each carry
-  a copy of the same bench package.
+  partition, a rule for the slices ("Ongaret-CCU interface", section Required L2
+  behaviour); the macros' timing and power views are typical only, so their
+  figures are estimates; the core clock's root buffer at the west edge holds the
+  top's worst drop at 1.25 times full load (2.1%, [runs/loads.rst](runs/loads.rst));
+  the three macro models each carry a copy of the same bench package.
 
 ## Targets and results
 
+Figures name their run and commit; the runs are in [runs/README.rst](runs/README.rst).
+
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 29 checks | P10 (7d165d8) |
-| sign-off, top | SIGNOFF PASS | FAIL: setup, static drop, exceptions, record (see Open) | T9 whole run (7d165d8) |
-| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +43.9 ps; top -28.6 ps (T9), -10.8 ps (T10, slack group alone) | P10 (7d165d8); T9 (7d165d8); T10 (layout of 5e92c3b, judged on 84924d8) |
-| hold at FF, 10 ps | slack at least 0 | partition +8.6 ps; top +1.7 ps (T9), +11.9 ps (T10, slack group alone) | P10 (7d165d8); T9 (7d165d8); T10 (layout of 5e92c3b, judged on 84924d8) |
-| flat timing of the group | slack at least 0 | setup -22.2 ps at SS (1 end); hold +0.2 ps at FF; shift mode passes | C4 on P9 and T9 (97d69df) |
-| hit throughput | `bench_hit_load_pct` at least 100 | 100 | P10, T9 (7d165d8) |
-| store throughput | `bench_store_accept_pct` at least 100 | 100 | P10, T9 (7d165d8) |
-| hit latency | at most 6 cycles | 4, checked in every run | P10, T9 (7d165d8) |
-| partition cells | 52,000 ceiling; 26,000 estimated | 43,679 synthesized, 57,212 placed | P10 (7d165d8) |
-| top cells | 32,000 ceiling; 16,000 estimated | 18,127 synthesized (size check passes); 66,111 placed, partitions as blocks | T9 (7d165d8) |
-| SLVT share | at most 35% of cells | partition 1.0%, top 14.7%, group 2.7% | C3 on P9 and T9 (7d165d8) |
-| partition outline | 3:2 at 56% | core 202.77 x 135.27 um (1.499), 56.7% | P10 (7d165d8) |
-| top outline | two rows of four around a spine | die 868.1 x 363.2 um, 74.2% | T9 (7d165d8) |
-| top channels | at most 10 um | 9.77 um, spine 70.2 um | C3 (7d165d8) |
-| pin sides | as the requirements place them | 1,438 partition and 6,379 top ports on their edges | C3 (7d165d8) |
-| clock offsets | partitions within 30 ps of the top's registers | +10.9 to +47.4 ps from the views, +11.4 to +48.0 ps flat (fails at partition 6) | C3, C4 (97d69df) |
-| routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition M2-M6; top M2-M7, no signal on M8-M9 | P10; T9 |
-| DRC and LVS | no rule beyond a stock block's | clean on both levels (sampled windows); LVS passes on both | P10; T9 (7d165d8) |
-| static IR drop | partition 0.4%, top 2.0% | partition 0.361% (VDD); top 3.12% (VDD) and 2.81% (VSS), fails | P10; T9 (7d165d8) |
-| power, full load | measured from the bench's activity | 238.4 mW (group, TT, macros at their measured access rates, an estimate); sign-off's top run 586.7 mW (each partition at its own run's 72.3 mW, macros at their accessed figures) | PW5 on P10 and T9; T9 (7d165d8) |
-| idle cell power | at most 15% of full load | 6.24% | PW5 on P10 and T9 (7d165d8) |
-| two of eight active | at most 40% of full load | 31.89% with the register files scaled by their access rate (an estimate); 61.64% with them at their figure in every cycle (a bound, not judged) | PW5 on P10 and T9 (7d165d8) |
-| coverage | 90% of lines and branches | partition 100% / 99.5%; top 99.93% / 99.36% | P10; T9 (7d165d8) |
-| mutants | 85% of all, 70% of control | partition 29/30, 16/20; top 27/30, 14/20 | P10; T9 (7d165d8) |
-| scan shift | every chain flushed | 5 chains a level, all pass | C3 (7d165d8), runs/scan_shift.rst |
-| four-state check | no control output unknown after reset | 0 unknown samples, RTL and netlists | C3 (7d165d8), runs/xcheck.rst |
-| BIST on the routed netlists | BENCH PASS | PASS on both levels: sign-off's gate-level runs (P10, T9) and `make bist-gate` | P10, T9, C3 (7d165d8) |
+| sign-off, partition | SIGNOFF PASS | PASS, 28 checks | P11 (a23ad40) |
+| sign-off, top | SIGNOFF PASS | no verdict: killed for memory after 25 groups, 24 passed; electrical/port_buffers failed (fixed by the ECO in T12); drop, routing and record not ended | T11 (17014ba) |
+| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +57.0 ps; top +36.0 ps (T11), +36.7 ps (T12) | P11 (a23ad40); T11 (17014ba); T12 (5ee113e, groups) |
+| hold, worst corner, 10 ps | slack at least 0 | partition +12.8 ps; top +1.0 ps (T11), +1.0 ps (T12) | P11; T11; T12 |
+| flat timing of the group | slack at least 0 | setup +22.8 ps at SS, hold +4.9 ps at FF (func); shift +352.8 / +4.9 ps | C5 on P11 and T11 (b2404bf) |
+| hit throughput | `bench_hit_load_pct` at least 100 | 100 | P11, T11 |
+| store throughput | `bench_store_accept_pct` at least 100 | 100 | P11, T11 |
+| hit latency | at most 6 cycles | 4, checked in every run | P11, T11 |
+| acquire response | at most 70 cycles in the acquire sweep | checked at the ports as the ACQUIRE response within the interface's 76 cycles in every run; the WACK bursts of collide answer in 72 cycles at most; the sweep itself is not timed inside | bench of 17014ba (P11, T11) |
+| full-load drive | every cluster presents a request every cycle | 1,361 of 1,362 cycles; 92.7 to 93.9% accepted | PW6 (17014ba) |
+| partition cells | 52,000 ceiling; 26,000 estimated | 43,967 synthesized, 58,199 placed | P11 (a23ad40) |
+| top cells | 32,000 ceiling; 16,000 estimated | 18,929 synthesized; 61,146 placed, partitions as blocks | T11 (17014ba) |
+| SLVT share | at most 35% of cells | partition 4.0%, top 17.8%, group 5.6% | C5 |
+| partition outline | at most 28,200 um2, 3:2 at 56% | 204.93 x 137.43 um (28,164 um2), core 1.499, 56.8% | P11, C5 |
+| top outline | at most 315,300 um2 | 868.10 x 363.15 um (315,249 um2), 74.0% | T11, C5 |
+| top channels | at most 10 um | 9.77 um, spine 70.2 um | C5 |
+| pin sides | as the requirements place them | 1,438 partition and 6,379 top ports on their edges | C5 |
+| clock offsets | partitions within 30 ps of the top's registers | +7.2 to +27.1 ps from the views, +8.4 to +28.3 ps flat | C5 |
+| routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition M2-M6; top M2-M7, no signal on M8-M9 | P11; T11 |
+| DRC and LVS | no rule beyond a stock block's | clean on both levels (sampled windows); LVS passes on both | P11; T11 |
+| static drop at full load | top 2.0%, partition 0.4%, 2.4% together | partition 0.322%; top 3.12% (VDD) and 2.81% (VSS) on T9; T11's drop group did not end at sign-off's one node a strap ('tool:'); own stand-in 1.689% (VDD) and 1.791% (VSS), 2.011% and 2.113% with the partition's | P11; T11; stand-in on T11 (runs/top_drop.rst) |
+| static drop at 1.25 times full load | 3% | 2.098% (VDD), 1.361% (VSS), both levels, an estimate | LD2 on P11 and T11 |
+| power, full load | measured from the bench's activity | 234.1 mW (group, TT, macros at their measured access rates, an estimate); sign-off's top run about 585 mW (each partition at its own run's 72.13 mW, macros at their accessed figures) | PW6 on P11 and T11; T11 |
+| idle cell power | at most 15% of full load | 7.74% | PW6 |
+| two of eight active | at most 40% of full load | 32.28% with the register files scaled by their access rate (an estimate); 62.54% with them at their figure in every cycle (a bound, not judged) | PW6 |
+| coverage | 90% of lines and branches | partition 100% / 99.47%; top 99.93% / 99.37% | bench runs on af1fe50 (both levels) |
+| mutants | 85% of all, 70% of control | partition 30/30, 18/20; top 27/30, 14/20 | bench runs on af1fe50 (both levels) |
+| scan shift | every chain flushed | 5 chains a level, all pass | C5 (runs/scan_shift.rst) |
+| four-state check | no control output unknown after reset | pass, RTL and netlists | C5 (runs/xcheck.rst) |
+| BIST on the routed netlists | BENCH PASS | PASS on both levels: sign-off's gate-level runs and `make bist-gate` | P11, T11, C5 |
 
 ## Building and testing
 
@@ -125,18 +150,19 @@ folder under `build/`:
 - the floorplan and scan target check on the placed partition, and on a bad case
   that must fail.
 
-On commit 54c08ed, `make ci` from a fresh clone with an empty `HOME` took 21.4
-minutes, beside a sign-off timing run on the same machine, and ended `10 passed,
-0 failed` (sign-off's verdicts are PARTIAL).
+On commit f6bb6c7, `make ci` from a fresh clone with an empty `HOME` took 17.6
+minutes, beside sign-off runs of the top on the same machine, and ended `10
+passed, 0 failed` (sign-off's verdicts are PARTIAL).
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
-(`make part-gds`, `make views`, `make top-gds`), runs `signoff run` whole on the
+(`make part-gds`, `make views`, `make top-gds`, each level ending in its scripted
+ECO stage, `make part-eco` and `make top-eco`), runs `signoff run` whole on the
 partition and then on the top, and then the project's own checks, each of which
 fails on its bad case in `tests/cases` as its `-bad` target shows:
 
 | target | what it checks | record |
 |---|---|---|
-| `make own-checks` | flat timing of the group at SS and FF in both modes, SLVT share, final outlines, pin sides, channels, clock offsets | [runs/own_checks.rst](runs/own_checks.rst) |
+| `make own-checks` | flat timing of the group at SS and FF in both modes, SLVT share, final outlines, pin sides, channels, clock offsets, and the top's static drop with each partition's current along its straps (`check-top-drop`, the stand-in for sign-off's drop rows) | [runs/own_checks.rst](runs/own_checks.rst), [runs/top_drop.rst](runs/top_drop.rst) |
 | `make scan-shift` | a pattern flushed through every chain of both levels | [runs/scan_shift.rst](runs/scan_shift.rst) |
 | `make xcheck` | four-state run, no control output unknown after reset | [runs/xcheck.rst](runs/xcheck.rst) |
 | `make bist-gate` | the bench's BIST run on the routed netlists of both levels | [runs/xcheck.rst](runs/xcheck.rst) |
