@@ -61,8 +61,9 @@ the 2^30 rule for stored timestamps, the design review table with the protocol
 review's PR-1 to PR-3 and their tests, the two protocol models, the reference
 model, the RTL of both levels, the testbench (twelve runs a level, all passing),
 the flow of both levels to GDS with spare cells and a scripted ECO stage, the
-hand-off views with their manifest (`make views`), the integration notes, the
-own checks above, and the checks that CI runs.
+hand-off views target with its manifest (`make views`, so far run on the layouts
+of P10 and T9 only), the integration notes, the own checks above, and the checks
+that CI runs.
 
 Open:
 
@@ -90,7 +91,8 @@ Open:
   32). Six more (partition 91, top 1, 18, 101, 104, 105) are equivalent or change
   only activity, with the argument in [runs/part_signoff.rst](runs/part_signoff.rst)
   and [runs/top_whole.rst](runs/top_whole.rst). Both levels pass the mutant bars.
-- Known weaknesses: L2 time must not run more than 2^30 ahead of an idle
+- Known weaknesses: the top's hold at sign-off is thin (+1.0 ps at TT on T11 and
+  T12); L2 time must not run more than 2^30 ahead of an idle
   partition, a rule for the slices ("Ongaret-CCU interface", section Required L2
   behaviour); the macros' timing and power views are typical only, so their
   figures are estimates; the core clock's root buffer at the west edge holds the
