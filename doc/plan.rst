@@ -433,6 +433,25 @@ spine edge, and the top tree is balanced against each partition's own
 insertion delay taken from its timing view. ``clk_ring`` enters beside it and
 reaches every ring node.
 
+The cluster budgets count from the mean arrival at the top's registers and
+allow a partition's registers 30 ps from it. After the tree, each partition's
+offset is read as its pin's arrival plus the clock tree path of its view, and a
+buffer goes ahead of its clock pin only where that brings the offset nearer
+zero. On global routes the top's flow may add one more where the partition's
+cluster hold windows lean to the request side, while the offset stays within
+22 ps. A port never reaches a clock gate's enable at the top, as in the
+partition, since a gate's clock leaves its branch well ahead of the registers
+it gates.
+
+After routing, both levels pass a scripted ECO stage (``flow/part/eco.tcl``,
+``flow/top/eco.tcl``). It reads the final SPEF at each corner, gives each hold
+end under 3 ps up to three delay cells of its own while that end's setup slack
+covers them, sizes setup ends under 0 ps, gives every signal port that meets
+logic a buffer, routes the touched nets and any net that the final route left
+a violation on, and keeps the result only if no end count, TNS or margin got
+worse. Its record (``12_final_eco.txt``, ``11_final_eco.txt``) lists every
+change.
+
 Resets. ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to
 both clocks. Each is synchronized by two flops in its own domain. ASAP7 scan
 flops have no asynchronous reset, so every register, the synchronizers
