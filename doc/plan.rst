@@ -446,7 +446,8 @@ it gates.
 After routing, both levels pass a scripted ECO stage (``flow/part/eco.tcl``,
 ``flow/top/eco.tcl``). It reads the final SPEF at each corner, gives each hold
 end under 3 ps up to three delay cells of its own while that end's setup slack
-covers them, sizes setup ends under 0 ps, gives every signal port that meets
+covers them, repairs setup ends under 0 ps by sizing, threshold swaps and
+buffers, gives every signal port that meets
 logic a buffer, routes the touched nets and any net that the final route left
 a violation on, and keeps the result only if no end count, TNS or margin got
 worse. Its record (``12_final_eco.txt``, ``11_final_eco.txt``) lists every
