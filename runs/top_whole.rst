@@ -192,5 +192,18 @@ buffers, 1,128 nets routed again). No whole run has judged it. Sign-off's groups
 equiv, placement, parasitics, electrical, slack and corners judged it from
 02:21 (``--only``, on a configuration that points at T12's files), and all
 passed: electrical 13 of 13 with the port buffers in place, setup +36.7 ps at SS,
-hold +1.0 ps at TT and +1.8 ps at FF. Its DRC, LVS, grid, gate-level runs and routing checks were still running when
-this record was written.
+hold +1.0 ps at TT and +1.8 ps at FF, and routing 6 of 6. Further ``--only`` runs
+passed gatesim (24 of 24), grid, lock, size, structure, design, rtl and
+crossings.
+
+Two runs went wrong for reasons outside the design. The first LVS of T12 failed
+(``gds/cells``: the south row's partitions not at their places in the GDS)
+because T12's GDS had been streamed in a copied folder whose KLayout technology
+file still named the partition's LEF by a path relative to the original
+folder, so the partition came in as an empty cell; the flow writes that file
+for each folder, and the GDS streamed with a fresh one has the partitions in
+place. Then the disk filled at 03:50 and ended the DRC, LVS, power, drop and
+clock groups of T12 with ``No space left on device``. They were started again
+at 03:57. LVS then passed, 7 of 7 items (04:21). DRC, power, drop, clocks,
+exceptions, constrained, sdc, macros, levels and goals had not ended when this
+record was written (04:34), so no run has judged them on T12.

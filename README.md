@@ -48,9 +48,12 @@ which no longer see a port (records finding LR-3, the setup miss of T9).
   and 2.81% at the one node a strap where it injects each partition's whole
   current; its rows stay 'tool:' items.
 - The ECO stage now gives such a port its buffer back (commit 5ee113e). Layout
-  T12 is T11 through that ECO (564 port buffers). Sign-off's groups equiv, placement, parasitics, electrical, slack and corners
-  have judged it, and they pass (setup +36.7 ps, hold +1.0 ps). No whole run has
-  judged T12.
+  T12 is T11 through that ECO (564 port buffers). Sign-off's groups equiv,
+  placement, parasitics, electrical, slack, corners, routing, gatesim, grid, LVS,
+  lock, size, structure, design, rtl and crossings have judged it with `--only`,
+  and they pass (setup +36.7 ps, hold +1.0 ps). DRC, power, drop and the clock
+  and constraint audits had not ended on T12 when this was written, and no
+  whole run has judged it.
 - Own checks on P11 and T11 (C5, PW6, LD2): flat timing at SS and FF in both
   modes, scan shift, four-state, BIST on both routed netlists, SLVT share,
   outlines, pin sides, channels, clock offsets, the power ratios, the drop at each
@@ -124,7 +127,7 @@ Figures name their run and commit; the runs are in [runs/README.rst](runs/README
 | pin sides | as the requirements place them | 1,438 partition and 6,379 top ports on their edges | C5 |
 | clock offsets | partitions within 30 ps of the top's registers | +7.2 to +27.1 ps from the views, +8.4 to +28.3 ps flat | C5 |
 | routing layers | partition M1-M6; top M1-M7, M8-M9 power | partition M2-M6; top M2-M7, no signal on M8-M9 | P11; T11 |
-| DRC and LVS | no rule beyond a stock block's | clean on both levels (sampled windows); LVS passes on both | P11; T11 |
+| DRC and LVS | no rule beyond a stock block's | clean on both levels (sampled windows); LVS passes on both, and on T12 | P11; T11; T12 (LVS only) |
 | static drop at full load | top 2.0%, partition 0.4%, 2.4% together | partition 0.322%; top 3.12% (VDD) and 2.81% (VSS) on T9; T11's drop group did not end at sign-off's one node a strap ('tool:'); own stand-in 1.689% (VDD) and 1.791% (VSS), 2.011% and 2.113% with the partition's | P11; T11; stand-in on T11 (runs/top_drop.rst) |
 | static drop at 1.25 times full load | 3% | 2.098% (VDD), 1.361% (VSS), both levels, an estimate | LD2 on P11 and T11 |
 | power, full load | measured from the bench's activity | 234.1 mW (group, TT, macros at their measured access rates, an estimate); sign-off's top run about 585 mW (each partition at its own run's 72.13 mW, macros at their accessed figures) | PW6 on P11 and T11; T11 |
