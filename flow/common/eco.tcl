@@ -71,14 +71,15 @@ proc route_violation_nets {path} {
     close $stream
     return [lsort -unique $nets]
 }
+set violation_names [route_violation_nets $eco_route_report]
+set route_before [llength $violation_names]
 set violation_nets {}
-foreach name [route_violation_nets $eco_route_report] {
+foreach name $violation_names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend violation_nets $net
     }
 }
-set route_before [llength [route_violation_nets $eco_route_report]]
 
 # Ends before
 read_extraction $eco_stem.spef
@@ -102,8 +103,9 @@ puts $record [format "signal nets with route violations: %d" [llength $violation
 # Ports without a buffer
 # Every signal port must meet a buffer before any logic. Timing-driven placement can
 # take a port's buffer out again (560 L2 response inputs of layout T11), so such a
-# port gets one of the cell that buffer_ports uses. A hold repair's delay cell is a
-# buffer too. Clock ports are left alone, as sign-off leaves them.
+# port gets one of the cell that buffer_ports uses. A hold repair's delay cell or an
+# inverter counts as a buffer. Clock ports and constant ports are left alone, as
+# sign-off leaves them.
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set bare_ports {}
 foreach bterm [$block getBTerms] {
@@ -121,8 +123,15 @@ foreach bterm [$block getBTerms] {
         if {[$master isBlock]} {
             continue
         }
-        if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
             set bare 1
+        }
+    }
+    # A port that case analysis holds constant times no path, and needs no buffer.
+    if {$bare} {
+        set side [expr {[$bterm getIoType] eq "INPUT" ? "-from" : "-to"}]
+        if {![llength [find_timing_paths $side $port -path_delay max]]} {
+            set bare 0
         }
     }
     if {$bare} {
@@ -173,7 +182,8 @@ if {[dict size $setup_ends]} {
 # end's setup slack covers them. A design-wide hold repair here touched thousands of
 # cells for three ends on layout T11 and cost another end its setup.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-unset_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+set delay_lib_cells [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+unset_dont_use $delay_lib_cells
 set delay_count 0
 foreach {pin_name slack} $hold_ends {
     set pin [get_pins $pin_name]
@@ -199,7 +209,7 @@ foreach {pin_name slack} $hold_ends {
         incr delay_count
     }
 }
-set_dont_use [get_lib_cells [lmap cell $delay_cells {string cat */ $cell}]]
+set_dont_use $delay_lib_cells
 step_done repair
 
 set sized {}
