@@ -31,6 +31,7 @@ ABSTRACT_DIR := $(if $(filter early,$(TOP_PART_VIEWS)),$(EARLY_VIEW_DIR),$(PART_
 PART_LEF := $(ABSTRACT_DIR)/ccu_part.lef
 PART_LIB := $(ABSTRACT_DIR)/ccu_part_SS.lib
 PART_LIB_FAST := $(ABSTRACT_DIR)/ccu_part_FF.lib
+PART_LIB_TYP := $(ABSTRACT_DIR)/ccu_part_TT.lib
 
 # $(1) level, $(2) view folder, $(3) database, $(4) placed or routed, $(5) constraints,
 # $(6) the partition's view for a level that holds it, with % for the corner
@@ -66,6 +67,7 @@ part-views: $(PART_VIEW_DIR)/ccu_part.lef $(foreach corner,$(PART_VIEW_CORNERS),
 TOP_SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_LIBS ?= $(SS_LIBS)
 TOP_LIBS_FAST ?= $(FF_LIBS)
+TOP_LIBS_TYP ?= $(call corner_libs,TT)
 TOP_MACRO_LIBS ?= $(MACRO_LIBS)
 TOP_VIEWS := $(PART_LEF) $(PART_LIB)
 
@@ -81,7 +83,7 @@ TOP_TOOL_STEPS := tools/top_steps.tcl
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" LIB_FILES="$(TOP_LIBS)" \
-  LIB_FILES_FAST="$(TOP_LIBS_FAST)" TAP_CELL_NAME=TAPCELL_ASAP7_75t_R TOP_NETLIST=$(TOP_NETLIST) \
+  LIB_FILES_FAST="$(TOP_LIBS_FAST)" LIB_FILES_TYP="$(TOP_LIBS_TYP)" PART_LIB_TYP=$(PART_LIB_TYP) TAP_CELL_NAME=TAPCELL_ASAP7_75t_R TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_LIB_FAST=$(PART_LIB_FAST) \
   CTS_ARGS="$(TOP_CTS_ARGS)" TOOL_STEPS=$(TOP_TOOL_STEPS) RESULTS_DIR=$(TOP_DIR)
 TOP_RUN = $(TOP_ENV) $(PNR) -threads $(TOP_THREADS) -no_init -exit
@@ -161,8 +163,9 @@ top-eco: $(TOP_DIR)/11_final_eco.txt
 $(TOP_DIR)/11_final.spef: $(TOP_DIR)/11_final.odb
 	@test -s $@
 
+# The ECO also times hold at TT, with the partition's typical view.
 $(TOP_DIR)/11_final_eco.txt: $(TOP_DIR)/11_final.odb $(TOP_DIR)/11_final.spef flow/top/eco.tcl flow/common/eco.tcl \
-  $(TOP_LATE_INPUTS)
+  $(TOP_LATE_INPUTS) $(PART_LIB_TYP)
 	@mkdir -p $(TOP_DIR)/reports
 	@echo "$(PNR) flow/top/eco.tcl > $(TOP_DIR)/11_final_eco.log"
 	@STAGE_IN=$(TOP_DIR)/11_final.odb ECO_RECORD=$@ $(TOP_RUN) flow/top/eco.tcl > $(TOP_DIR)/11_final_eco.log 2>&1 \
