@@ -14,8 +14,13 @@ proc step_done {name} {
 # Ends under these slacks are named and repaired to them. On the partition of run P9
 # our extraction read setup 6 ps worse and hold 1.5 ps better than sign-off, so hold
 # keeps a few ps in hand and setup none. A test may tighten them.
-set eco_setup_margin 0.0
-set eco_hold_margin 3.0
+# A level's script may set its own margins before it sources this one.
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0.0
+}
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 3.0
+}
 if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
     set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }

@@ -2,7 +2,17 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-define_corners slow fast
+# A stage that sets ::typical_corner before it sources this file (the ECO) opens the
+# typical corner as well, at which sign-off also judges hold.
+if {[info exists ::typical_corner] && $::typical_corner} {
+  define_corners slow typ fast
+  foreach lib $::env(LIB_FILES_TYP) {
+    read_liberty -corner typ $lib
+  }
+  read_liberty -corner typ $::env(PART_LIB_TYP)
+} else {
+  define_corners slow fast
+}
 foreach lib $::env(LIB_FILES) {
   read_liberty -corner slow $lib
 }
