@@ -431,7 +431,12 @@ is constrained with ``set_max_delay`` and a written reason.
 line of the spine. Taps feed each partition's clock pin at the middle of its
 spine edge, and the top tree is balanced against each partition's own
 insertion delay taken from its timing view. ``clk_ring`` enters beside it and
-reaches every ring node.
+reaches every ring node. The top's registers therefore sit about 710 ps after
+the port at SS: the trunk takes about 350 ps to the partitions' pins, and the
+partitions' own trees about 350 ps more. Stronger trunk cells took 35 ps off
+the top's mean in a trial, but on extracted wires four partitions' registers
+then sat over 30 ps from it, so the tree stays as it is
+(``runs/top_trunk.rst``).
 
 The cluster budgets count from the mean arrival at the top's registers and
 allow a partition's registers 30 ps from it. After the tree, each partition's
@@ -445,13 +450,16 @@ it gates.
 
 After routing, both levels pass a scripted ECO stage (``flow/part/eco.tcl``,
 ``flow/top/eco.tcl``). It reads the final SPEF at each corner, gives each hold
-end under 3 ps up to three delay cells of its own while that end's setup slack
-covers them, repairs setup ends under 0 ps by sizing, threshold swaps and
+end under its margin up to three delay cells of its own while that end's setup
+slack covers them, repairs setup ends under 0 ps by sizing, threshold swaps and
 buffers, gives every signal port that meets
 logic a buffer, routes the touched nets and any net that the final route left
 a violation on, and keeps the result only if no end count, TNS or margin got
-worse. Its record (``12_final_eco.txt``, ``11_final_eco.txt``) lists every
-change.
+worse. The partition's margin is 3 ps at SS and FF. The top's ECO also times
+TT, at which sign-off judges hold as well, and keeps 8 ps at all three, since
+sign-off read the cluster request inputs up to 2.5 ps worse than the flow's
+extraction (records ``runs/top_trunk.rst``). Its record
+(``12_final_eco.txt``, ``11_final_eco.txt``) lists every change.
 
 Resets. ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to
 both clocks. Each is synchronized by two flops in its own domain. ASAP7 scan
