@@ -15,7 +15,12 @@ which passed sign-off, and the top of run T14, which is not signed off (its
 drop rows stand as 'tool:' items with an own check in their place). P13's
 layout equals those of P11 and P12; T14's equals T13's, which is T11 with a
 buffer on 560 more ports. Figures named after P11, T11 or earlier runs hold
-for these layouts unless marked.
+for these layouts unless marked. A second ``make signoff``, of commit 60fd415,
+built the same layouts again and judged them: P14 passed, and T15 ended
+SIGNOFF OPEN with only those drop rows open. From commit e882c0b the top's
+flow adds seven hold delay cells on cluster request and L2 response inputs
+(layout T16, hold +6.7 ps at sign-off against T15's +1.0 ps); its views are
+not the release's, and no whole run has judged it yet.
 
 Outline and pins
 ----------------

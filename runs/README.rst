@@ -91,6 +91,21 @@ T14    7347792 ccu_top  make signoff from    +39.3    0        +1.0     223 / 58
                         --record, FAIL on a
                         stale pending row;
                         drop open ('tool:')
+P14    60fd415 ccu_part make signoff from    +57.0    0        +12.8    none         0     43,967 synth,     56.8% of
+                        an empty folder;                                                   58,199 placed     204.93 x 137.43 um
+                        whole sign-off with
+                        --record, PASS
+T15    60fd415 ccu_top  make signoff from    +39.3    0        +1.0     223 / 586    0     18,929 synth,     74.0% of
+                        an empty folder;                                edges over         61,706 placed     868.10 x 363.15 um
+                        whole sign-off with                             adj.
+                        --record, OPEN (drop
+                        on its 'tool:' rows)
+T16    e882c0b ccu_top  T14's routes through +33.3    0        +6.7     223 / 586    0     18,929 synth;     74.0% of
+                        the ECO that also                               edges over         T14's placed and  868.10 x 363.15 um
+                        times TT; sign-off                              adj.               7 delay cells
+                        groups slack,
+                        electrical and
+                        routing only
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -120,7 +135,13 @@ verdict were lost when the machine was replaced while the run was ending. P13
 and T14 are release 1.0: one ``make signoff SIGNOFF_FLAGS=--record`` from a
 clean clone of 7347792 with an empty build folder built both levels from
 synthesis on, to the same layouts as P12 and T13 byte for byte, and judged them
-whole (``release.rst``). ``signoff.csv`` holds P13's and T14's rows.
+whole (``release.rst``). P14 and T15 are the same make run on 60fd415, after
+the stale pending row was removed: the same layouts again, P14 PASS and T15
+OPEN, with only the drop group open on its 'tool:' rows (``release.rst``).
+``signoff.csv`` holds their rows, which equal P13's and T14's. T16 is T14's
+routed top through the ECO stage of e882c0b, which also times hold at TT; the
+flow of e882c0b builds it, and only sign-off's slack, electrical and routing
+groups have judged it (``top_trunk.rst``).
 
 Records:
 
@@ -134,9 +155,12 @@ Records:
 * ``top_whole.rst``: T9, the top's first whole sign-off run to its end, T10, the
   whole run of T11 (killed for memory), the groups that judged T12, and T13
 * ``release.rst``: release 1.0, the one ``make signoff`` of 7347792 (P13, T14 and
-  the own checks C7, PW8 and LD3), and the ACQUIRE sweep probe
+  the own checks C7, PW8 and LD3), the ACQUIRE sweep probe, and the
+  ``make signoff`` of 60fd415 (P14, T15, C8, PW9 and LD4)
 * ``top_clock_congestion.rst``: the clock entry, hold cell and density trials, the
   partition tree attempts and T11 as built against T9
+* ``top_trunk.rst``: four trials on the top's clock trunk, and T16, the top with
+  hold timed at TT in its ECO stage
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``loads.rst``: LD1 and LD2, power and static drop at full, two-of-eight and idle load on P11 and T11 (LD3, of the release run, in ``release.rst``)

@@ -117,3 +117,61 @@ Every one of the 980 sweeps took 66 cycles, as the plan's step table gives. No
 advance in these runs found a rollover sweep running, so that case, in which the
 ACQUIRE's own sweep waits, was not timed. With a bound of 60 the check fails
 (``make sweep-bound-bad-caught``, run in CI), with 980 late sweeps.
+
+The whole run of 60fd415 (P14, T15, C8, PW9, LD4)
+-------------------------------------------------
+
+T14 ended FAIL only on a stale pending row, which cdd3de9 removed. To show the
+verdicts without it, ``make signoff SIGNOFF_FLAGS=--record`` ran once more, end
+to end, from a clean clone of 60fd415 with an empty build folder, on 21
+December 2026 from 13:31 to 17:07 (3 h 36 min), and ended ``12 passed, 0
+failed``. The commits from 7347792 to 60fd415 change records, documents,
+pictures, the drop what-if scripts and ``signoff/pending``, and no input of
+either layout: both layouts came out equal to the release's byte for byte
+(``12_final.v`` 8d06525f16b5, ``11_final.v`` ba970f47a3b9).
+
+=============================== ========== ========== ==================================================
+step of ``make signoff``        started    time       result
+=============================== ========== ========== ==================================================
+``part-gds``                    13:31      109 s      synthesis to GDS of the partition, equal to P13's
+``signoff-part`` (P14)          13:33      35.7 min   SIGNOFF PASS, 28 checks; the 34 figures it wrote
+                                                      equal those in ``signoff.csv``
+``views``                       14:08      349 s      both levels' views; the top built from synthesis
+``top-gds``                     14:14      0 s        already made by the views step
+``signoff-top`` (T15)           14:14      2 h 31 min SIGNOFF OPEN: 28 groups passed, the drop group
+                                                      open on its two 'tool:' rows, nothing failed; the
+                                                      34 figures it wrote equal those in ``signoff.csv``
+``own-checks`` (C8)             16:45      414 s      all eleven pass, with C7's figures: flat setup
+                                                      +22.8 ps at SS and hold +3.8 ps at FF (func),
+                                                      +352.8 / +3.8 ps (shift); SLVT 4.0% / 18.6% /
+                                                      5.7%; both final floorplans; offsets +7.2 to
+                                                      +27.1 ps (views), +8.4 to +28.3 ps (flat); top
+                                                      drop stand-in 1.689% / 1.791%
+``scan-shift``                  16:52      58 s       5 chains a level flushed, both levels
+``xcheck``                      16:53      46 s       RTL and netlists, no unknown
+``bist-gate``                   16:54      25 s       BENCH PASS on both routed netlists
+``sweep-bound``                 16:54      54 s       worst 66 cycles over 980 sweeps (bound 70)
+``power`` (PW9)                 16:55      432 s      two of eight 32.28% (bound 62.52% with the register
+                                                      files flat), as PW8
+``load-drop`` (LD4)             17:02      5 min      full 1.687% / 1.094%, 1.25 x full 2.109% /
+                                                      1.368% (limit 3%), as LD3
+=============================== ========== ========== ==================================================
+
+T15 read ``SIGNOFF OPEN ccu_top (not signed off): 28 passed; open: ir``
+(``excerpts/t15_ccu_top_signoff.txt``), with the record group not applicable
+("34 figures were written to runs/signoff.csv, not compared"). Its figures
+equal T14's: setup +39.3 ps at SS at ``cl5_req_valid`` into ``u_part5``; hold
++3.8 ps at SS and +1.0 ps at TT at ``cl3_req_valid`` into ``u_part3``, +1.9 ps
+at FF at ``l2s0_rsp_wts[27]`` into the L2 response hold; port skew 37.4 ps at
+SS; power 585.0 mW; mutants 27 of 30 and 15 of 20 with the same eight
+survivors; coverage 99.93% of lines and 99.37% of branches; DRC on 644
+sampled windows; LVS and routing pass. Its drop group read 2.6893% (``VDD``,
+18.8 mV at ``u_part4``) and 2.6081% (``VSS``, 18.3 mV at ``u_part3``), the
+figures of T13 and T14, so sign-off 1.6d still puts each partition's current
+at one node a strap. P14 read ``SIGNOFF PASS ccu_part: 28 passed``
+(``excerpts/p14_ccu_part_signoff.txt``), with P13's figures.
+
+Beside the run, and not part of it: the top's clock trunk trials and layout
+T16 (``top_trunk.rst``), each on four threads, with sign-off's slack,
+electrical and routing groups judging T16 from 14:40 to 15:36, and from 17:03
+the landing check of 43cfe73.

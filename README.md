@@ -20,28 +20,40 @@ leaving the east edge. The spine's wiring at its east end is in
 
 ## Status
 
-**Release 1.0 is commit 7347792 (tag `v1.0`). The partition is signed off; the
-top is not.** `make signoff SIGNOFF_FLAGS=--record` ran once, end to end, from a
-clean clone of 7347792 with an empty build folder, on 21 December 2026: both
-levels from synthesis to GDS, a whole sign-off run of each level, and the
-project's own checks, in 4 h 1 min (08:40 to 12:41) ([runs/release.rst](runs/release.rst)).
-Figures come from the runs in [runs/](runs/README.rst), each named with its
-commit, and every open item stands in `signoff/pending` or below. The commits
-after 7347792 change records, documents, pictures, the drop what-if scripts
-and `signoff/pending`, and no input of either layout.
+**Release 1.0 is commit 7347792 (tag `v1.0`). The partition is signed off;
+the top ends SIGNOFF OPEN, with only its two 'tool:' drop rows open.**
+`make signoff SIGNOFF_FLAGS=--record` ran end to end from a clean clone with
+an empty build folder twice on 21 December 2026: on 7347792 (4 h 1 min, P13
+and T14) and on 60fd415 (3 h 36 min, P14 and T15), each time both levels from
+synthesis to GDS, a whole sign-off run of each level and the project's own
+checks ([runs/release.rst](runs/release.rst)). Both runs built the same
+layouts byte for byte. Figures come from the runs in [runs/](runs/README.rst),
+each named with its commit, and every open item stands in `signoff/pending` or
+below.
 
-- Partition, run P13: SIGNOFF PASS (28 checks). `signoff run --release` on the same layout passed too (29 checks, the record among them, 36 of 36 figures). Its netlist and
-  SPEF equal those of P11 and P12 byte for byte.
-- Top, run T14: SIGNOFF FAIL, on a stale row alone. 28 groups passed, the drop group is open on its two 'tool:' rows, and the record group, which wrote the run's 13 figures, failed only because `signoff/pending` still held the row `ccu_top:record:run`, left from the killed run of T11, with nothing failing under it ("remove the row"). The row is removed in cdd3de9, after the release; by sign-off's verdict rules the same run would then end SIGNOFF OPEN, which the next whole run of the top has to show. Setup +39.3 ps at SS, hold +1.0 ps at TT (+1.9 ps at FF); DRC on 644 sampled windows, LVS, routing, clocks, electrical, mutants (27 of 30, 15 of 20) and coverage pass.
+- Partition, runs P13 and P14: SIGNOFF PASS (28 checks). `signoff run --release` on the same layout passed too (P13's layout, 29 checks, the record among them, 36 of 36 figures).
+- Top, run T15 (60fd415): SIGNOFF OPEN, 28 groups passed and nothing failed;
+  the drop group is open on its two 'tool:' rows. Setup +39.3 ps at SS, hold
+  +1.0 ps at TT (+1.9 ps at FF); DRC on 644 sampled windows, LVS, routing,
+  clocks, electrical, mutants (27 of 30, 15 of 20) and coverage pass. T14, the
+  same layout in the release run, ended FAIL only on a stale pending row that
+  cdd3de9 removed.
 - The top's drop: sign-off's analysis injects each partition's whole current at
   one node a strap, at the partition's centre, and reads 2.69% (`VDD`) and
-  2.61% (`VSS`) against 2.0%. The own check with each partition's current
-  along its straps reads 1.689% and 1.791% ([runs/top_drop.rst](runs/top_drop.rst)).
-  The two rows stay 'tool:' items with that stand-in, so the top can end no
-  better than SIGNOFF OPEN, and `signoff run --release`, which allows no open
-  item, was not run on the top. Sign-off's drop analysis was run again in T14,
-  as a 'tool:' row asks, and injects the current as before.
-- Own checks on P13 and T14 (C7, PW8, LD3, the sweep bound): flat timing at SS and FF in both modes, scan shift, four-state, BIST on both routed netlists, SLVT share, outlines, pin sides, channels, clock offsets, the power ratios, the drop at each load, the top drop's stand-in and the ACQUIRE sweep bound all pass: 11 of the 12 steps of `make signoff` passed, and the twelfth is the top's run T14.
+  2.61% (`VSS`) against 2.0% (T13, T14 and T15 alike). The own check with each
+  partition's current along its straps reads 1.689% and 1.791%
+  ([runs/top_drop.rst](runs/top_drop.rst)). The two rows stay 'tool:' items
+  with that stand-in, so the top can end no better than SIGNOFF OPEN, and
+  `signoff run --release`, which allows no open item, was not run on the top.
+- Own checks on those layouts (C7 and C8, PW8 and PW9, LD3 and LD4, the sweep bound): flat timing at SS and FF in both modes, scan shift, four-state, BIST on both routed netlists, SLVT share, outlines, pin sides, channels, clock offsets, the power ratios, the drop at each load, the top drop's stand-in and the ACQUIRE sweep bound all pass. The run of 60fd415 ended `12 passed, 0 failed`.
+- **Main is ahead of that layout.** From e882c0b the top's ECO stage also
+  times hold at TT, where T15's worst hold was, and keeps 8 ps at the ends it
+  names. The flow now builds layout T16: T15's top with seven delay cells on
+  the cluster request and L2 response inputs. Sign-off's slack, electrical and
+  routing groups passed on T16, with hold +6.7 ps at FF (+7.7 ps at TT) and
+  setup +33.3 ps, and the own flat timing and clock checks passed on it. No
+  whole run has judged T16 yet ([runs/top_trunk.rst](runs/top_trunk.rst)).
+  The partition's layout is unchanged.
 
 Changes to the RTL after its freeze at 5c79b1a each name their reason in the
 commit: the fence advance (design review PR-2), and the clock gates of the
@@ -65,10 +77,10 @@ Open:
   partitions' M7 straps spread evenly (`scripts/drop/what_if/m7_even.sed`) takes
   0.27 and 0.17 points off the stand-in's figures in a what-if run; it is not in
   the flow, and no DRC or routing run has judged it.
-- The top's whole run of the release, T14, ended SIGNOFF FAIL because
-  `signoff/pending` still held a stale row for the record; the row is removed
-  after the release (cdd3de9), and no whole run of the top has yet shown the
-  verdict without it.
+- T16, the top that main's flow builds (hold timed at TT in the ECO stage), has
+  been judged by sign-off's slack, electrical and routing groups only. The
+  next whole run has to judge it; until then T15's layout is the one whose
+  verdict is known.
 - Global route overflow at the top: 223 gcell edges over before repair and 586
   after (470 and 1,387 on T9), at the east end of the spine (x = 620 to 720 um),
   where every partition's request beat meets both links' east stages on the
@@ -77,14 +89,20 @@ Open:
   buffers); none removed it.
 - Clock insertion delay: the top's registers sit 711.5 ps after the port at SS
   (753.0 on T9), and the partition's 344 to 373 ps. Eight changes to the
-  partition's tree builder left its depth as it was ([runs/top_clock_congestion.rst](runs/top_clock_congestion.rst));
-  the top's trunk was not redesigned. Offsets and hold pass with it.
+  partition's tree builder left its depth as it was ([runs/top_clock_congestion.rst](runs/top_clock_congestion.rst)).
+  Four trials on the top's trunk (a rule on its root, stronger cells, one root
+  for the top's own sinks, clock wires on M6 and M7) were kept out of the flow:
+  the stronger cells took 35 ps off the top's mean but left four partitions'
+  registers 31.6 to 34.2 ps from it on extracted wires, over the 30 ps
+  allowed, and the others cut nothing ([runs/top_trunk.rst](runs/top_trunk.rst)).
+  Offsets and hold pass with the tree as it is.
 - Mutants: the partition's `dep[16]` reset (its mutant 91) and the top's 1, 14,
   18, 97, 101, 104, 105 and 106 survive; each has an argument that no rule of the
   interface separates it, in [runs/part_signoff.rst](runs/part_signoff.rst) and
   [runs/top_whole.rst](runs/top_whole.rst). Both levels pass the mutant bars.
-- Known weaknesses: the top's hold at sign-off is thin (+1.0 ps at TT and +1.9 ps at FF on T14);
-  L2 time must not run more than 2^30 ahead of an idle partition, a rule for the
+- Known weaknesses: on the layout that a whole run judged (T15) the top's hold
+  is thin, +1.0 ps at TT and +1.9 ps at FF, which main's flow raises to
+  +6.7 ps (T16, not yet judged whole); L2 time must not run more than 2^30 ahead of an idle partition, a rule for the
   slices ("Ongaret-CCU interface", section Required L2 behaviour); the macros'
   timing and power views are typical only, so their figures are estimates; the
   core clock's root buffer at the west edge holds the top's worst drop at 1.25
@@ -100,15 +118,19 @@ Open:
 
 Figures name their run and commit; the runs are in [runs/README.rst](runs/README.rst).
 P13 and T14 are the whole runs of release 1.0 (7347792), C7, PW8 and LD3 the
-own checks on their layouts, all made by the one `make signoff`.
+own checks on their layouts, all made by one `make signoff`. The `make signoff`
+of 60fd415 built the same layouts and repeated every figure below in P14, T15,
+C8, PW9 and LD4; where a row names P13 or T14, P14 or T15 read the same. T16
+is main's top (e882c0b), judged by sign-off's slack, electrical and routing
+groups and the own flat timing and clock checks only.
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 checks | P13 (7347792) |
-| sign-off, top | SIGNOFF PASS | FAIL: record failed on a stale pending row (removed after the release), drop open on its two 'tool:' rows; 28 groups pass | T14 (7347792) |
-| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +57.0 ps; top +39.3 ps | P13; T14 |
-| hold, worst corner, 10 ps | slack at least 0 | partition +12.8 ps (FF); top +1.0 ps (TT) | P13; T14 |
-| flat timing of the group | slack at least 0 | setup +22.8 ps at SS, hold +3.8 ps at FF (func); shift +352.8 / +3.8 ps | C7 on P13 and T14 |
+| sign-off, partition | SIGNOFF PASS | PASS, 28 checks; `--release` PASS, 29 checks | P14 (60fd415), P13 (7347792) |
+| sign-off, top | SIGNOFF PASS | OPEN: 28 groups pass, nothing fails, the drop group is open on its two 'tool:' rows (T14, the same layout, FAIL on a stale pending row removed since) | T15 (60fd415) |
+| setup at SS, OCV 5%, 30 ps | slack at least 0 | partition +57.0 ps; top +39.3 ps (T16: +33.3 ps) | P14; T15; T16 |
+| hold, worst corner, 10 ps | slack at least 0 | partition +12.8 ps (FF); top +1.0 ps (TT) (T16: +6.7 ps at FF) | P14; T15; T16 |
+| flat timing of the group | slack at least 0 | setup +22.8 ps at SS, hold +3.8 ps at FF (func); shift +352.8 / +3.8 ps (T16: hold +8.6 ps) | C8 on P14 and T15; T16 |
 | hit throughput | `bench_hit_load_pct` at least 100 | 100 | P13, T14 |
 | store throughput | `bench_store_accept_pct` at least 100 | 100 | P13, T14 |
 | hit latency | at most 6 cycles | 4, checked in every run | P13, T14 |
