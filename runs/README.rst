@@ -103,9 +103,9 @@ T15    60fd415 ccu_top  make signoff from    +39.3    0        +1.0     223 / 58
 T16    e882c0b ccu_top  T14's routes through +33.3    0        +6.7     223 / 586    0     18,929 synth;     74.0% of
                         the ECO that also                               edges over         T14's placed and  868.10 x 363.15 um
                         times TT; sign-off                              adj.               7 delay cells
-                        groups slack,
-                        electrical and
-                        routing only
+                        groups with
+                        --only, no whole
+                        run
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -140,8 +140,9 @@ the stale pending row was removed: the same layouts again, P14 PASS and T15
 OPEN, with only the drop group open on its 'tool:' rows (``release.rst``).
 ``signoff.csv`` holds their rows, which equal P13's and T14's. T16 is T14's
 routed top through the ECO stage of e882c0b, which also times hold at TT; the
-flow of e882c0b builds it, and only sign-off's slack, electrical and routing
-groups have judged it (``top_trunk.rst``).
+flow of e882c0b builds it, and sign-off's groups have judged it in two
+``--only`` runs, without ir, power, bench, coverage and mutants
+(``top_trunk.rst``).
 
 Records:
 

@@ -120,8 +120,15 @@ hold +8.6 ps at FF in functional mode (C7 on T14: +22.8 and +3.8 ps), shift
 mode +352.8 and +8.6 ps, and the partitions' registers +7.2 to +27.1 ps from
 the top's mean, as on T14.
 
+A second ``--only`` run judged T16 as main's build holds it (``signoff run
+signoff/ccu_top.toml``, from 17:14, on eight threads): equiv, rtl, gatesim (24 of 24), placement, structure, size, design, crossings, LVS, parasitics, corners, grid, macros, exceptions, clocks (16 of 16, port skew within 50 ps), constrained, sdc and DRC on 644 sampled windows, 18 groups, all passed, in 1 h 46 min (excerpts/t16_ccu_top_groups.txt).
+Not run on T16: ir, power, bench, coverage, mutants, lock, levels, goals and
+record. The bench, coverage and mutants groups judge the RTL, which T16 shares
+with T15; ir and power were not run, and T16 adds seven cells to T15's 61,706.
+
 The delay cell on ``cl2_req_valid`` costs that input 6 ps of setup, which
 becomes the top's worst. The same ECO with the same margin, run once more on
 T14's final files after its own ECO, gave the same seven cells and the same
-sign-off figures. The flow of e882c0b builds T16. No whole run has judged it:
+sign-off figures. The flow of e882c0b builds T16, byte for byte in a rebuild
+of main's build folder. No whole run has judged it:
 T15, the whole run of this session, judged 60fd415, whose layout is T14's.

@@ -51,8 +51,10 @@ below.
   names. The flow now builds layout T16: T15's top with seven delay cells on
   the cluster request and L2 response inputs. Sign-off's slack, electrical and
   routing groups passed on T16, with hold +6.7 ps at FF (+7.7 ps at TT) and
-  setup +33.3 ps, and the own flat timing and clock checks passed on it. No
-  whole run has judged T16 yet ([runs/top_trunk.rst](runs/top_trunk.rst)).
+  setup +33.3 ps, and so did the layout groups of a second `--only` run
+  (18 groups, DRC on 644 sampled windows, LVS, gate-level runs and clocks among them); the own flat timing and clock checks passed on it.
+  No whole run has judged T16 yet; ir, power, bench, coverage and mutants were
+  not run on it ([runs/top_trunk.rst](runs/top_trunk.rst)).
   The partition's layout is unchanged.
 
 Changes to the RTL after its freeze at 5c79b1a each name their reason in the
@@ -78,7 +80,7 @@ Open:
   0.27 and 0.17 points off the stand-in's figures in a what-if run; it is not in
   the flow, and no DRC or routing run has judged it.
 - T16, the top that main's flow builds (hold timed at TT in the ECO stage), has
-  been judged by sign-off's slack, electrical and routing groups only. The
+  been judged by sign-off's groups in two `--only` runs, not by a whole run. The
   next whole run has to judge it; until then T15's layout is the one whose
   verdict is known.
 - Global route overflow at the top: 223 gcell edges over before repair and 586
@@ -121,8 +123,8 @@ P13 and T14 are the whole runs of release 1.0 (7347792), C7, PW8 and LD3 the
 own checks on their layouts, all made by one `make signoff`. The `make signoff`
 of 60fd415 built the same layouts and repeated every figure below in P14, T15,
 C8, PW9 and LD4; where a row names P13 or T14, P14 or T15 read the same. T16
-is main's top (e882c0b), judged by sign-off's slack, electrical and routing
-groups and the own flat timing and clock checks only.
+is main's top (e882c0b), judged by sign-off's groups in two `--only` runs and
+by the own flat timing and clock checks, not by a whole run.
 
 | target | limit | result | run (commit) |
 |---|---|---|---|
