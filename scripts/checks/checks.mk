@@ -8,25 +8,33 @@ PART_DIR ?= $(BUILD)/ccu_part
 TOP_DIR ?= $(BUILD)/ccu_top
 CHECKS_DIR ?= $(BUILD)/checks
 
+# Corners of the clock and flat checks, one session each, as the targets name them
+CHECK_CORNERS := ss tt ff
+check-corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
 # Final netlists and parasitics
 # Each level's netlist and SPEF come from its routed database. The kit has one set of
-# extraction rules, so both corners read the same SPEF of a level.
+# extraction rules, so every corner reads the same SPEF of a level.
 CHECK_PART_NETLIST ?= $(PART_DIR)/12_final.v
 CHECK_PART_SPEF ?= $(PART_DIR)/12_final.spef
 CHECK_PART_SPEF_SS ?= $(CHECK_PART_SPEF)
+CHECK_PART_SPEF_TT ?= $(CHECK_PART_SPEF)
 CHECK_PART_SPEF_FF ?= $(CHECK_PART_SPEF)
 CHECK_TOP_NETLIST ?= $(TOP_DIR)/11_final.v
 CHECK_TOP_SPEF ?= $(TOP_DIR)/11_final.spef
 CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_TT ?= $(CHECK_TOP_SPEF)
 CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SPEF)
 
 # The partition's constraints, whose path exceptions flat timing sets on every copy
 CHECK_PART_SDC ?= constraints/ccu_part.sdc
 CHECK_PART_SDC_SHIFT ?= constraints/ccu_part_shift.sdc
 
-# The routed partition's slow timing view, as the top was built with it (its abstract,
+# The routed partition's timing views, as the top was built with them (its abstract,
 # CHECK_PART_LEF, is named with the floorplan checks)
-CHECK_PART_VIEW_LIB ?= $(PART_DIR)/views/ccu_part_SS.lib
+CHECK_PART_VIEW_LIB_SS ?= $(PART_DIR)/views/ccu_part_SS.lib
+CHECK_PART_VIEW_LIB_TT ?= $(PART_DIR)/views/ccu_part_TT.lib
+CHECK_PART_VIEW_LIB_FF ?= $(PART_DIR)/views/ccu_part_FF.lib
 CHECK_MACROS := fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
 # Margins of sign-off for flat timing: the limits' hold and setup uncertainty (ps) and
@@ -44,6 +52,14 @@ define expect-failure
 	  grep -q -F -- "$$line" $(2) || { echo "not reported: $$line"; missing=1; }; \
 	done < $(3); test $$missing -eq 0
 	@echo "the check fails its bad case for every listed fault, as it must"
+endef
+
+# $(1) command, $(2) its output
+# The half of a corner case that must pass, so that its failure belongs to the other corner
+define expect-pass
+	@mkdir -p $(CHECKS_DIR)
+	@$(1) > $(2) 2>&1; status=$$?; grep -E "^(FAULT|Error|.* passes)" $(2); \
+	  test $$status -eq 0 || { tail -n 20 $(2); echo "the check fails the half of its case that must pass"; exit 1; }
 endef
 
 # SLVT share
@@ -66,8 +82,9 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # All own checks, one line each
 # They run one after the other, so that only one flat session holds memory at a time.
-OWN_CHECKS := flat-timing-ss-func flat-timing-ff-func flat-timing-ss-shift flat-timing-ff-shift \
-  slvt-share check-floorplan-part-final check-floorplan-top-final clock-part clock-top clock-group
+FLAT_TIMING_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),flat-timing-$(corner)-$(mode)))
+CLOCK_CHECKS := $(foreach level,part top group,$(foreach corner,$(CHECK_CORNERS),clock-$(level)-$(corner)))
+OWN_CHECKS := $(FLAT_TIMING_CHECKS) slvt-share check-floorplan-part-final check-floorplan-top-final $(CLOCK_CHECKS)
 OWN_CHECKS_BAD := flat-timing-bad flat-timing-sdc-bad clock-part-bad clock-top-bad clock-group-bad slvt-share-bad \
   check-floorplan-part-bad check-floorplan-bad
 
@@ -90,18 +107,23 @@ own-checks:
 own-checks-bad:
 	$(call run-each,$(OWN_CHECKS_BAD))
 
-# Every own check must fail when one of its inputs is missing.
-MISSING_INPUTS := flat-timing-ss-func:CHECK_TOP_SPEF_SS flat-timing-ff-func:CHECK_PART_NETLIST \
-  flat-timing-ss-shift:CHECK_PART_SDC_SHIFT \
+# Every own check must fail when one of its inputs is missing. At TT and FF the input
+# is one of that corner's own, so that a corner session is seen to read its own files.
+MISSING_INPUTS := flat-timing-ss-func:CHECK_TOP_SPEF_SS flat-timing-tt-func:CHECK_TOP_SPEF_TT \
+  flat-timing-ff-func:CHECK_PART_NETLIST flat-timing-ss-shift:CHECK_PART_SDC_SHIFT \
+  flat-timing-tt-shift:CHECK_PART_SPEF_TT flat-timing-ff-shift:CHECK_TOP_SPEF_FF \
   slvt-share:CHECK_PART_NETLIST check-floorplan-part-final:CHECK_PART_DEF \
-  check-floorplan-top-final:CHECK_PART_LEF clock-part:CHECK_PART_SPEF_SS clock-top:CHECK_TOP_NETLIST \
-  clock-group:CHECK_PART_SPEF_SS
+  check-floorplan-top-final:CHECK_PART_LEF \
+  clock-part-ss:CHECK_PART_SPEF_SS clock-part-tt:CHECK_PART_SPEF_TT clock-part-ff:CHECK_PART_SPEF_FF \
+  clock-top-ss:CHECK_TOP_NETLIST clock-top-tt:CHECK_PART_VIEW_LIB_TT clock-top-ff:CHECK_PART_VIEW_LIB_FF \
+  clock-top-ff:CHECK_TOP_SPEF_FF \
+  clock-group-ss:CHECK_PART_SPEF_SS clock-group-tt:CHECK_TOP_SPEF_TT clock-group-ff:CHECK_PART_SPEF_FF
 
 own-checks-missing:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; for pair in $(MISSING_INPUTS); do \
 	  check=$${pair%%:*}; variable=$${pair##*:}; \
-	  log=$(CHECKS_DIR)/$$check.missing.log; \
+	  log=$(CHECKS_DIR)/$$check.$$variable.missing.log; \
 	  if $(CHECKS_MAKE) $$check $$variable=$(CHECKS_DIR)/missing.input > $$log 2>&1; then \
 	    echo "PASS with $$variable missing: $$check"; failed=1; \
 	  elif ! grep -q -F $(CHECKS_DIR)/missing.input $$log; then \

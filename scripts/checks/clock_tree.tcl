@@ -1,10 +1,11 @@
-# Insertion delay and skew of each clock tree, against the offsets that the budgets assume
+# Insertion delay and skew of each clock tree at one corner, against the offsets that the budgets assume
 
 source [file join [file dirname [info script]] inputs.tcl]
 source [file join [file dirname [info script]] clock_latency.tcl]
-require_env {CLOCK_LEVEL CHECK_NAME}
+require_env {CLOCK_LEVEL CHECK_NAME CHECK_CORNER}
 set level $::env(CLOCK_LEVEL)
 set check $::env(CHECK_NAME)
+set corner $::env(CHECK_CORNER)
 
 # Design
 if {$level eq "group"} {
@@ -13,6 +14,14 @@ if {$level eq "group"} {
     require_env {CLOCK_LEFS CLOCK_LIBS CLOCK_TOP CLOCK_NETLIST CLOCK_SPEF CLOCK_SDC REPORTS}
     require_files [list {*}$::env(CLOCK_LEFS) {*}$::env(CLOCK_LIBS) $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) \
         $::env(CLOCK_SDC)]
+    require_corner $corner $::env(CLOCK_LIBS)
+    if {$level eq "top"} {
+        require_env {CLOCK_PART_VIEW_LIB}
+        if {$::env(CLOCK_PART_VIEW_LIB) ni $::env(CLOCK_LIBS)} {
+            error "the partition view $::env(CLOCK_PART_VIEW_LIB) is not among the Liberty files read"
+        }
+        require_corner $corner [list $::env(CLOCK_PART_VIEW_LIB)]
+    }
     file mkdir $::env(REPORTS)
     foreach lef $::env(CLOCK_LEFS) {
         read_lef [input_file $lef]
@@ -81,13 +90,13 @@ if {$several_clocks} {
 }
 set report [file join $::env(REPORTS) $check.txt]
 set stream [open $report w]
-puts $stream [format "%-10s %-10s %-8s %7s %8s %8s %8s %8s" clock sinks group count min mean max skew]
+puts $stream [format "%-10s %-6s %-10s %-8s %7s %8s %8s %8s %8s" clock corner sinks group count min mean max skew]
 foreach key [lsort [dict keys $latencies]] {
     lassign $key clock kind group
     set values [dict get $latencies $key]
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    puts $stream [format "%-10s %-10s %-8s %7d %8.1f %8.1f %8.1f %8.1f" $clock $kind $group \
+    puts $stream [format "%-10s %-6s %-10s %-8s %7d %8.1f %8.1f %8.1f %8.1f" $clock $corner $kind $group \
         [llength $values] $low [mean $values] $high [expr {$high - $low}]]
 }
 puts $stream ""
@@ -102,7 +111,8 @@ proc register_mean {latencies clock group} {
 # Root gate against the registers
 # The enable path from the valid flops of the ungated branch to the root gate is
 # budgeted with 390 ps between the gate's clock and the latest register clock, so
-# the latest clk_core register of the partition is held to that.
+# the latest clk_core register of the partition is held to that. The bound is the
+# SS budget's and is kept at the faster corners too.
 set root_offset_limit 390.0
 if {$level eq "part"} {
     require_env {CLOCK_ROOT_GATE}
@@ -117,11 +127,11 @@ if {$level eq "part"} {
     set gate_latency [latency [lindex $gate_pin 0]]
     set latest [tcl::mathfunc::max {*}[dict get $latencies [list clk_core registers part]]]
     set offset [expr {$latest - $gate_latency}]
-    puts $stream [format "clk_core   root gate %s at %.1f ps, latest register %.1f ps later" \
-        [get_full_name $gates] $gate_latency $offset]
+    puts $stream [format "clk_core   %-6s root gate %s at %.1f ps, latest register %.1f ps later" \
+        $corner [get_full_name $gates] $gate_latency $offset]
     if {$offset > $root_offset_limit} {
-        lappend faults [format "clk_core: the latest register is %.1f ps after the root gate, over %.0f" \
-            $offset $root_offset_limit]
+        lappend faults [format "clk_core at %s: the latest register is %.1f ps after the root gate, over %.0f" \
+            $corner $offset $root_offset_limit]
     }
 }
 
@@ -129,14 +139,13 @@ if {$level eq "part"} {
 # The partition's cluster budget leaves 30 ps between the top's clock reference (the
 # mean arrival at its registers) and the partition's registers. Alone, the top sees
 # each partition at its clock pin, and the partition's timing view gives the rest as
-# its clock tree path.
+# its clock tree path, from the view of the session's corner.
 set offset_limit 30.0
 set offset_clock clk_core
 
 if {$level in {top group}} {
     set reference [register_mean $latencies $offset_clock top]
     if {$level eq "top"} {
-        require_env {CLOCK_PART_VIEW_LIB}
         set instances {}
         foreach key [dict keys $latencies] {
             lassign $key clock kind group
@@ -156,16 +165,16 @@ if {$level in {top group}} {
             set arrival [mean [dict get $latencies [list $offset_clock pin $instance]]]
             set inside [view_tree_path [input_file $::env(CLOCK_PART_VIEW_LIB)] $offset_clock [get_pins $instance/$offset_clock]]
             set offset [expr {$arrival + $inside - $reference}]
-            puts $stream [format "%-10s %-8s pin at %.1f ps, the view's clock tree path %.1f ps" \
-                $offset_clock $instance $arrival $inside]
+            puts $stream [format "%-10s %-6s %-8s pin at %.1f ps, the view's clock tree path %.1f ps" \
+                $offset_clock $corner $instance $arrival $inside]
         } else {
             set offset [expr {[register_mean $latencies $offset_clock $instance] - $reference}]
         }
-        puts $stream [format "%-10s offset of %-8s %+7.1f ps against the top's mean %.1f ps" \
-            $offset_clock $instance $offset $reference]
+        puts $stream [format "%-10s %-6s offset of %-8s %+7.1f ps against the top's mean %.1f ps" \
+            $offset_clock $corner $instance $offset $reference]
         if {abs($offset) > $offset_limit} {
-            lappend faults [format "%s: %s registers sit %+.1f ps from the top's mean, over %.0f" \
-                $offset_clock $instance $offset $offset_limit]
+            lappend faults [format "%s at %s: %s registers sit %+.1f ps from the top's mean, over %.0f" \
+                $offset_clock $corner $instance $offset $offset_limit]
         }
     }
 }
@@ -178,6 +187,6 @@ foreach fault $faults {
     puts "FAULT: $fault"
 }
 if {[llength $faults]} {
-    error "$check: [llength $faults] faults"
+    error "$check: [llength $faults] faults at $corner"
 }
-puts "$check passes"
+puts "$check passes at $corner"

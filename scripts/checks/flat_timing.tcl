@@ -24,10 +24,7 @@ if {[info exists ::env(GROUP_TYPICAL_ONLY)]} {
 }
 
 set check $::env(CHECK_NAME)
-set judged $::env(CHECK_JUDGE)
-if {$judged ni {setup hold}} {
-    error "CHECK_JUDGE is $judged, not setup or hold"
-}
+set corner $::env(CHECK_CORNER)
 set faults {}
 if {[llength $unannotated]} {
     lappend faults "[llength $unannotated] loaded nets have no parasitics, such as the one driven by [lindex $unannotated 0]"
@@ -40,7 +37,7 @@ if {[llength $unannotated]} {
 with_output_to_variable setup_text {
     check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops
 }
-set stream [open [file join $::env(REPORTS) $check.setup.rpt] w]
+set stream [open [file join $::env(REPORTS) $check.constraints.rpt] w]
 puts $stream $setup_text
 close $stream
 foreach line [split $setup_text "\n"] {
@@ -58,6 +55,7 @@ if {![llength $into_parts] || ![llength $out_of_parts]} {
 }
 
 # Figures
+# Setup and hold are both judged at every corner.
 proc worst {delay args} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
     if {![llength $paths]} {
@@ -81,27 +79,32 @@ foreach {side delay} {setup max hold min} {
 dict set figures setup_tns [sta::total_negative_slack -max]
 dict set figures hold_tns [sta::total_negative_slack -min]
 
-foreach key {wns into out_of} {
-    if {[dict get $figures ${judged}_$key] eq ""} {
-        error "no $judged path found ($key)"
+foreach side {setup hold} {
+    foreach key {wns into out_of} {
+        if {[dict get $figures ${side}_$key] eq ""} {
+            error "no $side path found ($key)"
+        }
     }
 }
 
 # Reports
-set report [file join $::env(REPORTS) $check.rpt]
-set delay [expr {$judged eq "setup" ? "max" : "min"}]
 set fields {slew capacitance fanout}
-report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields $fields -digits 1 > $report
-puts $report
-foreach {title pins} [list "into the partitions" $into_parts "out of the partitions" $out_of_parts] {
-    set stream [open $report a]
-    puts $stream "\n==== $judged paths $title\n"
-    close $stream
-    report_checks -path_delay $delay -through $pins -group_path_count 5 -endpoint_path_count 1 \
-        -sort_by_slack -fields $fields -digits 1 >> $report
+foreach {side delay} {setup max hold min} {
+    set report [file join $::env(REPORTS) $check.$side.rpt]
+    report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields $fields \
+        -digits 1 > $report
+    puts $report
+    foreach {title pins} [list "into the partitions" $into_parts "out of the partitions" $out_of_parts] {
+        set stream [open $report a]
+        puts $stream "\n==== $side paths $title\n"
+        close $stream
+        report_checks -path_delay $delay -through $pins -group_path_count 5 -endpoint_path_count 1 \
+            -sort_by_slack -fields $fields -digits 1 >> $report
+    }
+    set ends [file join $::env(REPORTS) $check.$side.ends.rpt]
+    report_checks -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end \
+        -digits 1 > $ends
 }
-set ends [file join $::env(REPORTS) $check.ends.rpt]
-report_checks -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $ends
 
 # Verdict
 proc figure {figures key} {
@@ -111,22 +114,28 @@ proc figure {figures key} {
 
 set summary [file join $::env(REPORTS) $check.txt]
 set stream [open $summary w]
+puts $stream [format "%-16s %s" corner $corner]
 foreach key [dict keys $figures] {
     puts $stream [format "%-16s %s" $key [figure $figures $key]]
 }
 puts $stream [format "%-16s %d" unannotated [llength $unannotated]]
 close $stream
 
-if {[dict get $figures ${judged}_wns] < 0} {
-    lappend faults "$judged WNS [figure $figures ${judged}_wns] ps over [dict get $figures ${judged}_failing] endpoints\
-        (into the partitions [figure $figures ${judged}_into], out of them [figure $figures ${judged}_out_of])"
+foreach side {setup hold} {
+    if {[dict get $figures ${side}_wns] < 0} {
+        lappend faults "$side at $corner: WNS [figure $figures ${side}_wns] ps over [dict get $figures ${side}_failing]\
+            endpoints (into the partitions [figure $figures ${side}_into], out of them [figure $figures ${side}_out_of])"
+    }
 }
-puts "$check: setup WNS [figure $figures setup_wns] TNS [figure $figures setup_tns], hold WNS [figure $figures hold_wns] TNS [figure $figures hold_tns] ps;\
-    $judged into the partitions [figure $figures ${judged}_into], out of them [figure $figures ${judged}_out_of]"
+foreach side {setup hold} {
+    puts "$check $side at $corner: WNS [figure $figures ${side}_wns] TNS [figure $figures ${side}_tns] ps,\
+        [dict get $figures ${side}_failing] failing endpoints; into the partitions [figure $figures ${side}_into],\
+        out of them [figure $figures ${side}_out_of]"
+}
 foreach fault $faults {
     puts "FAULT: $fault"
 }
 if {[llength $faults]} {
-    error "$check: [llength $faults] faults"
+    error "$check: [llength $faults] faults at $corner"
 }
-puts "$check passes"
+puts "$check passes at $corner"

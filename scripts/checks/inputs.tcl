@@ -27,3 +27,25 @@ proc require_files {paths} {
         error "missing input: [join $missing {, }]"
     }
 }
+
+# Liberty files of one corner
+# A file named for another corner (asap7sc7p5t_AO_RVT_FF_...) stops the check, so that a
+# session never mixes corners. Files without a corner in their name, such as the macros'
+# typical views, are taken at every corner.
+proc require_corner {corner paths} {
+    if {$corner ni {SS TT FF}} {
+        error "the corner is $corner, not SS, TT or FF"
+    }
+    set named 0
+    foreach path $paths {
+        if {[regexp {_(SS|TT|FF)[_.]} [file tail $path] -> found]} {
+            if {$found ne $corner} {
+                error "$path is a $found library, read in a $corner session"
+            }
+            incr named
+        }
+    }
+    if {!$named} {
+        error "none of the [llength $paths] Liberty files is named for $corner"
+    }
+}

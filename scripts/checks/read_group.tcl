@@ -3,9 +3,10 @@
 source [file join [file dirname [info script]] inputs.tcl]
 source [file join [file dirname [info script]] clock_latency.tcl]
 require_env {GROUP_LEFS GROUP_LIBS GROUP_TOP GROUP_TOP_NETLIST GROUP_TOP_SPEF
-             GROUP_PART GROUP_PART_NETLIST GROUP_PART_SPEF GROUP_PART_SDC GROUP_SDC REPORTS}
+             GROUP_PART GROUP_PART_NETLIST GROUP_PART_SPEF GROUP_PART_SDC GROUP_SDC CHECK_CORNER REPORTS}
 require_files [list {*}$::env(GROUP_LEFS) {*}$::env(GROUP_LIBS) $::env(GROUP_TOP_NETLIST) $::env(GROUP_TOP_SPEF) \
     $::env(GROUP_PART_NETLIST) $::env(GROUP_PART_SPEF) $::env(GROUP_PART_SDC) $::env(GROUP_SDC)]
+require_corner $::env(CHECK_CORNER) $::env(GROUP_LIBS)
 file mkdir $::env(REPORTS)
 
 # Libraries of one corner

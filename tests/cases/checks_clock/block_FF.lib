@@ -1,5 +1,5 @@
-/* bad_block: a partition view whose tree path puts its registers late */
-library (bad_block_SS) {
+/* bad_block at FF: a partition view whose clock tree path is much shorter than at SS */
+library (bad_block_FF) {
   delay_model : table_lookup;
   capacitive_load_unit (1,fF);
   leakage_power_unit : 1pW;
@@ -16,8 +16,8 @@ library (bad_block_SS) {
   slew_upper_threshold_pct_rise : 90;
   slew_upper_threshold_pct_fall : 90;
   nom_process : 1.0;
-  nom_temperature : 100.0;
-  nom_voltage : 0.63;
+  nom_temperature : 0.0;
+  nom_voltage : 0.77;
 
   lu_table_template(clock_slew) {
     variable_1 : input_net_transition;
@@ -36,20 +36,20 @@ library (bad_block_SS) {
         timing_sense : positive_unate;
         timing_type : min_clock_tree_path;
         cell_rise(clock_slew) {
-          values("90,100,190");
+          values("40,45,90");
         }
         cell_fall(clock_slew) {
-          values("90,100,190");
+          values("40,45,90");
         }
       }
       timing() {
         timing_sense : positive_unate;
         timing_type : max_clock_tree_path;
         cell_rise(clock_slew) {
-          values("100,110,200");
+          values("45,50,100");
         }
         cell_fall(clock_slew) {
-          values("100,110,200");
+          values("45,50,100");
         }
       }
     }
