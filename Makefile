@@ -11,6 +11,7 @@ include scripts/floorplan.mk
 include scripts/checks/checks.mk
 include scripts/drop/drop.mk
 include tools/checks.mk
+include tools/share.mk
 -include mk/model.mk
 include mk/views.mk
 include mk/pictures.mk
