@@ -78,6 +78,17 @@ TOP_VIEWS := $(PART_LEF) $(PART_LIB)
 # 75 ps more spread on global routes than with none).
 TOP_CTS_ARGS ?= -max_skew 25 -max_sink_slew 60 -apply_ndr none
 
+# Clock structure and scan order of the top
+# TOP_CLOCK=builder has the tree builder build the whole clk_core tree (release 1.0);
+# TOP_CLOCK=trunk places the designed trunk and the top branch first, and TOP_SCAN=leaf
+# stitches the top's flops one leaf tree at a time with lockup latches at the hops.
+# Both are trials: build them in a folder of their own (TOP_DIR=...), since the
+# stages' files do not record which was chosen.
+TOP_CLOCK ?= builder
+TOP_SCAN ?= bands
+TOP_SCAN_STITCH := $(if $(filter leaf,$(TOP_SCAN)),flow/top/scan_stitch_leaf.tcl,flow/top/scan_stitch.tcl)
+TOP_CLOCK_STEPS := flow/top/trunk.tcl flow/top/trunk_levels.tcl
+
 # laypnr's own settings and steps, which the stages from the clock tree on call by name
 TOP_TOOL_STEPS := tools/top_steps.tcl
 
@@ -85,7 +96,7 @@ TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
   TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(TOP_SC_LEF)" LIB_FILES="$(TOP_LIBS)" \
   LIB_FILES_FAST="$(TOP_LIBS_FAST)" LIB_FILES_TYP="$(TOP_LIBS_TYP)" PART_LIB_TYP=$(PART_LIB_TYP) TAP_CELL_NAME=TAPCELL_ASAP7_75t_R TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SDC=$(TOP_SDC) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_LIB_FAST=$(PART_LIB_FAST) \
-  CTS_ARGS="$(TOP_CTS_ARGS)" TOOL_STEPS=$(TOP_TOOL_STEPS) RESULTS_DIR=$(TOP_DIR)
+  CTS_ARGS="$(TOP_CTS_ARGS)" TOOL_STEPS=$(TOP_TOOL_STEPS) RESULTS_DIR=$(TOP_DIR) TOP_CLOCK=$(TOP_CLOCK)
 TOP_RUN = $(TOP_ENV) $(PNR) -threads $(TOP_THREADS) -no_init -exit
 
 # $(1) script, $(2) input database or netlist, $(3) output stem
@@ -123,15 +134,16 @@ $(TOP_DIR)/5_gpl.odb: $(TOP_DIR)/4_scan_swap.odb flow/top/gpl.tcl flow/top/read_
   flow/common/spares.tcl $(TOP_SDC)
 	$(call top-stage,flow/top/gpl.tcl,$<,$(TOP_DIR)/5_gpl)
 
-$(TOP_DIR)/6_scan_stitch.odb: $(TOP_DIR)/5_gpl.odb flow/top/scan_stitch.tcl flow/part/clock_root.tcl flow/top/read_design.tcl
-	$(call top-stage,flow/top/scan_stitch.tcl,$<,$(TOP_DIR)/6_scan_stitch)
+$(TOP_DIR)/6_scan_stitch.odb: $(TOP_DIR)/5_gpl.odb $(TOP_SCAN_STITCH) flow/part/clock_root.tcl flow/top/read_design.tcl
+	$(call top-stage,$(TOP_SCAN_STITCH),$<,$(TOP_DIR)/6_scan_stitch)
 
 $(TOP_DIR)/7_place.odb: $(TOP_DIR)/6_scan_stitch.odb flow/top/place.tcl flow/top/read_design.tcl $(TOP_SDC)
 	$(call top-stage,flow/top/place.tcl,$<,$(TOP_DIR)/7_place)
 
 # From the clock tree on, each stage opens the slow and the fast corner, each with its
 # partition view, so that hold is repaired at the fast one too.
-TOP_LATE_INPUTS := flow/top/read_corners.tcl flow/top/settings.tcl $(TOP_TOOL_STEPS) $(TOP_SDC) $(PART_LIB_FAST)
+TOP_LATE_INPUTS := flow/top/read_corners.tcl flow/top/settings.tcl $(TOP_TOOL_STEPS) $(TOP_SDC) $(PART_LIB_FAST) \
+  $(TOP_CLOCK_STEPS)
 
 $(TOP_DIR)/8_cts.odb: $(TOP_DIR)/7_place.odb flow/top/cts.tcl $(TOP_LATE_INPUTS)
 	$(call top-stage,flow/top/cts.tcl,$<,$(TOP_DIR)/8_cts)

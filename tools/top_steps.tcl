@@ -19,3 +19,13 @@ proc tool_settings {} {
 proc tool_even_tree {} {
   repair_clock_tree -max_skew 25
 }
+
+# The clock trunk keeps to the layers that the flow gives it, and goes first there, so
+# that the nets of one level, equal by placement, stay equal on their routes. On its
+# own the router took M4 for up to half of the east half's nets, where the L2 links
+# fill M6, and the east pins came 12 to 19 ps after the west ones.
+proc tool_trunk_routing {layers levels} {
+  foreach {nets length} $levels {
+    set_net_routing -layers $layers -max_length $length $nets
+  }
+}
