@@ -132,10 +132,10 @@ scan-bad-caught: $(SCAN_INPUTS) $(SCAN_BAD_RECIPE)
 	grep -q '^chain 3 FAIL' $(SCAN_DIR)/bad.log || { echo "the simulation missed chain 3"; exit 1; }; \
 	echo "scan-bad fails on chains 1 and 3, as it must"
 
-# A small top in which chain 2 runs from clk_core into clk_ring, chain 4 ends on the
-# first stage of a synchronizer, and every chain passes the two blocks in the wrong
-# order. The trace must report all three, and the simulation must see chain 2 come
-# out a cycle short.
+# A small top in which chain 2 runs from clk_core into clk_ring, chain 3's lockup latch
+# takes clk_ring while a clk_core flop launches into it, chain 4 ends on the first stage
+# of a synchronizer, and every chain passes the two blocks in the wrong order. The trace
+# must report all four, and the simulation must see chain 2 come out a cycle short.
 scan-bad-top-check = $(call scan-check,bad_top,scan_bad_top,$(SCAN_BAD_TOP),--blocks "u_part0 u_part1",\
   +define+SCAN_DUT=scan_bad_top)
 
@@ -148,11 +148,13 @@ scan-bad-top-caught: $(SCAN_INPUTS) $(SCAN_BAD_TOP)
 	test $$status -eq 1 || { echo "scan-bad-top ended $$status, not 1 for a broken chain"; exit 1; }; \
 	grep -q '^FAIL chain 2 takes its clocks from clk_core, clk_ring, not clk_core alone' $(SCAN_DIR)/bad_top.log \
 	  || { echo "the trace missed the crossing in chain 2"; exit 1; }; \
+	grep -q '^FAIL chain 3: lockup latch scan_lockup_chain3_c3 is clocked from port clk_ring, but' $(SCAN_DIR)/bad_top.log \
+	  || { echo "the trace missed the latch on the wrong clock in chain 3"; exit 1; }; \
 	grep -q '^FAIL chain 4 ends on the first stage of a synchronizer' $(SCAN_DIR)/bad_top.log \
 	  || { echo "the trace missed the end of chain 4"; exit 1; }; \
 	grep -q '^FAIL chain 0 passes u_part1, u_part0, not u_part0, u_part1' $(SCAN_DIR)/bad_top.log \
 	  || { echo "the trace missed the order of the blocks"; exit 1; }; \
 	grep -q '^chain 2 FAIL' $(SCAN_DIR)/bad_top.log || { echo "the simulation missed chain 2"; exit 1; }; \
-	echo "scan-bad-top fails on chains 0, 2 and 4, as it must"
+	echo "scan-bad-top fails on chains 0, 2, 3 and 4, as it must"
 
 .DEFAULT_GOAL := $(SCAN_MK_GOAL)
