@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] read_corners.tcl]
 # here and not after detailed routing. Its report also names the gcells that are over
 # the adjusted capacity.
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+if {$top_clock eq "trunk"} {
+  source [file join [file dirname [info script]] trunk_levels.tcl]
+  tool_trunk_routing $trunk_route_layers $trunk_levels
+}
 global_route -congestion_report_file $::env(RESULTS_DIR)/reports/9_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -42,40 +46,43 @@ report_clock_skew -digits 1
 # positive setup at SS, and only while the partition's registers stay within 22 ps of
 # the top's mean, which leaves 8 ps of the 30 ps that the cluster budgets allow for
 # the change to extracted wires.
-source [file join [file dirname [info script]] clock_entry.tcl]
-proc worst_path_slack {delay from to} {
-  set path [find_timing_paths -path_delay $delay -from $from -to $to]
-  if {![llength $path]} {
-    error "no $delay path from [get_full_name [lindex $from 0]] to [get_full_name [lindex $to 0]]"
-  }
-  get_property $path slack
-}
-
-set trim_threshold 22
-set trim_offset_limit 22.0
-set trim_step 27.0
-for {set round 0} {$round < 3} {incr round} {
-  set trimmed 0
-  set reference [top_register_mean]
-  for {set index 0} {$index < 8} {incr index} {
-    set clock_pin [get_pins u_part${index}/clk_core]
-    set response [worst_path_slack min $clock_pin [get_ports cl${index}_rsp_*]]
-    set request [worst_path_slack min [get_ports cl${index}_req_*] [get_pins u_part${index}/cl_req_*]]
-    set launch [worst_path_slack max $clock_pin [all_outputs]]
-    set launch [expr {min($launch, [worst_path_slack max $clock_pin [all_registers -data_pins]])}]
-    set offset [partition_offset $index $reference]
-    puts [format "u_part%d round %d: response hold %.1f, request hold %.1f, launch setup %.1f, offset %+.1f" \
-      $index $round $response $request $launch $offset]
-    if {$request - $response > $trim_threshold && $launch > 0 && $offset + $trim_step <= $trim_offset_limit} {
-      insert_buffer -buffer_cell $partition_clock_buffer -load_pins $clock_pin \
-        -buffer_name part${index}_clock_trim$round -net_name part${index}_clock_trim$round
-      incr trimmed
+# The designed trunk is never padded.
+if {$top_clock eq "builder"} {
+  source [file join [file dirname [info script]] clock_entry.tcl]
+  proc worst_path_slack {delay from to} {
+    set path [find_timing_paths -path_delay $delay -from $from -to $to]
+    if {![llength $path]} {
+      error "no $delay path from [get_full_name [lindex $from 0]] to [get_full_name [lindex $to 0]]"
     }
+    get_property $path slack
   }
-  if {!$trimmed} {
-    break
+
+  set trim_threshold 22
+  set trim_offset_limit 22.0
+  set trim_step 27.0
+  for {set round 0} {$round < 3} {incr round} {
+    set trimmed 0
+    set reference [top_register_mean]
+    for {set index 0} {$index < 8} {incr index} {
+      set clock_pin [get_pins u_part${index}/clk_core]
+      set response [worst_path_slack min $clock_pin [get_ports cl${index}_rsp_*]]
+      set request [worst_path_slack min [get_ports cl${index}_req_*] [get_pins u_part${index}/cl_req_*]]
+      set launch [worst_path_slack max $clock_pin [all_outputs]]
+      set launch [expr {min($launch, [worst_path_slack max $clock_pin [all_registers -data_pins]])}]
+      set offset [partition_offset $index $reference]
+      puts [format "u_part%d round %d: response hold %.1f, request hold %.1f, launch setup %.1f, offset %+.1f" \
+        $index $round $response $request $launch $offset]
+      if {$request - $response > $trim_threshold && $launch > 0 && $offset + $trim_step <= $trim_offset_limit} {
+        insert_buffer -buffer_cell $partition_clock_buffer -load_pins $clock_pin \
+          -buffer_name part${index}_clock_trim$round -net_name part${index}_clock_trim$round
+        incr trimmed
+      }
+    }
+    if {!$trimmed} {
+      break
+    }
+    estimate_parasitics -global_routing
   }
-  estimate_parasitics -global_routing
 }
 
 # Clock gates on late enables

@@ -29,6 +29,32 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set partition_clock_buffer BUFx4_ASAP7_75t_L
 set partition_clock_stages 3
 
+# Designed trunk
+# With TOP_CLOCK=trunk the flow places a trunk of its own (flow/top/trunk.tcl), and the
+# builder builds only the top's tree below it. The feed from the port to the root,
+# which every register shares, is of SLVT buffers at most trunk_step um apart. Below
+# the root every cell is of the partition's own kinds (LVT buffers, RVT gates), on the
+# trunk to the pins as on the top branch and its tree, so that the top's registers
+# follow the partitions' registers from corner to corner. The top branch's stage count
+# sets its delay; four stages put the partitions' registers 22 to 10 ps ahead of the
+# top's at SS and within 8 ps at FF on extracted wires.
+set top_clock [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "builder"}]
+if {$top_clock ni {builder trunk}} {
+  error "TOP_CLOCK is $top_clock, not builder or trunk"
+}
+set trunk_step 110.0
+set feed_buffer_cell BUFx12_ASAP7_75t_SL
+set trunk_buffer_cell BUFx12_ASAP7_75t_L
+set tap_buffer_cell BUFx12_ASAP7_75t_L
+set top_branch_stages 4
+set replica_pin_wire 20.0
+set replica_pin_buffer BUFx12_ASAP7_75t_L
+set replica_feed_buffer BUFx4_ASAP7_75t_L
+set replica_gate_cell BUFx2_ASAP7_75t_R
+set trunk_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set trunk_tree_root_buffer BUFx12_ASAP7_75t_L
+set trunk_route_layers M6-M7
+
 # Timing repair after the tree, in ps and percent
 # Hold is repaired on global routes with the partition's 15 ps margin on paths into
 # the top's own registers, where detailed routing moved the gated branches of the
