@@ -12,6 +12,7 @@ PLAIN_FLOP_PREFIXES = ("DFF",)
 BUFFER_PREFIXES = ("BUF", "HB")
 INVERTER_PREFIXES = ("INV", "CKINV")
 CLOCK_GATE_PREFIXES = ("ICG",)
+LATCH_PREFIXES = ("DLL",)
 CLOCK_PATH_OUTPUTS = ("Y", "GCLK")
 
 # The first stage of a synchronizer is the flop named meta in ccu_sync and
@@ -351,6 +352,11 @@ class Chain:
         self.buffers = 0
         self.inverters = 0
         self.fault = None
+        # Lockup latches of this module's hops, each with what launches into it, and
+        # the count with those inside blocks
+        self.latches = []
+        self.latch_count = 0
+        self.latch_faults = []
 
 
 class Tracer:
@@ -365,33 +371,37 @@ class Tracer:
         return self.nets[name]
 
     def hops(self, name, net):
-        """Scan inputs and outputs that a net reaches through buffers and inverters."""
+        """Scan inputs and outputs that a net reaches through buffers, inverters and lockup latches."""
         nets = self.connectivity(name)
         module = self.modules[name]
         found = []
-        stack = [(net, 0, 0)]
+        stack = [(net, 0, 0, ())]
         seen = set()
         while stack:
-            net, buffers, inverters = stack.pop()
+            net, buffers, inverters, latches = stack.pop()
             if net in seen:
                 continue
             seen.add(net)
             if nets.outputs.get(net, "").startswith("scan_out"):
-                found.append(("port", nets.outputs[net], buffers, inverters))
+                found.append(("port", nets.outputs[net], buffers, inverters, latches))
             for instance, pin in nets.loads.get(net, ()):
                 cell = module.instances[instance][0]
                 if starts(cell, BUFFER_PREFIXES) and pin == "A":
                     following = nets.pin_net(instance, "Y")
                     if following:
-                        stack.append((following, buffers + 1, inverters))
+                        stack.append((following, buffers + 1, inverters, latches))
                 elif starts(cell, INVERTER_PREFIXES) and pin == "A":
                     following = nets.pin_net(instance, "Y")
                     if following:
-                        stack.append((following, buffers, inverters + 1))
+                        stack.append((following, buffers, inverters + 1, latches))
+                elif starts(cell, LATCH_PREFIXES) and pin == "D":
+                    following = nets.pin_net(instance, "Q")
+                    if following:
+                        stack.append((following, buffers, inverters, latches + (instance,)))
                 elif starts(cell, SCAN_FLOP_PREFIXES) and pin == "SI":
-                    found.append(("flop", instance, buffers, inverters))
+                    found.append(("flop", instance, buffers, inverters, latches))
                 elif cell in self.modules and pin.startswith("scan_in"):
-                    found.append(("block", (instance, pin), buffers, inverters))
+                    found.append(("block", (instance, pin), buffers, inverters, latches))
         return found
 
     def trace(self, name, port_bit):
@@ -404,6 +414,7 @@ class Tracer:
         net = nets.root(port_bit)
         visited = set()
         last = f"port {port_bit}"
+        launcher = ("port", port_bit)
         while True:
             found = self.hops(name, net)
             if not found:
@@ -413,10 +424,12 @@ class Tracer:
                 targets = ", ".join(describe(item) for item in found[:4])
                 chain.fault = f"forks after {last} into {targets}"
                 break
-            kind, target, buffers, inverters = found[0]
+            kind, target, buffers, inverters, latches = found[0]
             chain.buffers += buffers
             chain.inverters += inverters
             chain.inversions += inverters
+            chain.latches.extend((latch, launcher) for latch in latches)
+            chain.latch_count += len(latches)
             if kind == "port":
                 chain.end = target
                 break
@@ -432,6 +445,7 @@ class Tracer:
                 chain.inversions += output == "QN"
                 net = nets.pin_net(target, output)
                 last = f"flop {chain.length} ({target})"
+                launcher = ("flop", target)
                 if net is None:
                     chain.fault = f"breaks at {last}: its output is open"
                     break
@@ -446,6 +460,9 @@ class Tracer:
             chain.inversions += child.inversions
             chain.buffers += child.buffers
             chain.inverters += child.inverters
+            chain.latch_count += child.latch_count
+            chain.latch_faults.extend(f"inside {instance}, {fault}" for fault in child.latch_faults)
+            launcher = ("block", instance, child)
             cell, pins = module.instances[instance]
             port = child.end.split("[")[0]
             if port not in pins:
@@ -456,8 +473,57 @@ class Tracer:
             if net.startswith("1'b"):
                 chain.fault = f"breaks after {last}: it is tied to {net}"
                 break
+        chain.latch_faults.extend(self.check_latches(name, chain))
         self.cache[key] = chain
         return chain
+
+    def clock_leaf(self, name, net):
+        """The clock gate or input port at the root of the leaf tree that a clock net belongs to."""
+        nets = self.connectivity(name)
+        module = self.modules[name]
+        while net is not None:
+            if net in nets.inputs:
+                return f"port {nets.inputs[net]}"
+            driver = nets.drivers.get(net)
+            if driver is None:
+                return None
+            cell = module.instances[driver][0]
+            if starts(cell, BUFFER_PREFIXES + INVERTER_PREFIXES):
+                net = nets.pin_net(driver, "A")
+            elif starts(cell, CLOCK_GATE_PREFIXES):
+                return f"gate {driver}"
+            else:
+                return None
+        return None
+
+    def launch_leaf(self, name, launcher):
+        """The leaf tree that clocks what launches into a hop, or None where nothing does."""
+        nets = self.connectivity(name)
+        if launcher[0] == "flop":
+            return self.clock_leaf(name, nets.pin_net(launcher[1], "CLK"))
+        if launcher[0] == "block":
+            instance, child = launcher[1], launcher[2]
+            cell, pins = self.modules[name].instances[instance]
+            ports = self.domains(cell, child)
+            if len(ports) != 1 or None in ports or next(iter(ports)) not in pins:
+                return None
+            return self.clock_leaf(name, nets.pin_net(instance, next(iter(ports))))
+        return None
+
+    def check_latches(self, name, chain):
+        """A lockup latch must be clocked by the leaf tree that launches into it."""
+        nets = self.connectivity(name)
+        faults = []
+        for latch, launcher in chain.latches:
+            own = self.clock_leaf(name, nets.pin_net(latch, "CLK"))
+            launched = self.launch_leaf(name, launcher)
+            source = " ".join(launcher[:2])
+            if launched is None:
+                faults.append(f"lockup latch {latch} follows {source}, which has no leaf tree of its own")
+            elif own != launched:
+                faults.append(f"lockup latch {latch} is clocked from {own or 'no clock port'}, "
+                              f"but {source} launches into it from {launched}")
+        return faults
 
     def clock_port(self, name, net):
         """The input port that a clock net comes from through buffers and clock gates."""
@@ -479,10 +545,12 @@ class Tracer:
         return None
 
     def domains(self, name, chain):
-        """Clock ports of the module that the flops of a chain take their clocks from."""
+        """Clock ports of the module that the flops and lockup latches of a chain take their clocks from."""
         found = set()
         nets = self.connectivity(name)
         module = self.modules[name]
+        for latch, _ in chain.latches:
+            found.add(self.clock_port(name, nets.pin_net(latch, "CLK")))
         for element in chain.elements:
             if element[0] == "flop":
                 found.add(self.clock_port(name, nets.pin_net(element[1], "CLK")))
@@ -586,6 +654,7 @@ def trace_command(arguments):
         final = end_flop(chain, modules, arguments.top, last=True)
         if not chain.fault and FIRST_STAGE.search(final.split("/")[-1]):
             faults.append(f"chain {index} ends on the first stage of a synchronizer, {final}")
+        faults.extend(f"chain {index}: {fault}" for fault in chain.latch_faults)
         passed = [element[1] for element in chain.elements if element[0] == "block"]
         if not chain.fault and arguments.blocks is not None and passed != arguments.blocks.split():
             named = ", ".join(passed) or "no block"
@@ -618,7 +687,7 @@ def trace_command(arguments):
     lines = []
     lines.append(f"netlist {' '.join(arguments.netlist)}, top {arguments.top}")
     lines.append(f"{'chain':<6}{'in':<12}{'out':<13}{'clock':<18}{'flops':>7}{'inverters':>11}{'buffers':>9}"
-                 "  parity  first and last flop")
+                 f"{'latches':>9}  parity  first and last flop")
     for index, chain in enumerate(chains):
         parity = "invert" if chain.inversions % 2 else "same"
         clock = "+".join(sorted(domain or "?" for domain in chain_domains[index])) or "-"
@@ -626,7 +695,7 @@ def trace_command(arguments):
         final = end_flop(chain, modules, arguments.top, last=True)
         status = f"  BROKEN: {chain.fault}" if chain.fault else ""
         lines.append(f"{index:<6}{chain.start:<12}{str(chain.end):<13}{clock:<18}{chain.length:>7}{chain.inverters:>11}"
-                     f"{chain.buffers:>9}  {parity:<6}  {first} .. {final}{status}")
+                     f"{chain.buffers:>9}{chain.latch_count:>9}  {parity:<6}  {first} .. {final}{status}")
     lines.append(f"shift cycles {cycles} (twice the longest chain and {arguments.margin})")
     for fault in faults:
         lines.append(f"FAIL {fault}")

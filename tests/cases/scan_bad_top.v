@@ -1,5 +1,6 @@
-// Bad case for the scan shift check: chain 2 crosses into clk_ring, chain 4 ends on a
-// synchronizer's first stage, and every chain passes the blocks out of ring order
+// Bad case for the scan shift check: chain 2 crosses into clk_ring, chain 3's lockup
+// latch is clocked from clk_ring, chain 4 ends on a synchronizer's first stage, and every
+// chain passes the blocks out of ring order
 
 module scan_bad_block (clk_core, clk_ring, rst_core_n, rst_ring_n, scan_en, test_mode, scan_in, scan_out);
  input clk_core;
@@ -57,6 +58,7 @@ module scan_bad_top (clk_core, clk_ring, rst_core_n, rst_ring_n, scan_en, test_m
  wire chain2_q0;
  wire chain3_q0;
  wire chain4_q0;
+ wire chain3_hop;
 
  BUFx2_ASAP7_75t_R clock_buffer_ring (.A(clk_ring),
     .Y(ring_clock));
@@ -100,6 +102,9 @@ module scan_bad_top (clk_core, clk_ring, rst_core_n, rst_ring_n, scan_en, test_m
     .SE(scan_en),
     .SI(chain3_q0),
     .QN(top_out[3]));
+ DLLx1_ASAP7_75t_R scan_lockup_chain3_c3 (.CLK(ring_clock),
+    .D(top_out[3]),
+    .Q(chain3_hop));
  SDFHx1_ASAP7_75t_R \u_ring_sync.stable$_DFF_P_  (.CLK(ring_clock),
     .D(1'b0),
     .SE(scan_en),
@@ -116,7 +121,7 @@ module scan_bad_top (clk_core, clk_ring, rst_core_n, rst_ring_n, scan_en, test_m
     .rst_ring_n(rst_ring_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({scan_in[4], top_out[3:0]}),
+    .scan_in({scan_in[4], chain3_hop, top_out[2:0]}),
     .scan_out(block_out));
  scan_bad_block u_part0 (.clk_core(clk_core),
     .clk_ring(clk_ring),
