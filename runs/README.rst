@@ -106,6 +106,12 @@ T16    e882c0b ccu_top  T14's routes through +33.3    0        +6.7     223 / 58
                         groups with
                         --only, no whole
                         run
+T17    20ebf2e ccu_top  T14's placement,     -26.6    -161.5   +8.2     230 / 491    0     18,929 synth,     74% of
+                        designed trunk                                  edges over         62,433 placed     868.10 x 363.15 um
+                        (TOP_CLOCK=trunk)                               adj.
+                        through the ECO;
+                        flow's own timing,
+                        no sign-off
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -142,7 +148,10 @@ OPEN, with only the drop group open on its 'tool:' rows (``release.rst``).
 routed top through the ECO stage of e882c0b, which also times hold at TT; the
 flow of e882c0b builds it, and sign-off's groups have judged it in two
 ``--only`` runs, without ir, power, bench, coverage and mutants
-(``top_trunk.rst``).
+(``top_trunk.rst``). T17 is T14's placed top with the designed clock trunk of
+20ebf2e (``TOP_CLOCK=trunk``) through the final and ECO stages; its figures
+are the flow's own on extracted wires, and no sign-off group has judged it
+(``top_clock_trunk.rst``).
 
 Records:
 
@@ -162,6 +171,8 @@ Records:
   partition tree attempts and T11 as built against T9
 * ``top_trunk.rst``: four trials on the top's clock trunk, and T16, the top with
   hold timed at TT in its ECO stage
+* ``top_clock_trunk.rst``: the designed clock trunk's trials and T17 against T16,
+  and the leaf-tree scan stitch
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``loads.rst``: LD1 and LD2, power and static drop at full, two-of-eight and idle load on P11 and T11 (LD3, of the release run, in ``release.rst``)

@@ -57,6 +57,32 @@ below.
   not run on it ([runs/top_trunk.rst](runs/top_trunk.rst)).
   The partition's layout is unchanged.
 
+**Release 1.1 is in progress**: a clock structure for the top designed from
+the data flow, to remove the hold cells and margin that the builder's tree
+costs. Main is unchanged in what it builds (T16); the work so far stands beside
+it ([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)):
+
+- The own clock checks of the partition, the top and the group now run at SS,
+  TT and FF, and flat timing of the group at all three corners in both modes,
+  each judging setup and hold. On T16 and P14 all of them pass; T16's
+  partitions sit +7.2 to +27.1 ps from the top's mean at SS and -22.8 to
+  -0.5 ps at FF.
+- Two new own scripts measure, on the routed top, the clock that the ends of
+  the worst hold paths of each class share and own (`make clock-share`), and
+  count the hold and delay cells by class (`make hold-cells`). T16 holds 20,091
+  such cells (1,480 um2), and its short spine paths own up to 547 ps of clock
+  at SS against release 1.1's target of 60 ps, so `clock-share` fails on T16
+  and is not yet among the own checks that `make signoff` runs.
+- `TOP_CLOCK=trunk` builds a designed trunk (`flow/top/trunk.tcl`) and
+  `TOP_SCAN=leaf` stitches the top's chains one leaf tree at a time with lockup
+  latches (`flow/top/scan_stitch_leaf.tcl`). Both are trials, off by default.
+  The trunk's trial T17 keeps every partition within 30 ps of the top's mean at
+  all three corners (-22.6 to -10.4 ps at SS, -7.6 to +1.1 ps at FF), but it
+  closes the cluster setup window at SS (-26.6 ps after the ECO) and holds
+  20,530 hold cells; the partition's cluster budgets must be derived again for
+  it (design review CR-2). The leaf-tree stitch passes the shift simulation on
+  every chain but misses functional-mode setup on its latched hops.
+
 Changes to the RTL after its freeze at 5c79b1a each name their reason in the
 commit: the fence advance (design review PR-2), and the clock gates of the
 request link and the response hold, which no longer see a port (records
@@ -73,6 +99,11 @@ partition's sign-off and release.
 
 Open:
 
+- Release 1.1's clock structure: the clock budget by path class in the plan,
+  the cluster budgets derived again with the top's pessimism and the partition
+  signed off on them, the trunk's cluster window, the short paths' unshared
+  clock, the leaf-tree stitch's functional-mode setup, and the release run
+  ([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)).
 - Sign-off's drop rows `ccu_top:ir:drop/VDD` and `drop/VSS` stay as 'tool:' rows:
   the analysis puts each partition's current into one node a strap. The own
   stand-in passes. The top is therefore not signed off. A grid with the
