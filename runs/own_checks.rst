@@ -35,6 +35,17 @@ target                                  reads                                   
 ``clock-group``                         the flat group at SS                            the same, measured flat
 ======================================= =============================================== =========================================
 
+Since commit 3f719f4 each of these timing and clock checks runs at SS, TT and FF,
+a session a corner with that corner's libraries and partition view:
+``flat-timing-{ss,tt,ff}-{func,shift}`` judge setup and hold at their corner,
+and ``clock-part``, ``clock-top`` and ``clock-group`` run ``-ss``, ``-tt`` and
+``-ff`` sessions under the same limits. On T16 and P14 all of them passed
+(partitions +7.2 to +27.1 ps from the top's mean at SS, -12.1 to +9.4 ps at
+TT, -22.8 to -0.5 ps at FF; flat hold +13.0, +9.8 and +8.6 ps). Their bad
+cases pass at SS and fail at FF (top and group), fail at FF on per-corner
+parasitics (partition), and fail hold at TT and SS (flat timing). The table
+above gives the checks as the runs C1 to C8 made them, at SS and FF.
+
 ``make own-checks`` runs them one after the other and prints a line for each.
 ``make own-checks-bad`` runs each on its bad case in ``tests/cases/checks_*``
 (and the top floorplan check on ``tests/cases/floorplan_bad_top``) and passes
@@ -118,8 +129,9 @@ partition registers against the top's     -64.5 to -26.0 ps          -8.5 to +7.
 mean, ``clk_core``                                                   -6.3 to +9.3 ps (flat)
 ========================================= ========================== ========================== ============ =======
 
-Reports and logs land in ``build/checks/`` (``reports/flat_*.rpt`` hold the
-worst paths, ``*.ends.rpt`` the failing endpoints, ``reports/clock_*.txt`` the
+Reports and logs land in ``build/checks/`` (``reports/flat_*.setup.rpt`` and
+``.hold.rpt`` hold the worst paths, ``*.setup.ends.rpt`` and ``*.hold.ends.rpt``
+the failing endpoints, ``reports/clock_*.txt`` the
 clock tables).
 
 Clock offsets. In C1 the top's tree put the partitions' registers 26 to 64 ps

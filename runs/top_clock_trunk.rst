@@ -49,9 +49,11 @@ T17       C with four branch stages                      -22.6 to -10.4         
 In trial B the router took M4 for up to half of the east half's trunk nets,
 where the L2 links fill M6, and M4's resistance put the east pins 12 to 19 ps
 after the west ones. Held to M6 and M7 (tool step ``tool_trunk_routing``), the
-nets of each level came out within 2 um of each other. A non-default rule of
-twice the width and spacing on the trunk made the east half 36 ps slower on
-the routes, so it was dropped.
+nets of each level came out within 2 um of each other. A trial that also gave
+the trunk a non-default rule of twice the width and spacing made the east half
+36 ps slower on the routes, but in that trial the layer rule reached only the
+first net of each level, so the wide rule was dropped without a fair trial of
+its own.
 
 Trial C with two branch stages (T17's predecessor) showed why the stage count
 must be set on extracted wires. On global routes its partitions sat 13 to
