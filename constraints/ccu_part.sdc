@@ -34,23 +34,29 @@ set ring_clock [at_mean_arrival clk_ring]
 # Cluster link
 # The group top gives the cluster 400 ps at its ports. A port buffer in the channel
 # and its wire take 30 ps more, and the top reference may sit 30 ps off our registers.
+# At the top the port paths count from a top register and get no reconvergence
+# credit, so the derates act on both whole clock paths, about 790 ps at SS where our
+# own sign-off sees 350. The 5% on the 440 ps between them, on both sides, adds 44 ps
+# to each setup budget, and at FF (about 290 ps between them) 29 ps to each hold
+# budget.
 set cluster_inputs [get_ports -filter "direction == input" {cl_req_* cl_rsp_*}]
 set cluster_outputs [get_ports -filter "direction == output" {cl_req_* cl_rsp_*}]
-set_input_delay {*}$core_clock -max 460 $cluster_inputs
-set_input_delay {*}$core_clock -min 0 $cluster_inputs
-set_output_delay {*}$core_clock -max 460 $cluster_outputs
-set_output_delay {*}$core_clock -min 0 $cluster_outputs
+set_input_delay {*}$core_clock -max 504 $cluster_inputs
+set_input_delay {*}$core_clock -min -29 $cluster_inputs
+set_output_delay {*}$core_clock -max 504 $cluster_outputs
+set_output_delay {*}$core_clock -min -29 $cluster_outputs
 
 # L2 link
 # The spine registers both directions next to the partition, so the link's 550 ps at
 # the top edge is not ours. A spine register reaches our inputs through its hand-off
 # select, up to 180 um of repeated wire and a port buffer. Our outputs pass the same
-# wire into the merge select ahead of the spine register.
+# wire into the merge select ahead of the spine register. Both budgets carry the
+# cluster link's 30 ps for the offset between the top's registers and ours.
 set l2_inputs [get_ports -filter "direction == input" {l2_req_* l2_rsp_*}]
 set l2_outputs [get_ports -filter "direction == output" {l2_req_* l2_rsp_*}]
-set_input_delay {*}$core_clock -max 300 $l2_inputs
+set_input_delay {*}$core_clock -max 330 $l2_inputs
 set_input_delay {*}$core_clock -min 0 $l2_inputs
-set_output_delay {*}$core_clock -max 350 $l2_outputs
+set_output_delay {*}$core_clock -max 380 $l2_outputs
 set_output_delay {*}$core_clock -min 0 $l2_outputs
 
 # Ring

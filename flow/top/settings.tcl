@@ -38,7 +38,7 @@ set partition_clock_stages 3
 # follow the partitions' registers from corner to corner. The top branch's stage count
 # sets its delay; four stages put the partitions' registers 22 to 10 ps ahead of the
 # top's at SS and within 8 ps at FF on extracted wires.
-set top_clock [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "builder"}]
+set top_clock [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
 if {$top_clock ni {builder trunk}} {
   error "TOP_CLOCK is $top_clock, not builder or trunk"
 }
@@ -72,6 +72,16 @@ set port_hold_margin 5
 # extracted wires, and sign-off missed by up to 10.2 ps with the 15 ps margin.
 set l2_response_hold_margin 25
 set hold_buffer_share 50
+
+# Below the designed trunk the top's tree comes out 50 to 70 ps earlier on extracted
+# wires than on global routes, and its registers' hold grows by about as much, so
+# the wide margins only pad ends that the extracted wires pass (on T17 they cost
+# 7,400 of the stage's 19,300 hold cells). Both take the port margin there, and the
+# ECO on extracted wires keeps 8 ps at every end.
+if {$top_clock eq "trunk"} {
+  set hold_margin $port_hold_margin
+  set l2_response_hold_margin $port_hold_margin
+}
 
 # Routing
 # Signals stay on M7 and below, under the power-only M8 and M9.
