@@ -35,7 +35,9 @@ SHARE_OCV ?= $(CHECK_OCV)
 SHARE_LIMIT := 60
 SHARE_NEAR := 50
 SHARE_ENDS := 20
-SHARE_CLASSES := short columns partition cluster l2 ring partitions ports
+# Scan hops between partitions pass lockup latches at the top, so they fall in the
+# partition class and have no class of their own.
+SHARE_CLASSES := short columns partition cluster l2 ring ports
 SHARE_FILL_CELLS := FILLER*
 SHARE_TAP_CELLS := TAPCELL*
 SHARE_DELAY_CELLS := HB*

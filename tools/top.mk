@@ -81,12 +81,13 @@ TOP_CTS_ARGS ?= -max_skew 25 -max_sink_slew 60 -apply_ndr none
 # Clock structure and scan order of the top
 # TOP_CLOCK=trunk places the designed trunk and the top branch first, and the builder
 # builds only the tree below the branch; TOP_CLOCK=builder has the builder build the
-# whole clk_core tree, as release 1.0 did. TOP_SCAN=leaf, a trial, stitches the top's
-# flops one leaf tree at a time with lockup latches at the hops. Build a choice other
+# whole clk_core tree, as release 1.0 did. TOP_SCAN=leaf stitches the top's flops one
+# leaf tree at a time with lockup latches at the hops; TOP_SCAN=bands orders them by
+# height without latches, as release 1.0 did. Build a choice other
 # than the default in a folder of its own (TOP_DIR=...), since the stages' files do
 # not record which was chosen.
 TOP_CLOCK ?= trunk
-TOP_SCAN ?= bands
+TOP_SCAN ?= leaf
 TOP_SCAN_STITCH := $(if $(filter leaf,$(TOP_SCAN)),flow/top/scan_stitch_leaf.tcl,flow/top/scan_stitch.tcl)
 TOP_CLOCK_STEPS := flow/top/trunk.tcl flow/top/trunk_levels.tcl
 
