@@ -74,6 +74,16 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 
+# Each chain takes the top's leaf trees in turn, from the far east end back to
+# u_part0 on the west, with a lockup latch at every hop between leaf trees. A latched
+# hop has half a cycle at 1 GHz, and the run from a scan input to its chain's first
+# flop crosses the die. Neither carries functional data: scan_en is held low above,
+# every scan flop then takes D, and the floorplan check fails if a lockup latch or a
+# scan input reaches anything but scan inputs. So their setup checks are dropped in
+# this mode; their hold checks stay, and the shift mode times both in full.
+set_false_path -setup -through [get_pins scan_lockup_*/Q]
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+
 # Resets
 # Both reset ports are asynchronous and reach only the first stages of the reset
 # synchronizers. Each is launched with its own clock so that the path is timed, and

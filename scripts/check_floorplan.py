@@ -547,9 +547,14 @@ def check_scan(level, design, masters, unstitched_ok, failures):
         pins = master_of(instance)["pins"]
         return "SI" in pins and "SE" in pins and "CLK" in pins
 
+    def is_lockup(instance):
+        """A lockup latch on a scan hop (DLL), which passes D to Q while its clock is low."""
+        return design["components"][instance]["master"].startswith("DLL")
+
     def is_flop(instance):
         pins = master_of(instance)["pins"]
-        return "CLK" in pins and ("Q" in pins or "QN" in pins) and "GCLK" not in pins
+        return ("CLK" in pins and ("Q" in pins or "QN" in pins) and "GCLK" not in pins
+                and not is_lockup(instance))
 
     def is_repeater(instance):
         inputs = signal_pins(instance, "INPUT")
@@ -587,6 +592,8 @@ def check_scan(level, design, masters, unstitched_ok, failures):
                         found.append(member)
                 elif pin == "SI" and is_scan_flop(instance):
                     found.append(member)
+                elif pin == "D" and is_lockup(instance):
+                    found.append(member)
                 elif design["components"][instance]["master"] == "ccu_part":
                     if pin == f"scan_in[{index}]":
                         found.append(member)
@@ -603,10 +610,12 @@ def check_scan(level, design, masters, unstitched_ok, failures):
     on_chain = set()
     chains = []
     problems = []
+    lockups = 0
     for index in range(SCAN_CHAINS):
         start = f"scan_in[{index}]"
         net_name = net_of.get(("PIN", start))
         length = 0
+        latches = 0
         domains = set()
         ended = False
         steps = 0
@@ -624,11 +633,16 @@ def check_scan(level, design, masters, unstitched_ok, failures):
                 on_chain.add(instance)
                 domains.add(clock_root(net_of.get((instance, "CLK"))))
                 net_name = net_of.get((instance, signal_pins(instance, "OUTPUT")[0]))
+            elif pin == "D":
+                latches += 1
+                domains.add(clock_root(net_of.get((instance, "CLK"))))
+                net_name = net_of.get((instance, "Q"))
             else:
                 domains.add("clk_ring" if index == RING_CHAIN else "clk_core")
                 length += 1
                 net_name = net_of.get((instance, f"scan_out[{index}]"))
         chains.append((index, length, domains, ended))
+        lockups += latches
         if not ended:
             problems.append(f"chain {index} does not reach scan_out[{index}] (after {length} elements)")
         expected = "clk_ring" if index == RING_CHAIN else "clk_core"
@@ -636,13 +650,42 @@ def check_scan(level, design, masters, unstitched_ok, failures):
             failures.fail("scan", f"chain {index} mixes clock domains {sorted(str(domain) for domain in domains)}")
         elif domains and domains != {expected}:
             failures.fail("scan", f"chain {index} is in {sorted(str(domain) for domain in domains)}, expected {expected}")
+    # A lockup latch or a scan input may drive scan inputs alone: the functional
+    # constraints drop their setup paths on that ground.
+    scan_sources = [(name, net_of.get((name, "Q"))) for name in design["components"]
+                    if design["components"][name]["master"] in masters and is_lockup(name)]
+    if level == "top":
+        scan_sources += [(f"scan_in[{index}]", net_of.get(("PIN", f"scan_in[{index}]")))
+                         for index in range(SCAN_CHAINS)]
+    for instance, output in scan_sources:
+        queue = [output] if output else []
+        seen = set(queue)
+        while queue:
+            current = queue.pop(0)
+            for member in sinks.get(current, []):
+                sink, pin = member
+                if sink == "PIN":
+                    if not pin.startswith("scan_out["):
+                        failures.fail("scan", f"{instance} reaches port {pin}")
+                elif pin == "SI" and is_scan_flop(sink):
+                    continue
+                elif design["components"][sink]["master"] == "ccu_part":
+                    if not pin.startswith("scan_in["):
+                        failures.fail("scan", f"{instance} reaches {sink}/{pin}")
+                elif is_repeater(sink):
+                    following = net_of.get((sink, signal_pins(sink, "OUTPUT")[0]))
+                    if following is not None and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+                else:
+                    failures.fail("scan", f"{instance} reaches {sink}/{pin}, not a scan input")
     left_out = [name for name in flops if name not in on_chain]
     if plain:
         problems.append(f"{len(plain)} of {len(flops)} flops are not scan flops, such as {plain[0]}")
     elif left_out:
         problems.append(f"{len(left_out)} of {len(flops)} flops are on no chain, such as {left_out[0]}")
     summary = ", ".join(f"{index}: {length}" for index, length, domains, ended in chains)
-    failures.note("scan", f"chain lengths {summary}")
+    failures.note("scan", f"chain lengths {summary}, {lockups} lockup latches")
     if problems:
         text = "NOT STITCHED: " + "; ".join(problems)
         if unstitched_ok:

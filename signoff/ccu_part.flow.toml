@@ -14,8 +14,9 @@ name = "shift"
 sdc = ["constraints/ccu_part_shift.sdc"]
 
 # Port budgets derived from the group top's: the cluster link's 400 ps plus a channel
-# buffer and the clock offset to the top, the spine's local hop on the L2 side, the
-# ring's 4 ns. The first entry binds every port and mode; the others tighten it.
+# buffer, the clock offset to the top and the top's pessimism beyond ours, the spine's
+# local hop and the offset on the L2 side, the ring's 4 ns. The first entry binds every
+# port and mode; the others tighten it.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.30]
@@ -26,12 +27,14 @@ load_ff = 4
 [[timing.port]]
 name = "cl_*"
 modes = ["func"]
-input_ns = [0.0, 0.46]
-output_ns = [0.0, 0.46]
+input_ns = [0.0, 0.504]
+output_ns = [0.0, 0.504]
 
 [[timing.port]]
 name = "l2_*"
 modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.38]
 load_ff = 10
 
 [[timing.port]]

@@ -31,6 +31,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops join the partitions' chains at stitching; the RTL only chains the partitions' scan ports"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) on the scan hops between leaf trees of the top's clock and between partitions; each is clocked by the side that launches into it, so a hop holds for half a shift cycle"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]

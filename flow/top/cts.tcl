@@ -13,6 +13,10 @@ if {$top_clock eq "trunk"} {
   source [file join [file dirname [info script]] trunk.tcl]
   set_dont_touch [get_cells $trunk_cells]
   set_dont_touch [get_nets $trunk_nets]
+
+  # clk_core itself is taken away meanwhile, or the builder buffers the port's net
+  # again ahead of the trunk.
+  delete_clock [get_clocks clk_core]
   create_clock -name clk_top_tree -period 1000 [get_pins clk_top_gate/Y]
   clock_tree_synthesis -buf_list $trunk_tree_buffers -root_buf $trunk_tree_root_buffer {*}$::env(CTS_ARGS)
   delete_clock [get_clocks clk_top_tree]

@@ -46,6 +46,7 @@ set trunk_step 110.0
 set feed_buffer_cell BUFx12_ASAP7_75t_SL
 set trunk_buffer_cell BUFx12_ASAP7_75t_L
 set tap_buffer_cell BUFx12_ASAP7_75t_L
+set tap_scan_buffer BUFx4_ASAP7_75t_L
 set top_branch_stages 4
 set replica_pin_wire 20.0
 set replica_pin_buffer BUFx12_ASAP7_75t_L

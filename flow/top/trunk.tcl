@@ -95,13 +95,21 @@ foreach {side half first} [list west $west_half 0 east $east_half 2] {
   foreach column [list $first [expr {$first + 1}]] {
     set tap [trunk_buffer clk_tap_column$column $tap_buffer_cell [lindex $columns $column] [expr {$spine_y - $row}] \
       $net clk_tap_column$column]
-    # A lockup latch on a scan hop that a partition launches takes that partition's
-    # clock, so it hangs on the partition's tap beside the pin.
     foreach part [list u_part$column u_part[expr {$column + 4}]] {
       [dict get $partition_pins $part] connect $tap
-      if {[dict exists $partition_latches $part]} {
-        foreach latch [dict get $partition_latches $part] {
-          $latch connect $tap
+    }
+
+    # A lockup latch on a scan hop that a partition launches takes that partition's
+    # clock. Every tap feeds its column's latches through one buffer beside it, so
+    # the four taps keep equal loads however many latches each column has.
+    if {[dict size $partition_latches]} {
+      set scan_clock [trunk_buffer clk_tap_column${column}_scan $tap_scan_buffer [lindex $columns $column] \
+        [expr {$spine_y - 2 * $row}] $tap clk_scan_column$column]
+      foreach part [list u_part$column u_part[expr {$column + 4}]] {
+        if {[dict exists $partition_latches $part]} {
+          foreach latch [dict get $partition_latches $part] {
+            $latch connect $scan_clock
+          }
         }
       }
     }

@@ -144,7 +144,7 @@ ROW ROW_136 asap7sc7p5t 0 36720 N DO 2111 BY 1 STEP 54 0 ;
 ROW ROW_137 asap7sc7p5t 0 36990 FS DO 2111 BY 1 STEP 54 0 ;
 ROW ROW_138 asap7sc7p5t 0 37260 N DO 2111 BY 1 STEP 54 0 ;
 ROW ROW_139 asap7sc7p5t 0 37530 FS DO 2111 BY 1 STEP 54 0 ;
-COMPONENTS 14 ;
+COMPONENTS 15 ;
     - u_part0 ccu_part + FIXED ( 5000 23000 ) N ;
     - u_part1 ccu_part + FIXED ( 30000 23000 ) N ;
     - u_part2 ccu_part + FIXED ( 64000 23000 ) N ;
@@ -158,6 +158,7 @@ COMPONENTS 14 ;
     - scan_last_2 SDFHx1_ASAP7_75t_R + PLACED ( 5000 17000 ) N ;
     - scan_last_3 SDFHx1_ASAP7_75t_R + PLACED ( 6500 17000 ) N ;
     - scan_last_4 SDFHx1_ASAP7_75t_R + PLACED ( 8000 17000 ) N ;
+    - scan_lockup_bad DLLx1_ASAP7_75t_R + PLACED ( 9500 17000 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 1000 17000 ) N ;
 END COMPONENTS
 PINS 23 ;
@@ -254,7 +255,7 @@ PINS 23 ;
         + LAYER M9 ( -1000 -19000 ) ( 1000 19000 )
         + FIXED ( 6000 19000 ) N ;
 END PINS
-SPECIALNETS 2 ;
+SPECIALNETS 3 ;
     - VDD ( * VDD ) + ROUTED M8 2000 + SHAPE STRIPE ( 0 3000 ) ( 114000 * )
       NEW M9 2000 + SHAPE STRIPE ( 3000 0 ) ( * 38000 ) + USE POWER ;
     - VSS ( * VSS ) + ROUTED M8 2000 + SHAPE STRIPE ( 0 6000 ) ( 114000 * )
@@ -279,7 +280,8 @@ NETS 62 ;
     - chain_1_7 ( u_part7 scan_out[1] ) ( u_part6 scan_in[1] ) + USE SIGNAL ;
     - chain_1_6 ( u_part6 scan_out[1] ) ( u_part5 scan_in[1] ) + USE SIGNAL ;
     - chain_1_5 ( u_part5 scan_out[1] ) ( u_part4 scan_in[1] ) + USE SIGNAL ;
-    - chain_1_4 ( u_part4 scan_out[1] ) ( scan_last_1 SI ) + USE SIGNAL ;
+    - chain_1_4 ( u_part4 scan_out[1] ) ( scan_lockup_bad D ) + USE SIGNAL ;
+    - lockup_bad_q ( scan_lockup_bad Q ) ( scan_last_1 SI ) ( scan_last_0 D ) + USE SIGNAL ;
     - scan_out[1] ( scan_last_1 QN ) ( PIN scan_out[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_part0 scan_in[2] ) + USE SIGNAL ;
     - chain_2_0 ( u_part0 scan_out[2] ) ( u_part1 scan_in[2] ) + USE SIGNAL ;
@@ -312,7 +314,7 @@ NETS 62 ;
     - chain_4_5 ( u_part5 scan_out[4] ) ( u_part4 scan_in[4] ) + USE SIGNAL ;
     - chain_4_4 ( u_part4 scan_out[4] ) ( scan_last_4 SI ) + USE SIGNAL ;
     - scan_out[4] ( scan_last_4 QN ) ( PIN scan_out[4] ) + USE SIGNAL ;
-    - clk_core ( PIN clk_core ) ( u_part0 clk_core ) ( u_part1 clk_core ) ( u_part2 clk_core ) ( u_part3 clk_core ) ( u_part4 clk_core ) ( u_part5 clk_core ) ( u_part6 clk_core ) ( u_part7 clk_core ) ( scan_last_0 CLK ) ( scan_last_1 CLK ) ( scan_last_2 CLK ) ( scan_last_3 CLK ) ( scan_last_4 CLK ) + USE SIGNAL ;
+    - clk_core ( PIN clk_core ) ( u_part0 clk_core ) ( u_part1 clk_core ) ( u_part2 clk_core ) ( u_part3 clk_core ) ( u_part4 clk_core ) ( u_part5 clk_core ) ( u_part6 clk_core ) ( u_part7 clk_core ) ( scan_last_0 CLK ) ( scan_last_1 CLK ) ( scan_last_2 CLK ) ( scan_last_3 CLK ) ( scan_last_4 CLK ) ( scan_lockup_bad CLK ) + USE SIGNAL ;
     - clk_ring ( PIN clk_ring ) ( u_part0 clk_ring ) ( u_part1 clk_ring ) ( u_part2 clk_ring ) ( u_part3 clk_ring ) ( u_part4 clk_ring ) ( u_part5 clk_ring ) ( u_part6 clk_ring ) ( u_part7 clk_ring ) + USE SIGNAL ;
     - cl0_req_valid ( PIN cl0_req_valid ) ( u_part0 cl_req_valid ) + USE SIGNAL ;
     - cl1_req_valid ( PIN cl1_req_valid ) ( u_part1 cl_req_valid ) + USE SIGNAL ;
