@@ -12,7 +12,8 @@ proc trunk_net {name} {
   return $net
 }
 
-# A buffer at (x, y) um whose input joins net_in, driving a new net of the given name
+# A buffer at (x, y) um whose input joins net_in, driving a new net of the given name,
+# which must differ from the buffer's, since a netlist holds both in one name space
 proc trunk_buffer {name master x y net_in net_name} {
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
@@ -80,7 +81,7 @@ for {set stage 0} {$stage < $feed_stages} {incr stage} {
   if {$stage == $feed_stages - 1} {
     set x $root_x
   }
-  set net [trunk_buffer clk_trunk_feed$stage $feed_buffer_cell $x $spine_y $net clk_trunk_feed$stage]
+  set net [trunk_buffer clk_trunk_feed$stage $feed_buffer_cell $x $spine_y $net clk_trunk_feed${stage}_out]
 }
 set root_net $net
 
@@ -89,12 +90,12 @@ set root_net $net
 # column taps of its half over equal wires.
 set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 foreach {side half first} [list west $west_half 0 east $east_half 2] {
-  set net [trunk_buffer clk_trunk_${side}0 $trunk_buffer_cell $root_x [expr {$spine_y + $row}] $root_net clk_trunk_${side}0]
-  set net [trunk_buffer clk_trunk_${side}1 $trunk_buffer_cell [expr {($root_x + $half) / 2.0}] $spine_y $net clk_trunk_${side}1]
-  set net [trunk_buffer clk_trunk_${side} $trunk_buffer_cell $half $spine_y $net clk_trunk_${side}]
+  set net [trunk_buffer clk_trunk_${side}0 $trunk_buffer_cell $root_x [expr {$spine_y + $row}] $root_net clk_trunk_${side}0_out]
+  set net [trunk_buffer clk_trunk_${side}1 $trunk_buffer_cell [expr {($root_x + $half) / 2.0}] $spine_y $net clk_trunk_${side}1_out]
+  set net [trunk_buffer clk_trunk_${side} $trunk_buffer_cell $half $spine_y $net clk_trunk_${side}_out]
   foreach column [list $first [expr {$first + 1}]] {
     set tap [trunk_buffer clk_tap_column$column $tap_buffer_cell [lindex $columns $column] [expr {$spine_y - $row}] \
-      $net clk_tap_column$column]
+      $net clk_tap_column${column}_out]
     foreach part [list u_part$column u_part[expr {$column + 4}]] {
       [dict get $partition_pins $part] connect $tap
     }
@@ -156,13 +157,13 @@ foreach iterm $top_sinks {
 }
 set gate_x [expr {([tcl::mathfunc::min {*}$sink_xs] + [tcl::mathfunc::max {*}$sink_xs]) / 2.0}]
 set pin_x [expr {$gate_x - $replica_pin_wire}]
-set net [trunk_buffer clk_top_branch0 $trunk_buffer_cell $root_x [expr {$spine_y - $row}] $root_net clk_top_branch0]
+set net [trunk_buffer clk_top_branch0 $trunk_buffer_cell $root_x [expr {$spine_y - $row}] $root_net clk_top_branch0_out]
 for {set stage 1} {$stage < $top_branch_stages} {incr stage} {
   set x [expr {$root_x + ($pin_x - $root_x) * $stage / double($top_branch_stages)}]
-  set net [trunk_buffer clk_top_branch$stage $tap_buffer_cell $x $spine_y $net clk_top_branch$stage]
+  set net [trunk_buffer clk_top_branch$stage $tap_buffer_cell $x $spine_y $net clk_top_branch${stage}_out]
 }
-set net [trunk_buffer clk_top_pin $replica_pin_buffer $pin_x [expr {$spine_y + $row}] $net clk_top_pin]
-set net [trunk_buffer clk_top_feed $replica_feed_buffer $gate_x $spine_y $net clk_top_feed]
+set net [trunk_buffer clk_top_pin $replica_pin_buffer $pin_x [expr {$spine_y + $row}] $net clk_top_pin_out]
+set net [trunk_buffer clk_top_feed $replica_feed_buffer $gate_x $spine_y $net clk_top_feed_out]
 set top_net [trunk_buffer clk_top_gate $replica_gate_cell $gate_x [expr {$spine_y + $row}] $net clk_top]
 # The builder builds the tree on clk_top, so that net is not held.
 set trunk_nets [lrange $trunk_nets 0 end-1]

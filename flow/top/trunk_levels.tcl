@@ -3,11 +3,11 @@
 
 set trunk_levels {}
 foreach nets {
-  {clk_trunk_feed1 clk_trunk_feed2 clk_trunk_feed3}
-  {clk_trunk_west0 clk_trunk_east0}
-  {clk_trunk_west1 clk_trunk_east1}
-  {clk_trunk_west clk_trunk_east}
-  {clk_tap_column0 clk_tap_column1 clk_tap_column2 clk_tap_column3}
+  {clk_trunk_feed1_out clk_trunk_feed2_out clk_trunk_feed3_out}
+  {clk_trunk_west0_out clk_trunk_east0_out}
+  {clk_trunk_west1_out clk_trunk_east1_out}
+  {clk_trunk_west_out clk_trunk_east_out}
+  {clk_tap_column0_out clk_tap_column1_out clk_tap_column2_out clk_tap_column3_out}
 } {
   set longest 0.0
   foreach name $nets {
