@@ -18,6 +18,11 @@ set eco_platform $::env(PLATFORM_DIR)
 # inputs up to 2.5 ps worse than our extraction.
 set eco_hold_margin 8.0
 
+# The response spine's first registers take the L2 responses from the east edge. On
+# T19 sign-off read their hold 6.6 ps below our extraction (+1.3 ps against +7.9 ps at
+# FF), so the ECO times them with that much more hold uncertainty.
+set l2_response_eco_uncertainty 7.0
+
 # As in the final stage, the port budgets' reference register is picked again on
 # the extracted wires.
 proc read_extraction {spef} {
@@ -26,6 +31,16 @@ proc read_extraction {spef} {
   read_spef -corner fast $spef
   read_sdc $::env(TOP_SDC)
   set_propagated_clock [all_clocks]
+  set l2_response_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match u_rsp_spine.g_hold* [get_full_name $pin]]} {
+      lappend l2_response_clock_pins $pin
+    }
+  }
+  if {![llength $l2_response_clock_pins]} {
+    error "no register of the response spine's first stage"
+  }
+  set_clock_uncertainty -hold [expr {10 + $::l2_response_eco_uncertainty}] $l2_response_clock_pins
 }
 
 source [file join [file dirname [info script]] .. common eco.tcl]

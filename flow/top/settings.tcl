@@ -36,8 +36,8 @@ set partition_clock_stages 3
 # the root every cell is of the partition's own kinds (LVT buffers, RVT gates), on the
 # trunk to the pins as on the top branch and its tree, so that the top's registers
 # follow the partitions' registers from corner to corner. The top branch's stage count
-# sets its delay; four stages put the partitions' registers 22 to 10 ps ahead of the
-# top's at SS and within 8 ps at FF on extracted wires.
+# sets its delay; with four stages the partitions' registers sit -1.5 to +12.8 ps
+# from the top's mean at SS and +15.6 to +25.0 ps at FF on extracted wires (T19).
 set top_clock [expr {[info exists ::env(TOP_CLOCK)] ? $::env(TOP_CLOCK) : "trunk"}]
 if {$top_clock ni {builder trunk}} {
   error "TOP_CLOCK is $top_clock, not builder or trunk"
