@@ -17,7 +17,9 @@ serious.
 
 The test names are the testbench runs and the checks of "Ongaret-CCU plan",
 section Verification plan. The budget pass also recomputed the timing budgets,
-and its result is given in "Ongaret-CCU plan", section Timing budgets. No review
+and its result is given in "Ongaret-CCU plan", section Timing budgets. Rows
+LR-5, LR-6 and CR-1 to CR-3 come from a review of the hand-off of release 1.0 and
+of the clock structure that replaced its tree. No earlier review
 looked at the routing of the tag band, clock skew across corners, utilization
 after clock tree synthesis and repair, or the Murphi models themselves.
 
@@ -429,6 +431,75 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        a fence is taken, beside the existing one for multi-word STOREs. All
        pass, and on an RTL copy whose fences leave ready high the assertion
        fails in every cluster.
+   * - LR-5
+     - serious
+     - The top's clock tree is the builder's over every sink, partition clock
+       pins included. Spine registers share little of their clock (up to
+       547 ps owned on a path between registers 4 um apart, T16), and hold
+       repair fills the spine's east end: 20,091 hold and delay cells, 7,192 of
+       them on short spine paths and scan hops.
+     - A designed trunk (``flow/top/trunk.tcl``): a binary tree over equal
+       wires to a tap per column and its two pins, a top branch of the
+       partition's kinds of cell after the split, and the builder's tree only
+       below it; the top's chains stitched one leaf tree at a time with lockup
+       latches; hold margins below the trunk cut to the port margin. The short
+       paths still own up to 310 ps where registers sit behind different
+       clock gates (aim 60 ps), and overflow remains.
+     - T19 against T16 (``runs/top_clock_trunk.rst``): 7,555 hold and delay
+       cells (583.8 um2), 271 on short paths; the clock-share measurement and
+       the sign-off groups named there.
+   * - LR-6
+     - moderate
+     - The offset checks read SS only. The partitions' trees and the top's
+       buffers scale differently between corners, so a pass at SS said
+       nothing of FF: on T16 the partitions sit +7.2 to +27.1 ps from the top's
+       mean at SS and -22.8 to -0.5 ps at FF.
+     - The clock checks of the partition, the top and the group, and flat
+       timing of the group, run at SS, TT and FF, each with a bad case that
+       passes at SS and fails at FF.
+     - ``runs/own_checks.rst``; on T19 every partition sits within 30 ps of
+       the top's mean at all three corners.
+   * - CR-1
+     - serious
+     - A matching delay made of top buffers tracks the corners differently from
+       the partition's tree (SS to FF 0.664 against 0.573). Set to zero offset
+       at SS, every partition sits about -34 ps from the top's mean at FF, and
+       the L2 request and cluster output bits need about 67 ps of minimum
+       delay each.
+     - Below the trunk's root every cell is of the partition's kinds (LVT
+       buffers, RVT gates), on the trunk to the pins as on the top branch, and
+       the trunk is never padded. The offsets still drift by about 17 to 19 ps
+       from SS to FF (T18, T19), against 30 ps in T16.
+     - The clock checks at three corners on T18 and T19
+       (``runs/top_clock_trunk.rst``).
+   * - CR-2
+     - serious
+     - With the matching delay at each column's tap, a cluster response path
+       of ``u_part0`` against a reference register in column 3 has about
+       1,010 ps of unshared clock and 50 ps of pessimism, 21 ps more than the
+       partition's own sign-off covered, so a partition that meets its 460 ps
+       budget fails at the top.
+     - The delay sits once, after the split from the partitions' trunk, for
+       every top register. The partition's cluster budgets carry the top's
+       pessimism less its own: 504 ps for setup and -29 ps for hold, and the
+       L2 budgets the 30 ps offset term (330 and 380 ps). The partition was
+       signed off again on them (P15).
+     - T17 missed setup by 26.4 ps flat on the old budgets; P15's whole
+       sign-off run (every group but the record, whose figures it changed)
+       and flat timing of T18 and T19 at three corners in both modes pass.
+   * - CR-3
+     - minor
+     - Each top core chain holds about 1,460 top flops along 730 um and must
+       leave several leaf trees; a hop over the trunk's root needs about 42 ps
+       of hold at FF.
+     - Each chain takes whole leaf trees in one ordered pass each
+       (``flow/top/scan_stitch_leaf.tcl``), with a named lockup latch at every
+       hop between leaf trees and between partitions, clocked by the
+       launching side; in function mode the setup checks through the latches
+       and from the scan inputs are dropped, on the floorplan check's proof
+       that they reach only scan inputs.
+     - The scan shift simulation passes all five chains of T19; flat timing in
+       shift mode passes at three corners.
 
 Changes after the reviews
 -------------------------

@@ -119,36 +119,36 @@ difference comes out of the budgets.
 Clocks
 ------
 
-``clk_core`` enters on the west edge at the spine centre line and runs east
-along the spine. Taps feed each partition's clock pin at the middle of its
-spine edge, and the top's tree is balanced against each partition's own
-insertion delay taken from its timing view. ``clk_ring`` enters beside it and
-reaches the ring master and every ring node. Both clocks must run whenever
-either reset is asserted, since every register has a synchronous reset.
+``clk_core`` enters on the west edge at the spine centre line. A feed of four
+repeaters takes it east to the trunk's root between the middle columns, and a
+binary trunk over equal wires reaches a tap under each column, which drives the
+clock pins of the column's two partitions. A branch from the root of the same
+kinds of cell as the partitions' own trees feeds the top's registers, so that
+they sit near the partitions' registers at every corner. ``clk_ring`` enters
+beside it and reaches the ring master and every ring node. Both clocks must run
+whenever either reset is asserted, since every register has a synchronous reset.
 
-Insertion delay, the mean clock arrival at the registers from the clock port:
+Insertion delay, the mean clock arrival at the registers from the clock port
+(T19 on P15, own clock checks on extracted wires):
 
 ======================================== ======== ======== ========
 mean arrival (ps)                        SS       TT       FF
 ======================================== ======== ======== ========
-top registers, ``clk_core`` (T14, C7)    711.5    --       --
-top registers, ``clk_core`` (T9)         775.2    608.6    516.5
+top registers, ``clk_core``              745.3    563.6    460.8
+partitions' clock pins, ``clk_core``     393.6 to 316.0 to 271.7 to
+                                         407.4    326.9    280.9
+partition registers from its own pin,    350.2    258.0    204.7
+``clk_core`` (the view's clock tree
+path, P15)
 top registers, ``clk_ring`` (T9)         497.5    393.6    336.6
-partition port registers from its own    356.8    259.9    204.6
-pin, ``clk_core`` (P13)
 partition port registers from its own    95.9     67.4     51.6
 pin, ``clk_ring`` (P13)
 ======================================== ======== ======== ========
 
-The own checks measure the top's mean at SS only; sign-off's clocks group of
-T14 gives the mean arrival of the top's port registers as 729.8 ps at SS,
-575.7 ps at TT and 490.2 ps at FF, and T9's figures are given for scale. The
-top's timing views of T13 (the layout of T14) give the range of ``clk_core``
-from the port to a partition's clock pin (the earliest) and to the latest top
-register: 343.5 to 768.2 ps at SS, 272.3 to 601.4 ps at TT and 232.8 to
-514.7 ps at FF. In T14 the partitions' registers lie 7.2 to 27.1 ps after the
-top's mean at SS (own check C7), within the 30 ps that the partition's cluster
-budget allows. The chip's clock tree should take the top's figures as the
+The partitions' registers lie -1.5 to +12.8 ps from the top's mean at SS,
++10.5 to +21.6 ps at TT and +15.6 to +25.0 ps at FF, within the 30 ps that the
+partition's cluster budget allows at every corner. The ``clk_ring`` figures
+come from earlier layouts and were not measured again. The chip's clock tree should take the top's figures as the
 group's insertion delay.
 
 Resets
@@ -251,12 +251,15 @@ chain 4 by ``clk_ring``. Each chain runs from its ``scan_in`` on the west edge
 through the top's own flops and then through the same chain of every partition
 in ring order (p0 to p3, then p7 to p4), back to its ``scan_out`` on the west
 edge. For shift, set ``test_mode`` and ``scan_en`` high and run both clocks at
-50 MHz. Every clock gate is open while ``scan_en`` is high.
+50 MHz. Every clock gate is open while ``scan_en`` is high. A lockup latch sits
+at every hop between two of the top's clock trees and after every partition, 53
+in all, so each chain shifts in as many cycles as it has flops (T19: 24,080,
+24,080, 23,877, 23,790 and 894).
 
 ============= ======== =========================== ==========================
-chains        clock    flops a chain (P10, T9)     one load at 50 MHz
+chains        clock    flops a chain (P15, T19)    one load at 50 MHz
 ============= ======== =========================== ==========================
-0 to 3        clk_core about 23,900                about 480 us
+0 to 3        clk_core 23,790 to 24,080            about 480 us
 4             clk_ring 894                         18 us
 ============= ======== =========================== ==========================
 

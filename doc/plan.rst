@@ -427,26 +427,85 @@ cross into ``clk_core`` through a request and acknowledge handshake with
 two-flop synchronizers while the data is held stable, and every such crossing
 is constrained with ``set_max_delay`` and a written reason.
 
-``clk_core`` enters the top on the west edge and runs east along the centre
-line of the spine. Taps feed each partition's clock pin at the middle of its
-spine edge, and the top tree is balanced against each partition's own
-insertion delay taken from its timing view. ``clk_ring`` enters beside it and
-reaches every ring node. The top's registers therefore sit about 710 ps after
-the port at SS: the trunk takes about 350 ps to the partitions' pins, and the
-partitions' own trees about 350 ps more. Stronger trunk cells took 35 ps off
-the top's mean in a trial, but on extracted wires four partitions' registers
-then sat over 30 ps from it, so the tree stays as it is
-(``runs/top_trunk.rst``).
+``clk_core`` enters the top on the west edge. Its feed, four SLVT BUFx12 at
+most 110 um apart on the spine's centre line, reaches the trunk's root at
+x = 434.1 um, midway between the two middle columns (``flow/top/trunk.tcl``).
+From the root a binary tree of LVT BUFx12 over equal wires reaches a tap on the
+centre line under each column, midway in x between the column's two clock pins,
+and each tap drives those pins over two equal drops of about 40 um. The trunk is
+placed by query from the pins, fixed, held to M6 and M7, and routed first, so the
+nets of each level stay equal on their routes. It is never padded, and the eight
+pins arrive within 14 ps of each other at SS on extracted wires (T19: 393.6 to
+407.4 ps, and 271.7 to 280.9 ps at FF); the east half's nets come out longer
+through vias where the L2 links fill M6. ``clk_ring`` enters beside it and reaches every ring node through the
+builder's tree.
 
-The cluster budgets count from the mean arrival at the top's registers and
-allow a partition's registers 30 ps from it. After the tree, each partition's
-offset is read as its pin's arrival plus the clock tree path of its view, and a
-buffer goes ahead of its clock pin only where that brings the offset nearer
-zero. On global routes the top's flow may add one more where the partition's
-cluster hold windows lean to the request side, while the offset stays within
-22 ps. A port never reaches a clock gate's enable at the top, as in the
-partition, since a gate's clock leaves its branch well ahead of the registers
-it gates.
+A third branch leaves the root for the top's own registers. It stands for the
+partition's own path from its pin to its registers and is made of the same
+kinds of cell in the same order: LVT BUFx12 stages along the spine, an LVT
+BUFx12 where the partition has its pin buffer, the weak LVT buffer that feeds
+the partition's root gate, a small RVT buffer in the root gate's place (the top
+has no root gate of its own), and below that the builder's tree of LVT buffers
+through the top's 16 clock gates, which stand at the middle of the registers
+they gate. The branch's end is at the middle of the span of the top's clock
+sinks (x = 510.6 um on T19), which keeps the tree behind it short. The branch's
+four stages set the top's registers against the partitions'; it sits after the
+split from the partitions' trunk, once for every top register, so the spine's
+registers share all of it. On T19 the partitions' registers sit -1.5 to +12.8 ps
+from the top's mean at SS, +10.5 to +21.6 at TT and +15.6 to +25.0 at FF. Below
+the root the top's side scales a little more from SS to FF than the partitions'
+side (0.579 against 0.609 of its SS delay at FF, 0.731 against 0.752 at TT), which
+is the drift of about 17 ps across the corners; release 1.0's tree drifted 30 ps
+the other way. The ratios miss the aim of 0.02 at FF by 0.01.
+
+The top's registers sit about 745 ps after the port at SS: about 192 ps of feed,
+202 to 216 ps of trunk to the pins, and the partitions' own 350 ps, which the
+branch repeats for the top's registers. The partitions' own
+share is the largest term in every port budget, since the port paths get no
+reconvergence credit (section `Timing budgets`_).
+
+Clock budget. Each class of timed path at the top, with the clock that its two
+ends share, the clock that each has alone, the pessimism that the 5% derates put
+on those less the reconvergence credit, and the path's least and largest data
+delay, on the worst of its 20 worst hold ends. The figures are those of T19 on
+extracted wires (``make clock-share``); the cluster and partition classes
+include the partition's own clock tree path from its view at the partition's
+end.
+
+================================ ====== ====== ====== ======= ====== ===== =====
+class                            corner shared launch capture pessim data  data
+                                               own    own             min   max
+================================ ====== ====== ====== ======= ====== ===== =====
+short spine paths and scan hops  SS     657    83     101     14     55    102
+(ends within 50 um)              TT     487    66     73      10     40    69
+                                 FF     402    53     56      7      37    49
+spine paths between columns      SS     444    297    309     42     145   244
+                                 FF     280    181    185     24     79    120
+partition and its spine stages   SS     191    553    573     48     187   279
+                                 FF     140    346    326     29     88    130
+cluster ports                    SS     191    556    567     71     14    20
+                                 TT     158    406    427     53     11    14
+                                 FF     140    322    346     45     9     12
+L2 ports                         SS     444    303    320     95     134   232
+                                 FF     349    113    117     57     72    94
+ring                             SS     534    28     28      67     74    161
+                                 FF     320    33     34      42     35    83
+================================ ====== ====== ====== ======= ====== ===== =====
+
+The port classes carry the most pessimism because a port path counts from the
+reference register and gets no credit for the clock it shares with it. Of the
+cluster class's 74 ps at SS, 35 ps come from the partitions' own 350 ps; the
+partition's budgets carry the rest (section `Timing budgets`_) for partitions
+at the top's mean. On T19 the partitions sit 16 to 25 ps after it at FF, which
+the hold budget does not cover, and the cluster ports still take 3,803 of the
+top's 7,555 hold cells. The
+worst short paths own 83 to 101 ps, but some short paths still own up to
+310 ps of clock at SS (release 1.1's aim was 60 ps): most spine registers sit
+behind the 16 gates, neighbours are often behind different ones, and two such
+registers part at the builder's distribution to the gates. Since the scan
+chains keep to one leaf tree between latched hops (section `Scan and test`_),
+the short paths take only 271 hold cells (2,136 on T18, which had release 1.0's
+scan order).
 
 After routing, both levels pass a scripted ECO stage (``flow/part/eco.tcl``,
 ``flow/top/eco.tcl``). It reads the final SPEF at each corner, gives each hold
@@ -537,10 +596,19 @@ follows the layout. The RTL declares the scan ports with outputs tied low.
 At the top, chain ``k`` runs from ``scan_in[k]`` on the west edge through the
 top's own flops of that domain and then through chain ``k`` of every partition
 in ring order (p0 to p3 eastward, then p7 to p4 westward) to ``scan_out[k]``, so
-that both ends of every chain lie on the west side. No lockup latch is placed
-between partitions yet. Hold in shift between partitions then rests on the
-shift mode's hold repair across the partitions' trees, which the clock tree
-stage has to show.
+that both ends of every chain lie on the west side. The top's flops are taken
+one leaf tree at a time (``flow/top/scan_stitch_leaf.tcl``): a leaf tree is the
+registers behind one of the top's 16 clock gates, the ungated ``clk_core``
+registers, or the ring's, and each core chain takes whole leaf trees, 1,318 to
+1,592 top flops, each in one serpentine pass by location. Every hop between leaf
+trees, and every hop out of a partition, gets a transparent-low lockup latch
+(``DLLx1``, named ``scan_lockup_<leaf>_c<k>``) clocked by the launching side, so
+the hop holds for half a shift cycle whatever the two trees' skew. A latch on a
+partition's hop takes the partition's clock from a buffer beside its column's
+tap. The chains hold 53 latches in all. In function mode ``scan_en`` is held
+low, so the setup checks through the latches and from the scan inputs are
+dropped there; the floorplan check fails any latch or scan input that reaches
+anything but scan inputs, and shift mode times those paths in full.
 
 =========================================== ================== ====================
 figure                                      estimate           measured
@@ -760,21 +828,43 @@ ring host port ``ring_*``        4 ns         ring master registers near the wes
 Partition port budgets, derived from the top's:
 
 =========================== ============= ============================================================
-port group                  input/output  derivation
+port group                  setup / hold  derivation
 =========================== ============= ============================================================
-cluster link                460 ps        the top's 400 ps, 30 ps for its channel buffer and wire, and
+cluster link                504 / -29 ps  the top's 400 ps, 30 ps for its channel buffer and wire,
                                           30 ps for the offset between the top's clock reference and
-                                          the partition's registers
-L2 link inputs              300 ps        a spine register near the partition, its hand-off select,
-                                          up to about 180 um of repeated wire and a port buffer, which
-                                          leaves the partition 1000 - 300 - 30 - 50 = 620 ps from the
-                                          pin to its register
-L2 link outputs             350 ps        the same wire and the merge select ahead of the spine
-                                          register, so the partition's outputs must reach the pin by
-                                          1000 - 350 - 30 = 620 ps after the clock
+                                          the partition's registers, and 44 ps for the top's
+                                          pessimism less what our own sign-off covers (below); for
+                                          hold the same pessimism at FF, 29 ps
+L2 link inputs              330 / 0 ps    a spine register near the partition, its hand-off select,
+                                          up to about 180 um of repeated wire and a port buffer, and
+                                          the 30 ps offset, which leaves the partition
+                                          1000 - 330 - 30 - 50 = 590 ps from the pin to its register
+L2 link outputs             380 / 0 ps    the same wire, the merge select ahead of the spine register
+                                          and the offset, so the partition's outputs must reach the
+                                          pin by 1000 - 380 - 30 = 590 ps after the clock
 ring                        4 ns          as the top's, which leaves the top 10 - 4 - 4 = 2 ns for the
                                           channel and the spine crossing between neighbouring nodes
 =========================== ============= ============================================================
+
+The pessimism term. At the top a cluster path counts from a top register, the
+reference of the port budgets, and the timer gives such a path no reconvergence
+credit, so the 5% derates act on the whole clock path of both ends: the
+reference's and the partition register's, about 790 ps each at SS. In the
+partition's own sign-off both ends sit about 350 ps after its pin, so it has
+already covered 5% of 2 x 350 ps. The difference is 5% of 2 x 440 = 44 ps at
+SS. At FF the clock paths are about 495 and 203 ps, which gives 29 ps, and since
+hold counts from the earliest data, it widens the hold budget below zero: a
+cluster input may change 29 ps before the reference edge, and an output must
+hold 29 ps longer. The L2 link's paths are timed register to register at the
+top, so the clock that they share up to the trunk's root is credited. Their ends
+own about 570 ps each at SS, which puts 5% of 2 x 220 = 22 ps on them beyond
+our own sign-off; the L2 budgets' allowance for the spine's wire holds that
+(on T18, flat timing at SS leaves +14.1 ps on the paths into the partitions and
++48.5 ps on those out of them). Before release 1.1 the budgets were 460 ps and 0 ps for the cluster link
+and 300 and 350 ps for the L2 link; with them the designed trunk's top (T17)
+missed setup on the cluster request inputs by 26.4 ps flat at SS, although the
+partition met its own 460 ps with 55.5 ps to spare
+(``runs/top_clock_trunk.rst``).
 
 With these budgets the partition's L2 registers may sit anywhere in the band
 along its spine edge.
