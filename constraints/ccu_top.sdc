@@ -81,7 +81,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[4]}]
 # every scan flop then takes D, and the floorplan check fails if a lockup latch or a
 # scan input reaches anything but scan inputs. So their setup checks are dropped in
 # this mode; their hold checks stay, and the shift mode times both in full.
-set_false_path -setup -through [get_pins scan_lockup_*/Q]
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  # The latched hops; the latches exist only once the chains are stitched.
+  set_false_path -setup -through $lockup_outputs
+}
+# The runs from the scan inputs to their chains' first flops
 set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 
 # Resets
