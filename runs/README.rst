@@ -112,6 +112,24 @@ T17    20ebf2e ccu_top  T14's placement,     -26.6    -161.5   +8.2     230 / 49
                         through the ECO;
                         flow's own timing,
                         no sign-off
+P15    300cfb5 ccu_part routed, GDS, whole   +20.3    0        +7.7     none         0     44,235 synth      8,725 um2 cells,
+                        sign-off, FAIL on                                                                    28,164 um2 die
+                        the record alone
+                        (budgets changed)
+T18    300cfb5 ccu_top  from synthesis on    +14.1    0        +8.0     426 / 365    0     18,929 synth,     74% of
+                        P15; flat timing     flat              flat     edges over         52,923 placed     868.10 x 363.15 um
+                        and own checks, no                              adj.
+                        sign-off
+T19    d7a3580 ccu_top  T18 with the         +10.7    0        +1.3     317 / 440    0     18,929 synth,     74% of
+                        leaf-tree scan;                                 edges over         50,932 placed     868.10 x 363.15 um
+                        sign-off groups                                 adj.
+                        slack, electrical,
+                        structure,
+                        crossings
+T20    4a0234f ccu_top  T19 with the ECO's   +10.7    0        +3.5     317 / 440    0     18,929 synth,     74% of
+                        L2 response hold                                edges over         51,301 placed     868.10 x 363.15 um
+                        margin; sign-off                                adj.
+                        groups
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -151,6 +169,16 @@ flow of e882c0b builds it, and sign-off's groups have judged it in two
 (``top_trunk.rst``). T17 is T14's placed top with the designed clock trunk of
 20ebf2e (``TOP_CLOCK=trunk``) through the final and ECO stages; its figures
 are the flow's own on extracted wires, and no sign-off group has judged it
+(``top_clock_trunk.rst``). P15 is the partition with the budgets that carry
+the top's pessimism, built from synthesis by the flow of 300cfb5 and judged by a
+whole sign-off run, which failed only its record group, since the budgets moved
+its setup figure by more than the record allows. T18 is the top that the same
+flow builds on P15's views, judged by the own checks only; T19 adds the
+leaf-tree scan, and T20, main's top, the ECO's wider hold margin on the L2
+response registers. T19's and T20's hold is sign-off's. Their WNS is that of the
+flip-flops in our own timing with sign-off's margins, since sign-off's worst
+ends are lockup latches' inputs at 0.0 ps, which borrow into the latches'
+transparent phase. No whole run has judged T18 to T20
 (``top_clock_trunk.rst``).
 
 Records:

@@ -1,5 +1,5 @@
-Top clock trunk and leaf-tree scan, first trials
-================================================
+Top clock trunk, budgets with the top's pessimism, and leaf-tree scan
+=====================================================================
 
 Release 1.0's top clock is the tree builder's over every sink, partition clock
 pins included. These trials replace it with a designed structure
@@ -138,6 +138,150 @@ they keep T17 from replacing T16:
   60 ps target needs the gates' clock pins to share their feed close to the
   gates, or a stage's paths on one gate.
 
+P15 and T18: budgets with the top's pessimism
+---------------------------------------------
+
+T17's cluster window closed because the partition's budgets left out the
+pessimism that the top's port paths carry. P15 is the partition built from
+synthesis with the cluster link's budgets at 504 ps for setup and -29 ps for
+hold and the L2 link's at 330 and 380 ps (the derivation is in the plan,
+section Timing budgets). The flow closed it at +14.3 ps of setup and +5.8 ps of
+hold after its ECO (P14: about +57 and +12). Its cluster request valid input,
+T17's failing end, now has +19.8 ps of setup at SS and +9.3 ps of hold at FF
+against the new budgets. Trials on T14's placement with P15's views showed
+that the top's wide hold margins (15 and 25 ps) only padded ends that the
+extracted wires pass, since below the trunk the top's tree comes out 50 to
+70 ps earlier on extracted wires than on global routes; with the port margin
+alone the stage's hold cells fell from 19,300 to 11,900 and the ECO still ended
+at +8 ps.
+
+T18 is the top that the flow of 300cfb5 builds from synthesis on P15's views,
+with the trunk as the default structure (7 min 47 s). Its own checks and
+measurements, all on its final files:
+
+=========================================== ============================ ============================
+figure                                      T16 (on P14)                 T18 (on P15)
+=========================================== ============================ ============================
+partitions from the top's mean, SS          +7.2 to +27.1 ps             -7.9 to +5.2 ps
+same, TT                                    -12.1 to +9.4 ps             +4.8 to +15.8 ps
+same, FF                                    -22.8 to -0.5 ps             +10.9 to +20.4 ps
+the eight pins at SS                        not measured                 423.8 to 436.2 ps
+top's mean arrival, SS / TT / FF            711.5 / 558.1 / 473.3 ps     781.6 / 592.4 / 485.0 ps
+global-route overflow, before / after       223 / 586 edges              426 / 365 edges
+repair
+hold and delay cells in the final layout    20,091 (1,480.4 um2)         10,247 (801.6 um2)
+of those on short spine paths and scan      7,192                        2,136 (2,003 on scan
+hops                                                                     inputs)
+between columns                             471                          1
+between a partition and the spine           544                          58
+cluster ports                               6,377                        4,929
+L2 ports                                    5,449                        3,063
+ring                                        55                           58
+largest own clock on a short spine path,    547.2 ps                     326.8 ps
+SS (target 60)
+placed cells of the top                     61,713                       52,923
+clock buffers of the top                    436 (77.3 um2)               494 (95.3 um2)
+flow's setup and hold after the ECO         +21.8 / +8.6 ps              +14.0 / +8.0 ps
+flat timing, func, setup at SS              +22.8 ps                     +14.1 ps
+flat timing, hold at SS, TT, FF             +13.0, +9.8, +8.6 ps         +10.8, +9.2, +8.0 ps
+flat timing, shift                          passes at three corners      passes at three corners
+=========================================== ============================ ============================
+
+The hold cells halve, and so does their area (54% of T16's). The top places
+8,800 fewer cells. What remains: the cluster ports' cells come from the drift
+of the offsets, since at FF the partitions sit 11 to 20 ps after the top's mean
+and the hold budget was derived for partitions at the mean; the scan hops'
+cells come from hops between registers behind different clock gates, which the
+leaf-tree stitch below would remove; and the overflow before repair rose,
+because the trunk now takes its M6 tracks in the spine first.
+
+T19: the leaf-tree scan on the trunk
+------------------------------------
+
+T19 is T18's flow with the top's chains stitched one leaf tree at a time
+(``TOP_SCAN=leaf``), 53 lockup latches at the hops, and the setup checks
+through the latches and from the scan inputs dropped in function mode (flow of
+d7a3580). Two faults showed on the way. With latches on the tap nets the
+builder buffered the port's net again ahead of the trunk and the tap nets
+carried unequal latch loads, which put the pins 38 ps apart at CTS; each tap now
+feeds its column's latches through a buffer of its own, and ``clk_core`` is
+taken away while the builder builds the top's tree. And sign-off's netlist
+reader stopped on a trunk buffer and its net of one name
+(``clk_tap_column0``); the trunk's nets now take ``_out``.
+
+=========================================== ============================ ============================
+figure                                      T16 (on P14)                 T19 (on P15)
+=========================================== ============================ ============================
+partitions from the top's mean, SS          +7.2 to +27.1 ps             -1.5 to +12.8 ps
+same, TT                                    -12.1 to +9.4 ps             +10.5 to +21.6 ps
+same, FF                                    -22.8 to -0.5 ps             +15.6 to +25.0 ps
+the eight pins at SS                        not measured                 393.6 to 407.4 ps
+top's mean arrival, SS / TT / FF            711.5 / 558.1 / 473.3 ps     745.3 / 563.6 / 460.8 ps
+global-route overflow, before / after       223 / 586 edges              317 / 440 edges
+repair
+hold and delay cells in the final layout    20,091 (1,480.4 um2)         7,555 (583.8 um2)
+of those on short spine paths and scan      7,192                        271
+hops
+between columns                             471                          0
+between a partition and the spine           544                          759
+cluster ports                               6,377                        3,803
+L2 ports                                    5,449                        2,671
+ring                                        55                           51
+own clock of the 20 worst short spine       253.4 ps                     100.8 ps
+paths, SS
+largest own clock on any short spine        547.2 ps                     309.8 ps
+path, SS (target 60)
+placed cells of the top                     61,713                       50,932
+clock buffers of the top                    436 (77.3 um2)               595 (96.0 um2)
+flow's setup and hold after the ECO         +21.8 / +8.6 ps              0.0 / +7.9 ps
+flat timing, func, setup at SS              +22.8 ps                     0.0 ps (21 lockup latch
+                                                                         inputs borrowing)
+flat timing, hold at SS, TT, FF             +13.0, +9.8, +8.6 ps         +21.5, +16.2, +8.0 ps
+flat timing, shift                          passes at three corners      passes at three corners
+scan shift simulation                       five chains pass             five chains pass (24,080,
+                                                                         24,080, 23,877, 23,790,
+                                                                         894 flops, 53 latches)
+floorplan check                             passes                       passes, 53 lockup latches
+=========================================== ============================ ============================
+
+The hold and delay cells fall to 38% of T16's, their area to 39%, and the
+short paths' cells to 271. The flat setup figure of 0.0 ps is the lockup
+latches' inputs, which borrow into the transparent phase; the worst flip-flop
+end is the cluster request address of ``u_part6`` at -0.1 ps in the flow's own
+timing. The partitions now sit 16 to 25 ps after the top's mean at FF, which
+keeps the cluster ports' hold cells (3,803).
+
+T20 and sign-off's groups
+-------------------------
+
+Sign-off's groups on T19 (structure, crossings, electrical, slack) passed, but
+its slack group read the L2 response inputs' hold at +1.3 ps at FF, 6.6 ps
+below our extraction's +7.9 ps. T20 is T19 with the top's ECO timing those
+registers with 7 ps more hold uncertainty (flow of 4a0234f): it adds 754
+delay cells in place of 216, and sign-off's groups then passed again:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   func FF hold  +3.5 ps  cl1_req_addr[7] -> u_part1 (sign-off, timing/func/FF/hold.rpt)
+   func TT hold +18.0 ps  u_rsp_spine.g_hold[0].u_hold.head_beat[272]
+   func SS setup  0.0 ps  scan_lockup_part*_c3 (latch inputs, borrowing)
+
+The worst setup of a flip-flop on T20, in our own timing with sign-off's
+margins, is +10.7 ps at ``u_part4/cl_req_addr[7]`` at SS. Both figures sit on
+the cluster request inputs, whose window the offsets' drift squeezes: at FF
+the partitions sit 16 to 25 ps after the top's mean, so the request hold is
+short and repair pads it, and the padding costs setup at SS. T16 had +33.3 ps
+and +6.7 ps, so release 1.1's aim of sign-off figures no worse than T16's is
+not met. T20 holds 7,924 hold and delay cells (606.6 um2), 296 of them on
+short paths and 3,015 on the L2 ports, with the other figures of T19.
+
+A trial that fed the top branch from the east half's tap instead of the root,
+so that it shares three of the trunk's four wire-heavy hops and drifts less,
+put the top's registers 160 to 200 ps after the partitions' at SS on extracted
+wires and failed setup by far; it was dropped.
+
 Leaf-tree scan
 --------------
 
@@ -159,5 +303,6 @@ Not run
 -------
 
 No sign-off group, power, drop or scan shift simulation has judged T17. Its
-flat timing fails setup at SS as above. The leaf-tree stitch has not been routed or timed on extracted
+flat timing fails setup at SS as above. T18 and P15 are judged by sign-off in
+the runs below. The leaf-tree stitch has not been routed or timed on extracted
 wires. The plan's clock budget and the integration notes are unchanged.

@@ -46,9 +46,10 @@ below.
   with that stand-in, so the top can end no better than SIGNOFF OPEN, and
   `signoff run --release`, which allows no open item, was not run on the top.
 - Own checks on those layouts (C7 and C8, PW8 and PW9, LD3 and LD4, the sweep bound): flat timing at SS and FF in both modes, scan shift, four-state, BIST on both routed netlists, SLVT share, outlines, pin sides, channels, clock offsets, the power ratios, the drop at each load, the top drop's stand-in and the ACQUIRE sweep bound all pass. The run of 60fd415 ended `12 passed, 0 failed`.
-- **Main is ahead of that layout.** From e882c0b the top's ECO stage also
+- **Main is ahead of that layout** (and ahead of T16, below: see release 1.1
+  above). From e882c0b the top's ECO stage also
   times hold at TT, where T15's worst hold was, and keeps 8 ps at the ends it
-  names. The flow now builds layout T16: T15's top with seven delay cells on
+  names. The flow of e882c0b builds layout T16: T15's top with seven delay cells on
   the cluster request and L2 response inputs. Sign-off's slack, electrical and
   routing groups passed on T16, with hold +6.7 ps at FF (+7.7 ps at TT) and
   setup +33.3 ps, and so did the layout groups of a second `--only` run
@@ -59,29 +60,43 @@ below.
 
 **Release 1.1 is in progress**: a clock structure for the top designed from
 the data flow, to remove the hold cells and margin that the builder's tree
-costs. Main is unchanged in what it builds (T16); the work so far stands beside
-it ([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)):
+cost release 1.0. Main now builds the partition P15 and the top T20 with it;
+no whole run and no release run has judged them yet
+([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)).
 
-- The own clock checks of the partition, the top and the group now run at SS,
-  TT and FF, and flat timing of the group at all three corners in both modes,
-  each judging setup and hold. On T16 and P14 all of them pass; T16's
-  partitions sit +7.2 to +27.1 ps from the top's mean at SS and -22.8 to
-  -0.5 ps at FF.
-- Two new own scripts measure, on the routed top, the clock that the ends of
-  the worst hold paths of each class share and own (`make clock-share`), and
-  count the hold and delay cells by class (`make hold-cells`). T16 holds 20,091
-  such cells (1,480 um2), and its short spine paths own up to 547 ps of clock
-  at SS against release 1.1's target of 60 ps, so `clock-share` fails on T16
-  and is not yet among the own checks that `make signoff` runs.
-- `TOP_CLOCK=trunk` builds a designed trunk (`flow/top/trunk.tcl`) and
-  `TOP_SCAN=leaf` stitches the top's chains one leaf tree at a time with lockup
-  latches (`flow/top/scan_stitch_leaf.tcl`). Both are trials, off by default.
-  The trunk's trial T17 keeps every partition within 30 ps of the top's mean at
-  all three corners (-22.6 to -10.4 ps at SS, -7.6 to +1.1 ps at FF), but it
-  closes the cluster setup window at SS (-26.6 ps after the ECO) and holds
-  20,530 hold cells; the partition's cluster budgets must be derived again for
-  it (design review CR-2). The leaf-tree stitch passes the shift simulation on
-  every chain but misses functional-mode setup on its latched hops.
+- Clock trunk (`flow/top/trunk.tcl`): a feed from the west port to a root
+  between the middle columns, a binary trunk over equal wires to a tap under
+  each column and its two partition pins, held to M6 and M7 and never padded,
+  and a top branch of the partition's own kinds of cell that the top's tree
+  hangs from. The builder builds only the tree below the branch.
+- Partition budgets with the top's pessimism: the cluster link's budgets are
+  504 ps for setup and -29 ps for hold, the L2 link's 330 and 380 ps (plan,
+  section Timing budgets). P15 passed every group of a whole sign-off run but
+  the record, whose figures it changed (setup +20.3 ps, hold +7.7 ps).
+- The top's chains take one leaf tree at a time, with 53 lockup latches at the
+  hops (`flow/top/scan_stitch_leaf.tcl`); the scan shift simulation passes all
+  five chains.
+- Against T16: 7,924 hold and delay cells (606.6 um2) against 20,091
+  (1,480.4 um2), 296 of them on short spine paths against 7,192; 51,301 placed
+  cells against 61,713; partitions within 30 ps of the top's mean at SS, TT and
+  FF; flat timing of the group passes at all three corners in both modes.
+- Sign-off's slack and electrical groups pass on T20 (hold +3.5 ps at FF on the
+  cluster request inputs; the worst flip-flop setup +10.7 ps at SS in our own
+  timing with sign-off's margins, the lockup latches' inputs at 0.0 ps), and
+  its structure and crossings groups passed on T19, the same layout before
+  the ECO's last change. Flat timing of the group passes at all three corners
+  in both modes, and the scan shift simulation passes all five chains.
+- Not yet met: the short spine paths still own up to 310 ps of clock at SS
+  (aim 60 ps), global route still overflows (317 / 440 edges), and sign-off's
+  setup and hold of the top (+10.7 and +3.5 ps) are thinner than T16's (+33.3
+  and +6.7 ps); the offsets drift by about 17 ps from SS to FF, which squeezes
+  the cluster request inputs.
+- The own clock checks of both levels and of the group now run at SS, TT and
+  FF, flat timing at all three corners in both modes, and two new own scripts
+  measure the clock that the ends of the worst hold paths share and own
+  (`make clock-share`) and count the hold and delay cells by class
+  (`make hold-cells`). `clock-share` fails on its 60 ps aim, so it is not yet
+  among the checks that `make signoff` runs.
 
 Changes to the RTL after its freeze at 5c79b1a each name their reason in the
 commit: the fence advance (design review PR-2), and the clock gates of the
@@ -99,10 +114,10 @@ partition's sign-off and release.
 
 Open:
 
-- Release 1.1's clock structure: the clock budget by path class in the plan,
-  the cluster budgets derived again with the top's pessimism and the partition
-  signed off on them, the trunk's cluster window, the short paths' unshared
-  clock, the leaf-tree stitch's functional-mode setup, and the release run
+- Release 1.1: the whole runs of P15 and T20 with `--record`, the release run
+  from a clean checkout, and the targets not yet met above (the short paths'
+  unshared clock, global-route overflow, sign-off's top setup and hold against
+  T16's), each with its best figure
   ([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)).
 - Sign-off's drop rows `ccu_top:ir:drop/VDD` and `drop/VSS` stay as 'tool:' rows:
   the analysis puts each partition's current into one node a strap. The own
@@ -110,10 +125,10 @@ Open:
   partitions' M7 straps spread evenly (`scripts/drop/what_if/m7_even.sed`) takes
   0.27 and 0.17 points off the stand-in's figures in a what-if run; it is not in
   the flow, and no DRC or routing run has judged it.
-- T16, the top that main's flow builds (hold timed at TT in the ECO stage), has
-  been judged by sign-off's groups in two `--only` runs, not by a whole run. The
-  next whole run has to judge it; until then T15's layout is the one whose
-  verdict is known.
+- P15 and T20, the partition and top that main's flow now builds, have been
+  judged by P15's whole sign-off run (all groups but the record) and by
+  sign-off's groups on T19 and T20 with `--only`, not by a whole top run; until
+  one runs, T15's layout is the top whose verdict is known.
 - Global route overflow at the top: 223 gcell edges over before repair and 586
   after (470 and 1,387 on T9), at the east end of the spine (x = 620 to 720 um),
   where every partition's request beat meets both links' east stages on the
