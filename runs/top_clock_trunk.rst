@@ -277,6 +277,25 @@ and +6.7 ps, so release 1.1's aim of sign-off figures no worse than T16's is
 not met. T20 holds 7,924 hold and delay cells (606.6 um2), 296 of them on
 short paths and 3,015 on the L2 ports, with the other figures of T19.
 
+Power (``make power``, TT, on the layouts' own activity; T15 is T16 less its
+seven delay cells, on P14, and T19 is T20 less the ECO's last 370 delay cells,
+on P15):
+
+=================================== ================ ================
+figure                              T15 (P14)        T19 (P15)
+=================================== ================ ================
+top's clock power, full load        2.71 mW          2.50 mW
+top's cells, full load              18.39 mW         16.31 mW
+group, full load                    234.28 mW        234.81 mW
+group, two of eight                 75.62 mW         75.45 mW
+                                    (32.28%)         (32.13%)
+group, idle                         20.98 mW         21.11 mW
+idle cells against full load        7.73%            7.85%
+=================================== ================ ================
+
+The rebuild of T20 by the flow of ed3ead3 from synthesis gave the same final
+netlist byte for byte (``6dc34737c9d7``).
+
 A trial that fed the top branch from the east half's tap instead of the root,
 so that it shares three of the trunk's four wire-heavy hops and drifts less,
 put the top's registers 160 to 200 ps after the partitions' at SS on extracted
