@@ -268,6 +268,18 @@ delay cells in place of 216, and sign-off's groups then passed again:
    func TT hold +18.0 ps  u_rsp_spine.g_hold[0].u_hold.head_beat[272]
    func SS setup  0.0 ps  scan_lockup_part*_c3 (latch inputs, borrowing)
 
+Sign-off's clocks group passed on T20 too (16 of 16, offsets of the port
+registers within 30 ps of the mean at every corner), and its power and drop
+groups, run with ``--only power,ir``, gave the same verdict as on T15: power
+passes (585.5 mW, each partition at its own run's figure), and the drop is open
+on its two 'tool:' rows only, at 2.6966% (VDD) and 2.614% (VSS) at sign-off's
+one node a strap (T15: 2.6893% and 2.6081%). The own stand-in
+(``make check-top-drop``) reads 1.688% and 1.791% at the partition pins, 2.010%
+and 2.113% with the partition's own 0.322%, and the drop at 1.25 times full load
+(``make load-drop``) 2.344% (VDD) and 1.178% (VSS) against 3% (LD4 on T15:
+2.109% and 1.368%); both pass. ``make power`` on T20 gave the same ratios as on
+T19 (idle 7.85%, two of eight 32.13%), with the top's clock at 2.50 mW.
+
 The worst setup of a flip-flop on T20, in our own timing with sign-off's
 margins, is +10.7 ps at ``u_part4/cl_req_addr[7]`` at SS. Both figures sit on
 the cluster request inputs, whose window the offsets' drift squeezes: at FF
@@ -295,6 +307,11 @@ idle cells against full load        7.73%            7.85%
 
 The rebuild of T20 by the flow of ed3ead3 from synthesis gave the same final
 netlist byte for byte (``6dc34737c9d7``).
+
+A trial that gave the trunk's level nets a rule of twice the width and spacing
+on T20's placement (held to M6 and M7 as before) made the pins 14 ps later at
+SS and left the drift from SS to FF at about 15 ps (offsets -1.0 to +11.9 ps at
+SS, +13.9 to +25.2 ps at FF); it was not kept.
 
 A trial that fed the top branch from the east half's tap instead of the root,
 so that it shares three of the trunk's four wire-heavy hops and drifts less,

@@ -80,11 +80,14 @@ no whole run and no release run has judged them yet
   (1,480.4 um2), 296 of them on short spine paths against 7,192; 51,301 placed
   cells against 61,713; partitions within 30 ps of the top's mean at SS, TT and
   FF; flat timing of the group passes at all three corners in both modes.
-- Sign-off's slack and electrical groups pass on T20 (hold +3.5 ps at FF on the
-  cluster request inputs; the worst flip-flop setup +10.7 ps at SS in our own
-  timing with sign-off's margins, the lockup latches' inputs at 0.0 ps), and
-  its structure and crossings groups passed on T19, the same layout before
-  the ECO's last change. Flat timing of the group passes at all three corners
+- Sign-off's slack, electrical and clocks groups pass on T20 (hold +3.5 ps at
+  FF on the cluster request inputs; the worst flip-flop setup +10.7 ps at SS in
+  our own timing with sign-off's margins, the lockup latches' inputs at 0.0 ps),
+  its power group passes and its drop group is open on the two 'tool:' rows
+  alone (2.6966% and 2.614%), and its structure and crossings groups passed on
+  T19, the same layout before the ECO's last change. The drop's stand-in reads
+  1.688% and 1.791%, the drop at 1.25 times full load 2.344% and 1.178%, and the
+  power ratios 7.85% idle and 32.13% two of eight; all pass. Flat timing of the group passes at all three corners
   in both modes, and the scan shift simulation passes all five chains.
 - Not yet met: the short spine paths still own up to 310 ps of clock at SS
   (aim 60 ps), global route still overflows (317 / 440 edges), and sign-off's
