@@ -268,8 +268,8 @@ delay cells in place of 216, and sign-off's groups then passed again:
    func TT hold +18.0 ps  u_rsp_spine.g_hold[0].u_hold.head_beat[272]
    func SS setup  0.0 ps  scan_lockup_part*_c3 (latch inputs, borrowing)
 
-Sign-off's clocks group passed on T20 too (16 of 16, offsets of the port
-registers within 30 ps of the mean at every corner), and its power and drop
+Sign-off's clocks and routing groups passed on T20 too (clocks 16 of 16, offsets
+of the port registers within 30 ps of the mean at every corner; routing 6 of 6), and its power and drop
 groups, run with ``--only power,ir``, gave the same verdict as on T15: power
 passes (585.5 mW, each partition at its own run's figure), and the drop is open
 on its two 'tool:' rows only, at 2.6966% (VDD) and 2.614% (VSS) at sign-off's

@@ -80,7 +80,7 @@ no whole run and no release run has judged them yet
   (1,480.4 um2), 296 of them on short spine paths against 7,192; 51,301 placed
   cells against 61,713; partitions within 30 ps of the top's mean at SS, TT and
   FF; flat timing of the group passes at all three corners in both modes.
-- Sign-off's slack, electrical and clocks groups pass on T20 (hold +3.5 ps at
+- Sign-off's slack, electrical, clocks and routing groups pass on T20 (hold +3.5 ps at
   FF on the cluster request inputs; the worst flip-flop setup +10.7 ps at SS in
   our own timing with sign-off's margins, the lockup latches' inputs at 0.0 ps),
   its power group passes and its drop group is open on the two 'tool:' rows
