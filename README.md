@@ -225,13 +225,12 @@ folder under `build/`:
   that must fail;
 - the ACQUIRE sweep bound on the RTL (`make sweep-bound`), and its bad case.
 
-On commit 43cfe73 (the flow of T16), `.ci/run` from a fresh clone with an
-empty `HOME` took 20.4 minutes and ended `12 passed, 0 failed` (sign-off's
-verdicts are PARTIAL), beside the last step of a `make signoff` and, for its
-last 9 minutes, sign-off groups on T16. On c452d53 it took 22.1 minutes alone,
-and on the release commit 7347792 25.3 minutes beside the partition's sign-off
-run, with the same result. The commits after 43cfe73 change records and
-documents only.
+On commit 9e35e4e (the flow of T20), `.ci/run` from a fresh clone with an
+empty `HOME` took about 15 minutes and ended `12 passed, 0 failed` (sign-off's
+verdicts are PARTIAL), beside sign-off groups on T20. On 43cfe73 (the flow of
+T16) it took 20.4 minutes, on c452d53 22.1 minutes alone, and on the release
+commit 7347792 25.3 minutes beside the partition's sign-off run, with the same
+result. The commits after 9e35e4e change records and documents only.
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
 (`make part-gds`, `make views`, `make top-gds`, each level ending in its scripted
