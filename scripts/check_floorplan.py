@@ -578,30 +578,37 @@ def check_scan(level, design, masters, unstitched_ok, failures):
         domain_cache[net_name] = root
         return root
 
-    def reachable(net_name, index):
-        """Chain elements that a net reaches through buffers and inverters, which repair may share."""
-        found = []
+    def fanout(net_name):
+        """The sinks that a net reaches through buffers and inverters, which repair may share."""
         queue = [net_name]
         seen = {net_name}
         while queue and len(seen) < 10000:
             current = queue.pop(0)
             for member in sinks.get(current, []):
                 instance, pin = member
-                if instance == "PIN":
-                    if pin == f"scan_out[{index}]":
-                        found.append(member)
-                elif pin == "SI" and is_scan_flop(instance):
-                    found.append(member)
-                elif pin == "D" and is_lockup(instance):
-                    found.append(member)
-                elif design["components"][instance]["master"] == "ccu_part":
-                    if pin == f"scan_in[{index}]":
-                        found.append(member)
-                elif is_repeater(instance):
+                if instance != "PIN" and is_repeater(instance):
                     following = net_of.get((instance, signal_pins(instance, "OUTPUT")[0]))
                     if following is not None and following not in seen:
                         seen.add(following)
                         queue.append(following)
+                else:
+                    yield member
+
+    def reachable(net_name, index):
+        """Chain elements that a net reaches."""
+        found = []
+        for member in fanout(net_name):
+            instance, pin = member
+            if instance == "PIN":
+                if pin == f"scan_out[{index}]":
+                    found.append(member)
+            elif pin == "SI" and is_scan_flop(instance):
+                found.append(member)
+            elif pin == "D" and is_lockup(instance):
+                found.append(member)
+            elif design["components"][instance]["master"] == "ccu_part":
+                if pin == f"scan_in[{index}]":
+                    found.append(member)
         return found
 
     flops = [name for name in design["components"] if name in design["components"]
@@ -615,7 +622,6 @@ def check_scan(level, design, masters, unstitched_ok, failures):
         start = f"scan_in[{index}]"
         net_name = net_of.get(("PIN", start))
         length = 0
-        latches = 0
         domains = set()
         ended = False
         steps = 0
@@ -634,7 +640,7 @@ def check_scan(level, design, masters, unstitched_ok, failures):
                 domains.add(clock_root(net_of.get((instance, "CLK"))))
                 net_name = net_of.get((instance, signal_pins(instance, "OUTPUT")[0]))
             elif pin == "D":
-                latches += 1
+                lockups += 1
                 domains.add(clock_root(net_of.get((instance, "CLK"))))
                 net_name = net_of.get((instance, "Q"))
             else:
@@ -642,7 +648,6 @@ def check_scan(level, design, masters, unstitched_ok, failures):
                 length += 1
                 net_name = net_of.get((instance, f"scan_out[{index}]"))
         chains.append((index, length, domains, ended))
-        lockups += latches
         if not ended:
             problems.append(f"chain {index} does not reach scan_out[{index}] (after {length} elements)")
         expected = "clk_ring" if index == RING_CHAIN else "clk_core"
@@ -658,27 +663,17 @@ def check_scan(level, design, masters, unstitched_ok, failures):
         scan_sources += [(f"scan_in[{index}]", net_of.get(("PIN", f"scan_in[{index}]")))
                          for index in range(SCAN_CHAINS)]
     for instance, output in scan_sources:
-        queue = [output] if output else []
-        seen = set(queue)
-        while queue:
-            current = queue.pop(0)
-            for member in sinks.get(current, []):
-                sink, pin = member
-                if sink == "PIN":
-                    if not pin.startswith("scan_out["):
-                        failures.fail("scan", f"{instance} reaches port {pin}")
-                elif pin == "SI" and is_scan_flop(sink):
-                    continue
-                elif design["components"][sink]["master"] == "ccu_part":
-                    if not pin.startswith("scan_in["):
-                        failures.fail("scan", f"{instance} reaches {sink}/{pin}")
-                elif is_repeater(sink):
-                    following = net_of.get((sink, signal_pins(sink, "OUTPUT")[0]))
-                    if following is not None and following not in seen:
-                        seen.add(following)
-                        queue.append(following)
-                else:
-                    failures.fail("scan", f"{instance} reaches {sink}/{pin}, not a scan input")
+        for sink, pin in fanout(output) if output else []:
+            if sink == "PIN":
+                if not pin.startswith("scan_out["):
+                    failures.fail("scan", f"{instance} reaches port {pin}")
+            elif pin == "SI" and is_scan_flop(sink):
+                continue
+            elif design["components"][sink]["master"] == "ccu_part":
+                if not pin.startswith("scan_in["):
+                    failures.fail("scan", f"{instance} reaches {sink}/{pin}")
+            else:
+                failures.fail("scan", f"{instance} reaches {sink}/{pin}, not a scan input")
     left_out = [name for name in flops if name not in on_chain]
     if plain:
         problems.append(f"{len(plain)} of {len(flops)} flops are not scan flops, such as {plain[0]}")
