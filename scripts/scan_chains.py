@@ -477,13 +477,14 @@ class Tracer:
         self.cache[key] = chain
         return chain
 
-    def clock_leaf(self, name, net):
-        """The clock gate or input port at the root of the leaf tree that a clock net belongs to."""
+    def clock_source(self, name, net, through_gates):
+        """Where a clock net comes from through buffers, and through clock gates if asked:
+        ("port", port), ("gate", instance), or None."""
         nets = self.connectivity(name)
         module = self.modules[name]
         while net is not None:
             if net in nets.inputs:
-                return f"port {nets.inputs[net]}"
+                return ("port", nets.inputs[net])
             driver = nets.drivers.get(net)
             if driver is None:
                 return None
@@ -491,10 +492,17 @@ class Tracer:
             if starts(cell, BUFFER_PREFIXES + INVERTER_PREFIXES):
                 net = nets.pin_net(driver, "A")
             elif starts(cell, CLOCK_GATE_PREFIXES):
-                return f"gate {driver}"
+                if not through_gates:
+                    return ("gate", driver)
+                net = nets.pin_net(driver, "CLK")
             else:
                 return None
         return None
+
+    def clock_leaf(self, name, net):
+        """The clock gate or input port at the root of the leaf tree that a clock net belongs to."""
+        source = self.clock_source(name, net, through_gates=False)
+        return None if source is None else " ".join(source)
 
     def launch_leaf(self, name, launcher):
         """The leaf tree that clocks what launches into a hop, or None where nothing does."""
@@ -527,22 +535,8 @@ class Tracer:
 
     def clock_port(self, name, net):
         """The input port that a clock net comes from through buffers and clock gates."""
-        nets = self.connectivity(name)
-        module = self.modules[name]
-        while net is not None:
-            if net in nets.inputs:
-                return nets.inputs[net]
-            driver = nets.drivers.get(net)
-            if driver is None:
-                return None
-            cell = module.instances[driver][0]
-            if starts(cell, BUFFER_PREFIXES + INVERTER_PREFIXES):
-                net = nets.pin_net(driver, "A")
-            elif starts(cell, CLOCK_GATE_PREFIXES):
-                net = nets.pin_net(driver, "CLK")
-            else:
-                return None
-        return None
+        source = self.clock_source(name, net, through_gates=True)
+        return None if source is None else source[1]
 
     def domains(self, name, chain):
         """Clock ports of the module that the flops and lockup latches of a chain take their clocks from."""
