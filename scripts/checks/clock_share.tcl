@@ -53,13 +53,8 @@ foreach clock [all_clocks] {
 read_spef $::env(SHARE_SPEF)
 source [file join [file dirname [info script]] annotation.tcl]
 
-# Margins of sign-off, set again over the SDC's
-lassign $::env(SHARE_UNCERTAINTY) hold_uncertainty setup_uncertainty
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
-set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-set variation $::env(SHARE_OCV)
-set_timing_derate -early [expr {1.0 - $variation}]
-set_timing_derate -late [expr {1.0 + $variation}]
+# Margins of sign-off
+set_signoff_margins $::env(SHARE_UNCERTAINTY) $::env(SHARE_OCV)
 
 # Placement
 # Only the DEF's components are read. Fill cells are counted by master and not kept.

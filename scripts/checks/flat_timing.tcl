@@ -3,25 +3,9 @@
 source [file join [file dirname [info script]] read_group.tcl]
 
 # Margins of sign-off
-# They are set again over the SDC's, so that the figures never rest on what a
-# constraint file happens to hold.
 require_env {GROUP_UNCERTAINTY GROUP_OCV}
-lassign $::env(GROUP_UNCERTAINTY) hold_uncertainty setup_uncertainty
-set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
-set variation $::env(GROUP_OCV)
-set_timing_derate -early [expr {1.0 - $variation}]
-set_timing_derate -late [expr {1.0 + $variation}]
-if {[info exists ::env(GROUP_TYPICAL_ONLY)]} {
-    foreach macro $::env(GROUP_TYPICAL_ONLY) {
-        set cells [get_lib_cells -quiet */$macro]
-        if {![llength $cells]} {
-            error "no Liberty cell $macro for its macro derate"
-        }
-        set_timing_derate -cell_delay -early [expr {1.0 - 2 * $variation}] $cells
-        set_timing_derate -cell_delay -late [expr {1.0 + 2 * $variation}] $cells
-    }
-}
+set_signoff_margins $::env(GROUP_UNCERTAINTY) $::env(GROUP_OCV) \
+    [expr {[info exists ::env(GROUP_TYPICAL_ONLY)] ? $::env(GROUP_TYPICAL_ONLY) : {}}]
 
 set check $::env(CHECK_NAME)
 set corner $::env(CHECK_CORNER)

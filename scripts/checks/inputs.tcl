@@ -49,3 +49,22 @@ proc require_corner {corner paths} {
         error "none of the [llength $paths] Liberty files is named for $corner"
     }
 }
+
+# Margins of sign-off, set again over the SDC's, so that the figures never rest on what
+# a constraint file happens to hold: uncertainty as {hold setup} in ps, the on-chip
+# variation, and the macros whose views are typical only, which take it twice
+proc set_signoff_margins {uncertainty variation {typical_only {}}} {
+    lassign $uncertainty hold_uncertainty setup_uncertainty
+    set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+    set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+    set_timing_derate -early [expr {1.0 - $variation}]
+    set_timing_derate -late [expr {1.0 + $variation}]
+    foreach macro $typical_only {
+        set cells [get_lib_cells -quiet */$macro]
+        if {![llength $cells]} {
+            error "no Liberty cell $macro for its macro derate"
+        }
+        set_timing_derate -cell_delay -early [expr {1.0 - 2 * $variation}] $cells
+        set_timing_derate -cell_delay -late [expr {1.0 + 2 * $variation}] $cells
+    }
+}
