@@ -225,12 +225,12 @@ folder under `build/`:
   that must fail;
 - the ACQUIRE sweep bound on the RTL (`make sweep-bound`), and its bad case.
 
-On commit 9e35e4e (the flow of T20), `.ci/run` from a fresh clone with an
+On commit 9b8d16b (the flow of T20), `.ci/run` from a fresh clone with an
 empty `HOME` took about 15 minutes and ended `12 passed, 0 failed` (sign-off's
 verdicts are PARTIAL), beside sign-off groups on T20. On 43cfe73 (the flow of
 T16) it took 20.4 minutes, on c452d53 22.1 minutes alone, and on the release
 commit 7347792 25.3 minutes beside the partition's sign-off run, with the same
-result. The commits after 9e35e4e change records and documents only.
+result (also on 9e35e4e). The commits after 9b8d16b change records and documents only.
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
 (`make part-gds`, `make views`, `make top-gds`, each level ending in its scripted
