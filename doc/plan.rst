@@ -1035,6 +1035,8 @@ ring_reset    ring reset alone during ring accesses, core traffic continues
 bist          BIST of all 72 macros over the ring
 random        random traffic of all request types, two seeds
 collide       the collisions of "Ongaret-CCU interface", section Collisions
+hazards       WRITE beats meeting GETs, held STOREs, STOREs with no strobe, and BIST
+              started while loads are presented
 ============= ==========================================================================
 
 ``hit_load_pct`` is the slowest cluster's accepted loads per cycle in the hit
@@ -1055,7 +1057,11 @@ Checks of the testbench, active in every run:
 * ``cl_req_ready`` low for ``k - 1`` cycles after a store that touches ``k`` words;
 * per partition and slice, L2 request timestamps never go backwards, no request
   table entry is reused before its reply, and WRITE beats keep the ``last`` and
-  half rules (one WACK per WRITE, after its last beat, from the slice models);
+  half rules (one WACK per WRITE, after its last beat, from the slice models),
+  and the next beat of a partition on a link after the first beat of a WRITE
+  is that WRITE's second beat;
+* ``cl_req_ready`` low from the fourth cycle after a held STORE is taken until
+  the LOAD that it waits for has its reply;
 * no port takes a transfer while the logic behind it is in reset, and
   ``cl_req_ready`` stays low until both TIME replies have arrived;
 * every directed case that a cluster marks occurs at the ports;
@@ -1068,7 +1074,12 @@ stuck read bit in one bank, one tag way and the buffer memory, and
 ``BIST_FAIL`` must name exactly those memories, both idle and when BIST starts
 during traffic. Each partition then runs BIST twice more, the first ending while
 an ACQUIRE response that its cluster holds back still waits, and the second
-started while its cluster streams loads. In workload all eight clusters stream
+started while its cluster streams loads. In hazards partition 0 starts BIST
+while its cluster presents loads, and once ``cl_req_ready`` rises after the test
+it must stay high for 80 cycles, because the loads all miss and the slices
+answer after 100 cycles, so a fall there would be the clearing sweep. Loads
+marked as prompt in that run must be taken in the first cycle that they are
+presented. In workload all eight clusters stream
 whole lines to one slice, and each partition must get 32 +/- 2 of every 256
 beats of a busy link. In
 ring_reset the host holds each response for three ring cycles and checks that
@@ -1099,6 +1110,10 @@ Known weaknesses of the testbench:
 * a load counts as a hit when its partition sent no L2 request for it, and the
   latency check leaves out loads within 32 cycles of their line's last fill
   beat, where the interface does not promise a hit;
+* a STORE counts as held only once an L2 fetch of its line is seen that only a
+  LOAD taken before the STORE can have sent, and the ready is judged up to the
+  first reply beat of that fetch at the slice port, which comes before the
+  LOAD returns its data;
 * the ring abort case of the ``models`` run is timed to the ring's present
   latency (about 20 + 10k ns to the partition at ring place k); if that timing
   changes, the case stops landing a reset during an access without failing;

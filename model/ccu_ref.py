@@ -23,9 +23,10 @@ ID_VALUE = 0x0CC0_0001
 # program operations and flags, as in tb/ccu_tb_pkg.sv
 P_END, P_LOAD, P_STORE, P_RELEASE, P_ACQUIRE, P_POLL, P_ARG, P_WAIT = range(8)
 P_LOOP, P_ENDLOOP, P_BARRIER, P_MARK, P_RESUME = range(8, 13)
-F_ALT, F_MUST_GET, F_ONE_FETCH, F_ACQ_IN_FLIGHT, F_DRAIN, F_MUST_HIT, F_HOLD = (1 << n for n in range(7))
+F_ALT, F_MUST_GET, F_ONE_FETCH, F_ACQ_IN_FLIGHT, F_DRAIN, F_MUST_HIT, F_HOLD, F_PROMPT = (1 << n for n in range(8))
 MARK_COUNT_START, MARK_COUNT_STOP, MARK_FULL_START, MARK_FULL_STOP, MARK_CASE = 1, 2, 3, 4, 5
 MARK_WACK_HOLD, MARK_WACK_SEND = 6, 7
+CASE_WRITE_PAIR, CASE_HELD_STORE, CASE_EMPTY_STORE = 24, 25, 26
 
 # configuration words
 C_T0_SLICE0, C_T0_SLICE1, C_LEASE0 = 0, 1, 2
@@ -37,7 +38,7 @@ C_HOLD_DELAY, C_STALL_LENGTH = 29, 30
 C_STEER_WACK, C_STEER_FILL_WTS, C_STEER_FILL_RTS, C_RING_HOLD = 36, 37, 38, 39
 C_COLD_LINE, C_COLD_WTS, C_COLD_RTS, C_PERIOD_NEXT = 40, 41, 42, 43
 S_CORE_RESET, S_RING_RESET, S_BIST, S_IDLE, S_ROLLOVER, S_REGISTERS, S_BIST_BUSY, S_RING_ABORT = (1 << n for n in range(8))
-S_SHORT_RESET, S_BIST_FAULT, S_PERIOD, S_BIST_AGAIN = 1 << 8, 1 << 9, 1 << 10, 1 << 11
+S_SHORT_RESET, S_BIST_FAULT, S_PERIOD, S_BIST_AGAIN, S_BIST_LOADS = (1 << n for n in range(8, 13))
 UNSET = 0xFFFF_FFFF
 
 # No timestamp that a slice stores or sends lies further behind the slice's time.
@@ -512,7 +513,7 @@ class Group:
                     for part in self.partitions:
                         part.reset()
                     resetting = False
-                elif number == event and scenario & S_BIST:
+                elif number == event and scenario & (S_BIST | S_BIST_LOADS):
                     for part in self.partitions:
                         part.clear_tags()
                 elif number == event and scenario & S_PERIOD:
@@ -1516,6 +1517,95 @@ def build_bist():
     return case
 
 
+def store_pairs(case, c, lines, seed):
+    """One-word STOREs to both halves of each line, then a LOAD of each. Every LOAD
+    drains its line's entry and fetches after the WACK."""
+    p = case.programs[c]
+    for n, line in enumerate(lines):
+        p.store_word(line + 8 * (n % 4), 0x5A00_0000_0000_0000 | seed << 16 | 2 * n)
+        p.store_word(line + 0x20 + 8 * ((n + 1) % 4), 0x5A00_0000_0000_0000 | seed << 16 | 2 * n + 1)
+    for n, line in enumerate(lines):
+        p.load(line | (0x20 if n % 2 else 0))
+
+
+def held_stores(case, c, first, others):
+    """Two STOREs held behind LOADs of their lines, one slow, with a STORE of another
+    line between them, and LOADs presented every cycle behind them."""
+    p = case.programs[c]
+    near = private(c, first)
+    far = address(SLOW, (c << 14) | first + 1)
+    p.load(near)
+    p.load(far)
+    p.store_word(near + 8, 0x4E00_0000_0000_0000 | first)
+    p.store_word(private(c, first + 2) + 16, 0x4E10_0000_0000_0000 | first)
+    p.store_word(far + 24, 0x4E20_0000_0000_0000 | first)
+    for addr in others:
+        p.load(addr)
+    p.wait(0, drain=True)
+
+
+def empty_stores(case, c, hot, slow):
+    """STOREs with no strobe: a LOAD right behind one hits its cached line, and one
+    behind a missing LOAD of its line is not held, so hits behind it are taken
+    one a cycle."""
+    p = case.programs[c]
+    warm(p, hot)
+    p.wait(40)
+    p.store(hot[0], bytes(range(32)), strb=0)
+    p.load(hot[0], flags=F_MUST_HIT)
+    p.store(hot[1] | 0x20, bytes(range(32)), strb=0)
+    p.load(hot[1] | 0x20, flags=F_MUST_HIT)
+    p.load(slow, flags=F_MUST_GET)
+    p.store(slow, bytes(range(32)), strb=0)
+    for n in range(16):
+        p.load(hot[n % len(hot)] | (0x20 if n >= 8 else 0), flags=F_MUST_HIT | F_PROMPT)
+    p.wait(0, drain=True)
+
+
+def build_hazards():
+    """Port rules at the partition: the two beats of a WRITE, held STOREs, STOREs
+    with no strobe, and the end of BIST while loads are presented."""
+    case = Case("hazards", seed=24)
+    case.set(C_SCENARIO, S_BIST_LOADS)
+    case.set(C_EVENT_BARRIER, 1)
+    case.set(C_LATENCY_MIN, 100)
+    case.set(C_LATENCY_MAX, 100)
+    case.set(C_LATENCY_SLOW, 400)
+    # pts moves only with WACKs, so cached lines stay valid through each case
+    case.set(C_ADVANCE_PERIOD, 0)
+    case.set(C_WATCHDOG, 20000)
+    for c in range(8):
+        p = case.programs[c]
+        p.barrier(0)
+        if c == 0:
+            hot = [private(c, (n << 6) | (40 + n)) for n in range(4)]
+            p.mark(MARK_CASE, CASE_EMPTY_STORE)
+            empty_stores(case, c, hot, address(SLOW, (c << 14) | 0x2F))
+        if c in (0, 5):
+            p.mark(MARK_CASE, CASE_HELD_STORE)
+            for rnd in range(2):
+                others = [private(c, ((8 + rnd) << 6) | (16 + n)) for n in range(12)]
+                held_stores(case, c, 0x100 + 8 * rnd, others)
+        if c in (0, 3):
+            # Each batch's WRITEs drain while the GETs of the batch before wait for
+            # the port, since its WACKs come back after 100 cycles. Even lines, so
+            # every beat goes to slice 0.
+            p.mark(MARK_CASE, CASE_WRITE_PAIR)
+            for rnd, gap in enumerate((60, 70, 80, 90, 0)):
+                store_pairs(case, c, [private(c, ((12 + rnd) << 6) | 2 * n) for n in range(6)], rnd)
+                p.wait(gap)
+            p.wait(0, drain=True)
+        p.mark(MARK_CASE, 0)
+        p.barrier(1)
+        if c == 0:
+            # the test clears every tag, so each of these misses
+            for n in range(4):
+                p.load(private(c, (n << 6) | (48 + n)), flags=F_MUST_GET)
+        p.end()
+    case.finish()
+    return case
+
+
 def build_random(seed=21, operations=1000):
     case = Case("random", seed=seed)
     case.set(C_L2_STALL_PCT, 25)
@@ -1991,6 +2081,7 @@ BUILDERS = {
     "bist": build_bist,
     "random": build_random,
     "models": build_models,
+    "hazards": build_hazards,
 }
 
 
