@@ -119,7 +119,8 @@ module ccu_l2_port
 
   // ------------------------------------------------------------------
   // Request arbitration: SYNC first, then GET/RENEW and WRITE by turns.
-  // The two beats of one WRITE leave back to back.
+  // Between the two beats of one WRITE the port waits for the second beat,
+  // which the buffer builds from four word reads, and sends nothing else.
   assign take = ~l2_req_valid | l2_req_ready;
 
   always_comb begin
@@ -127,9 +128,11 @@ module ccu_l2_port
     get_taken = 1'b0;
     beat_taken = 1'b0;
     if (take) begin
-      if (sync_valid) begin
+      if (mid_write) begin
+        beat_taken = beat_valid;
+      end else if (sync_valid) begin
         sync_taken = 1'b1;
-      end else if (beat_valid && (mid_write || prefer_write || !get_valid)) begin
+      end else if (beat_valid && (prefer_write || !get_valid)) begin
         beat_taken = 1'b1;
       end else if (get_valid) begin
         get_taken = 1'b1;

@@ -232,7 +232,9 @@ module ccu_mbist (
 
   // Status
   assign busy = (state != BIST_IDLE);
-  assign hold = busy;
+  // The fence unit registers the sweep request, so the hold lasts through the
+  // pulse and the sweep's own hold takes over without a gap.
+  assign hold = busy | sweep_pulse;
   assign bist_en = marching | (state == BIST_FLUSH);
   assign done = done_flag;
   assign fail_map = fail_bits;

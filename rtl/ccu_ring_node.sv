@@ -279,26 +279,31 @@ module ccu_ring_node
     endcase
   end
 
-  // The read result resets to err, so a ring side that still sees an old acknowledge after a
-  // short core reset reports the access as failed.
   always_ff @(posedge block_clk) begin
     if (!core_rst_n) begin
       advance_period <= 16'h0400;
       drain_limit <= 8'h40;
       bist_start_pulse <= 1'b0;
-      core_rdata <= '0;
-      core_rerr <= 1'b1;
     end else begin
       bist_start_pulse <= perform & access_write & (access_addr == REG_CTRL) & access_data[0];
-      if (serve) begin
-        core_rerr <= ~armed;
-        core_rdata <= (perform & ~access_write) ? read_value : 32'd0;
-      end
       if (perform && access_write && access_addr == REG_ADVANCE_PERIOD) begin
         advance_period <= access_data[15:0];
       end
       if (perform && access_write && access_addr == REG_DRAIN_LIMIT) begin
         drain_limit <= access_data[7:0];
+      end
+    end
+  end
+
+  // Read result
+  // The ring side can still see an old acknowledge for two ring cycles after a core reset and
+  // capture the pair then, so the pair is kept out of the reset. A request answered after a
+  // reset only sets the error flag, which leaves the pair the old result or an error.
+  always_ff @(posedge block_clk) begin
+    if (serve) begin
+      core_rerr <= ~armed;
+      if (perform) begin
+        core_rdata <= access_write ? 32'd0 : read_value;
       end
     end
   end

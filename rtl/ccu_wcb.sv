@@ -120,6 +120,7 @@ module ccu_wcb
   logic                   alloc;
   logic [3:0]             target;
   logic                   stall_full;
+  logic                   held_any;
   logic [63:0]            word_data;
   logic [7:0]             word_strb;
   logic [63:0]            word_mask;
@@ -215,11 +216,12 @@ module ccu_wcb
     end
   end
 
-  // A replayed load must not wait for a younger store that waits for it
+  // A replayed load must not wait for a younger store that waits for it.
+  // A store with no strobe changes nothing, so no load waits for it.
   always_comb begin
     look_queue = 1'b0;
     for (int i = 0; i < STORE_QUEUE; i++) begin
-      if (q_valid[i] && q_line[i] == look_line) begin
+      if (q_valid[i] && q_line[i] == look_line && q_strb[i] != '0) begin
         if (!look_replay || (q_ctl[i] && !q_block[i][look_id])) begin
           look_queue = 1'b1;
         end
@@ -310,7 +312,18 @@ module ccu_wcb
     end
   end
 
-  assign head_blocked = (q_valid[q_head] & q_ctl[q_head] & (q_block[q_head] != '0)) | stall_full;
+  // Every held store stalls the port, not only the head, so that the ready
+  // does not rise while a later held store still waits.
+  always_comb begin
+    held_any = 1'b0;
+    for (int i = 0; i < STORE_QUEUE; i++) begin
+      if (q_valid[i] && q_ctl[i] && q_block[i] != '0) begin
+        held_any = 1'b1;
+      end
+    end
+  end
+
+  assign head_blocked = held_any | stall_full;
 
   assign word_data = q_data[q_head][64*word +: 64];
   assign word_strb = q_strb[q_head][8*word +: 8];
@@ -395,7 +408,7 @@ module ccu_wcb
       end
       if (ctl) begin
         q_ctl[q_ctl_ptr] <= 1'b1;
-        q_block[q_ctl_ptr] <= ctl_block & ~load_freed;
+        q_block[q_ctl_ptr] <= (q_strb[q_ctl_ptr] != '0) ? (ctl_block & ~load_freed) : '0;
         q_ctl_ptr <= q_ctl_ptr + 2'd1;
       end
       if (sq_pop) begin

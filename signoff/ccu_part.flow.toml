@@ -87,4 +87,4 @@ reason = "request and acknowledge of the ring handshake, and the core reset as t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_*", "u_ring_node.core_rdata*", "u_ring_node.core_rerr"]
-reason = "the ring access is held stable while its request is up, and the read data and its error flag while the acknowledge is up; each side reads them only behind the synchronized handshake"
+reason = "the ring access is held stable while its request is up, and the read data and its error flag while the acknowledge is up; each side reads them only behind the synchronized handshake. The read data and its error flag are kept out of the core reset and change only when the core side serves a request. After a core reset the ring side can still see the old acknowledge for two ring cycles, and a request that the core side serves then only sets the error flag, so a capture in that window takes either the result served before the reset or an error"
