@@ -1156,8 +1156,6 @@ def empty_store(case, c, index):
     warm(p, [line])
     p.wait(40)
     p.store(line | 0x20, bytes(range(32)), strb=0)
-    # a load right behind it would wait for the store queue and miss the hit latency
-    p.wait(8)
     p.load(line | 0x20, flags=F_MUST_HIT)
     p.load(line, flags=F_MUST_HIT)
 
