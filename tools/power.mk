@@ -38,6 +38,9 @@ sim-file-list = { echo rtl/ccu_pkg.sv tb/ccu_tb_pkg.sv; \
   printf -- '-v %s\n' $(SIM_LIBRARY_RTL) $(SIM_MACROS) $(SIM_CELLS); \
   echo $(2) $(3) $(SIM_BENCH) $(4); } > $(1)
 
+# $(1) file list, $(2) bench top, $(3) plusargs; an RTL run without timing checks
+sim-run = $(SIM) sim -f $(1) -nospecify --top $(2) $(SIM_OPTIONS) $(3)
+
 # Four-state check
 # The group bench runs from an unknown start with its own traffic, and every control
 # output of the top and of each partition is checked for X and Z from the end of reset.
