@@ -15,6 +15,7 @@ include tools/share.mk
 -include mk/model.mk
 include mk/views.mk
 include mk/pictures.mk
+include mk/bandwidth.mk
 
 .PHONY: all ci bench-part bench-top early-part early-top refmodel-check pictures
 .PHONY: signoff signoff-part signoff-top top-sources

@@ -719,6 +719,62 @@ def build_workload(name="workload", active=range(8), hit_loops=100, store_lines=
     return case
 
 
+def bandwidth_case(name, seed):
+    """One slice latency for every request; the bandwidth bench sets it for each run."""
+    case = Case(name, seed=seed)
+    case.set(C_LATENCY_MIN, 40)
+    case.set(C_LATENCY_MAX, 40)
+    case.set(C_ADVANCE_PERIOD, UNSET)
+    return case
+
+
+def build_store_stream(name, active=range(8), loops=16):
+    """Every active cluster stores one word a cycle over consecutive words of its own
+    lines, so consecutive lines go to alternate slices. The lead-in lines fill the
+    write buffer before the window opens."""
+    case = bandwidth_case(name, 13)
+    for c in range(8):
+        p = case.programs[c]
+        p.barrier(0)
+        if c in active:
+            for n in range(16):
+                for w in range(8):
+                    p.store_word(private(c, 0x400 + n) + 8 * w, 0x0101_0000_0000_0000 * (c + 1) + 0x100 + w)
+            p.mark(MARK_FULL_START)
+            p.loop(loops)
+            for n in range(32):
+                for w in range(8):
+                    p.store_word(private(c, 0x100 + n) + 8 * w, 0x1111_0000_0000_0000 * (c + 1) + w)
+            p.end_loop()
+            p.mark(MARK_FULL_STOP)
+            p.release()
+        p.end()
+    case.finish()
+    return case
+
+
+def build_miss_stream(name, active=range(8), lines=384, lead=32):
+    """Every active cluster loads new lines, and the second half of every other one
+    right after its first. The window leaves out the first and last lead lines."""
+    case = bandwidth_case(name, 14)
+    for c in range(8):
+        p = case.programs[c]
+        p.barrier(0)
+        if c in active:
+            for n in range(lines):
+                if n == lead:
+                    p.mark(MARK_FULL_START)
+                if n == lines - lead:
+                    p.mark(MARK_FULL_STOP)
+                line = private(c, 0x1000 + n)
+                p.load(line)
+                if n % 2:
+                    p.load(line | 0x20)
+        p.end()
+    case.finish()
+    return case
+
+
 def cold_line(case, writer, reader, number):
     """PR-1: the writer stores X, loads Z, a line that nobody has written for more
     than 2^31 of L2 time, releases and stores a flag F. The reader holds X with a
@@ -1991,6 +2047,10 @@ BUILDERS = {
     "bist": build_bist,
     "random": build_random,
     "models": build_models,
+    "bandwidth_store": lambda: build_store_stream("bandwidth_store"),
+    "bandwidth_store_one": lambda: build_store_stream("bandwidth_store_one", active=(0,)),
+    "bandwidth_miss": lambda: build_miss_stream("bandwidth_miss"),
+    "bandwidth_miss_one": lambda: build_miss_stream("bandwidth_miss_one", active=(0,)),
 }
 
 
