@@ -4,7 +4,7 @@
 BANDWIDTH_DIR ?= $(BUILD)/bandwidth
 BANDWIDTH_BENCH := tb/bandwidth/ccu_bandwidth_tb.sv
 BANDWIDTH_STORE_RUNS := store,4 store,10 store,20 store,31 store,40 store,60 store,90 store_one,90
-BANDWIDTH_MISS_RUNS := miss,40 miss,60 miss,74 miss,90 miss_one,40 miss_one,90
+BANDWIDTH_MISS_RUNS := miss,40 miss,60 miss,74 miss,90 miss_one,40 miss_one,60 miss_one,74 miss_one,90
 BANDWIDTH_CASES := $(foreach kind,store store_one miss miss_one,tests/cases/bandwidth_$(kind).cfg)
 
 .PHONY: bandwidth
