@@ -348,26 +348,76 @@ and grant completion. A completion that loses waits in its ORT entry.
 Sizing
 ------
 
-Miss bandwidth is set by ``ORT_ENTRIES``. With both links saturated each
-partition gets an eighth of 64 bytes a cycle, and one entry moves 64 bytes per
-round trip of ``R`` cycles. ``R`` runs from the allocation to the entry's free.
-It is the slice's own latency plus about 20 cycles: three to leave the
-partition, up to three register stages in each spine direction, the
-input register, and about ten for the fill beats, the completion, the replay of
-the loads and the three cycles an entry stays after it completes. Loads that
-join an entry take no entry of their own, so a cluster that streams both halves
-of each line still uses one entry per line. Keeping up with that share needs
-``ORT_ENTRIES x 64 / R >= 8``, so ``R <= 8 x ORT_ENTRIES``. That is round
-trips up to 128 cycles at 16 entries, 192 at 24 and 256 at 32. The parameter
-may lie anywhere in that range. It is planned at 24 and is set
-after the first synthesis of ``ccu_part`` to the value whose cell count comes
-nearest the partition's estimate in the table below.
+The two L2 links carry 64 bytes a cycle in each direction, so when all eight
+partitions stream, each partition's fair share is 8 bytes a cycle: one line in
+8 cycles (0.125 lines a cycle) or one 8-byte store a cycle. The design reaches
+neither share with all eight partitions streaming. The figures below come from
+``make bandwidth`` (run BW1), with slices that are always ready and answer every
+request after one fixed latency.
 
-The WCB sustains one 8-byte store a cycle. An entry is busy for 8 cycles of
-merging, 8 cycles of draining (one 64-bit word read a cycle) and one round trip,
-and a new entry starts every 8 cycles, so 16 entries cover ``16 + R <= 128``,
-round trips up to 112 cycles. With 16 entries of each, the slices must answer
-within about 90 cycles for full bandwidth.
+Misses. A missing line holds one ``ORT_ENTRIES`` entry for a round trip ``R``,
+from the allocation to the entry's free. Loads that join an entry take no entry
+of their own, so a cluster that loads both halves of each line still uses one
+entry per line. ``R`` is the slice's latency plus 32 to 37 cycles: leaving the
+partition, the spine stages in each direction, the fill beats, the completion,
+the replay of the joined loads, and the wait until every joined load has read
+its data. The table holds 16 entries, the value whose cell count came nearest
+the partition's estimate after the first synthesis (table below). A partition
+alone keeps 12.6 of them in use with slices at 40 cycles and 14.4 at 90, and
+fetches ``entries in use / R`` lines a cycle:
+
+======= ============= ================
+latency lines a cycle table full in
+======= ============= ================
+40      0.163         0.35 of cycles
+60      0.137         0.46
+74      0.128         0.51
+90      0.118         0.58
+======= ============= ================
+
+A partition alone therefore falls below the share of 0.125 with slices slower
+than about 80 cycles.
+
+With all eight partitions fetching, the response links set the figure. The
+east-edge stage of the response spine lets two heads for the same partition go
+one at a time (section `Top units`_). With fills for every partition the heads
+share a target in 0.17 to 0.20 of cycles, each slice then sees its ready low in
+0.08 to 0.10 of cycles, and each link carries about 0.9 beats a cycle. The fills
+wait at the slices, a partition's table is full in about 0.77 of cycles, and
+each partition fetches 0.113 to 0.115 lines a cycle with slices at 40 to 90
+cycles.
+
+Stores. The WCB merges one 8-byte store a cycle and drains one 64-bit word a
+cycle, four to a beat, so a partition that stores a word every cycle needs a
+write beat every four cycles and has no rate to spare. An entry is busy for 8
+cycles of merging, 8 of draining and one round trip, and a new line starts every
+8 cycles, so 16 entries cover ``16 + R <= 128``. A partition alone takes all its
+stores with slices at 90 cycles.
+
+With all eight partitions storing, each request link needs a beat every cycle.
+The request spine takes at most one beat every two cycles from each half of a
+link (four partitions), which is just what the half needs, and each partition
+holds one request beat at a time for either link. A link loses every cycle in
+which one half has no beat for it, the lost cycles keep the WCB entries busy,
+and with all 16 busy the WCB stops taking stores. How many cycles are lost
+depends on the phase in which the partitions reach the links, which the slice's
+latency sets:
+
+======= ============ ===================== =========================
+latency stores taken worst partition       beats a cycle, each link
+======= ============ ===================== =========================
+4       0.989        0.980                 0.972
+10      0.994        0.990                 0.979
+20      0.909        0.823                 0.895
+31      0.991        0.985                 0.981
+40      0.905        0.817                 0.897
+60      0.809        0.807                 0.804
+90      0.800        0.800                 0.800
+======= ============ ===================== =========================
+
+At 20 and 40 cycles one half of each link takes about 0.82 of its stores and the
+other half 0.99. At 60 and 90 cycles all eight partitions fall into step, and
+each link carries 16 beats and idles 4 cycles in every 20.
 
 ======================================= ========================= ===================
 figure                                  plan                      measured
