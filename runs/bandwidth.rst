@@ -5,9 +5,13 @@ The bench's workload stores from four clusters while the other four hit, so each
 request link is only half used there, and no run of it fetches lines from every
 partition at once. BW1 streams from all eight clusters into slices that are always
 ready and answer every request after exactly one latency. It ran the RTL of
-commit f69fd8f (the last change under ``rtl/``) with the bench of 7fea99f::
+commit f69fd8f with the bench of 7fea99f::
 
     make bandwidth
+
+The same target on the repaired RTL of 2c06245 (the L2 port sends nothing between
+the beats of a WRITE, and every held STORE stalls the port), run at ca735b9, gave
+the same 16 figures to the last digit.
 
 The bench top ``ccu_bandwidth_tb`` holds the group bench ``ccu_tb`` unchanged and
 sets the slices' latency for the run. Its counters run while every active cluster
