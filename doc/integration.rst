@@ -165,9 +165,10 @@ gives, and may then be released in either order. The slices' link ends follow
 reset alone         what the group does
 =================== ===================================================================================
 ``rst_core_n``      The cluster links and L2 links take nothing, and everything in flight is lost:
-                    loads, fences and stores not yet acknowledged. The ring keeps running and answers
-                    every access to a partition with ``err``. ADVANCE_PERIOD and DRAIN_LIMIT return
-                    to their reset values, so the host must write them again. After the release each
+                    loads, fences and stores not yet acknowledged. The ring keeps running, and accesses
+                    to a partition in reset get ``err`` as "Ongaret-CCU interface", section Resets,
+                    states. ADVANCE_PERIOD and DRAIN_LIMIT return to their reset values, so the host
+                    must write them again. After the release each
                     partition clears its tags, sends SYNC on both links, takes its timestamps from
                     the TIME replies and then raises ``cl_req_ready``.
 ``rst_ring_n``      The host port and the ring are idle and the group keeps serving its clusters.

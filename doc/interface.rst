@@ -64,8 +64,9 @@ cl_rsp_id[4:0]     out the request's ``id``
 cl_rsp_data[255:0] out LOAD: the 32 bytes of the half; fences: zero
 ================== === ============================================
 
-STORE has no response. A cluster must not reuse an ``id`` while a LOAD or fence
-with that ``id`` is outstanding. The cluster must take responses whatever the
+Every field stays stable from the first cycle of ``cl_rsp_valid`` to the
+transfer. STORE has no response. A cluster must not reuse an ``id`` while a LOAD
+or fence with that ``id`` is outstanding. The cluster must take responses whatever the
 state of ``cl_req_ready``. The partition lowers ``cl_req_ready`` when its
 response queue fills, so a cluster that waits for it before raising
 ``cl_rsp_ready`` deadlocks, and BIST cannot start while a response waits.
@@ -108,8 +109,9 @@ l2_rsp_wts[31:0]   in  FILL, GRANT: the line's ``wts``; WACK: the write's ``wts`
 l2_rsp_rts[31:0]   in  FILL, GRANT: the end of the lease
 ================== === ==================================================================================
 
-A partition receives at most one response beat a cycle. Fields that an op does
-not use are don't-care.
+A partition receives at most one response beat a cycle. The two beats of a
+FILL may come in either order, with other beats between them. Fields that an op
+does not use are don't-care.
 
 Ring, clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,11 +219,11 @@ The top sends a beat from partition ``p`` on slice link ``addr[6]`` with
 ``src = p``, and hands a response beat to partition ``dst``. Beats from one
 partition to one slice leave in the order in which the partition sent them.
 The top takes at most one request beat every two cycles from each partition.
-Beats from different partitions leave in an order that the top chooses, and
-with both links saturated every partition gets an equal share of each link
-(within one beat in 16 over any window of 256 cycles). Response beats to one
-partition arrive in the order in which each link delivered them; the order
-between the two links is free.
+Beats from different partitions leave in an order that the top chooses. When
+every partition always has a beat waiting for a link, each gets an eighth of
+that link's beats, to within a sixteenth of that share and at least one beat,
+over any 256 cycles. Response beats to one partition arrive in the order in
+which each link delivered them; the order between the two links is free.
 
 Cluster operations
 ------------------
@@ -248,7 +250,8 @@ valid but expired asks for a renewal (RENEW with the copy's ``wts``). Either way
 it returns the data that L2 gives, and the line is then cached with the new
 lease. While no sweep runs, a LOAD within that lease hits from 32 cycles after
 the last beat of the FILL or the GRANT; one that comes earlier may be served
-through the request table instead.
+through the request table instead. At the top's ports the 32 cycles count from
+the transfer of the beat on the slice link.
 
 STORE
 ~~~~~
@@ -256,9 +259,9 @@ STORE
 A STORE writes the bytes of ``wstrb`` into half ``addr[5]`` of its line. It is
 posted: the cluster gets no response, and the partition has taken it when
 ``cl_req_ready`` was high. The write-combining buffer merges one 8-byte word a
-cycle, so a STORE whose strobes touch ``k`` words (``k`` from 1 to 4, and 1 for no
-strobe) keeps ``cl_req_ready`` low for the ``k - 1`` cycles after it. A stream of
-STOREs of one word each is taken at one a cycle.
+cycle, lowest word first, so a STORE whose strobes touch ``k`` words (``k`` from
+1 to 4, and 1 for no strobe) keeps ``cl_req_ready`` low for the ``k - 1``
+cycles after it. A stream of STOREs of one word each is taken at one a cycle.
 
 Each buffer entry holds one line. An entry is written through to L2 as one
 WRITE of one or two beats, one per half that has a strobe, the last with
@@ -281,7 +284,11 @@ is merged, so ``DRAIN_LIMIT`` 0 makes every entry due two cycles after it.
 
 When both halves are written through, half 0 goes first, and no other beat of
 the partition comes between the two. A STORE to a line whose entry has started
-its write-through takes a new entry.
+its write-through takes a new entry. If a STORE's entry starts its write-through
+before the STORE's last word is merged, the remaining words take a new entry,
+which is written through after it. This can happen whenever the entry becomes
+due while a STORE of several words merges into it, for example with
+``DRAIN_LIMIT`` 0 or 1 to a STORE of three or four words that opens an entry.
 
 L2 answers every WRITE with one WACK, after its last beat. The WACK frees the
 entry and sets ``pts = max(pts, wts)`` in the same cycle.
@@ -463,10 +470,15 @@ Collisions
    * - two misses to one set
      - Each takes a different way. A way with a fill or renewal in flight is never
        chosen, and when all four are busy the miss waits for one.
-   * - two LOADs to one line, the first still missing
+   * - two LOADs to one line, the first's GET or RENEW in flight
      - The second joins the first's request and returns the same data, with no
        second GET, also when the line's new lease has expired by the time it
        arrives.
+   * - two LOADs to one line, the first waiting for a way or a request table
+       entry
+     - Order free, so the later LOAD may return an older version. A LOAD taken
+       after another LOAD of its line has returned its data never returns
+       older data.
    * - STORE to a line whose fill or renewal is in flight
      - The STORE is held until that LOAD returns (section STORE).
    * - LOAD to a line with a buffer entry
@@ -477,7 +489,8 @@ Collisions
        WACKs.
    * - two STOREs to one line whose entry has not started its write-through
      - Both merge into that entry in the order taken, so the later STORE's bytes
-       win.
+       win. Words of the later STORE that come after the entry has started take
+       a new entry.
    * - STORE, LOAD, STORE to one line
      - The LOAD returns the first store's bytes, and the second STORE is held.
    * - fill beats and hits on one bank pair
@@ -538,9 +551,12 @@ was in flight is lost: loads, fences and stores not yet acknowledged.
 While ``rst_ring_n`` is low, the ring and the host port are idle
 (``ring_req_ready`` and ``ring_rsp_valid`` low) and the core keeps working. A ring
 access in flight when either reset arrives gets no response (ring reset) or an
-``err`` response (core reset). A write in flight at a ring reset may or may not
-take effect. An access answered with ``err`` leaves no effect that outlasts the
-core reset. After a core reset the core side performs no access until it has
+``err`` response (core reset). An access is in flight from its node taking it
+until the core side has served it. Seen from the host port, an access taken at
+least four ring cycles after ``rst_core_n`` falls and answered before it rises
+gets ``err``. A write in flight at a ring reset may or may not take effect. An
+access answered with ``err`` leaves no effect that outlasts the core reset.
+After a core reset the core side performs no access until it has
 seen the ring side's request low once, so an access that was raised before or
 during the reset is answered with ``err`` and has no effect, even when the ring
 side missed a short reset.

@@ -94,10 +94,10 @@ after the entry taken last. Taking the lowest number first would let a stream
 of young entries at low numbers hold an old one back for as long as it lasts,
 and the drain limit would then bound nothing.
 
-Two entries of one line can exist when a store arrives after the older entry
-has started its write-through. The older entry is always sent first, and the
-top keeps the order of one partition's beats to one slice, so L2 applies them
-in program order.
+Two entries of one line can exist when a store, or the words of a store not
+yet merged, arrive after the older entry has started its write-through. The
+older entry is always sent first, and the top keeps the order of one
+partition's beats to one slice, so L2 applies them in program order.
 
 A store to a line with a load still outstanding (missing, renewing, or waiting
 for a way or for a WACK) is held ahead of the WCB, and ``cl_req_ready``
@@ -338,9 +338,9 @@ bank reads. Miss data and fence
 completions take the response register in cycles that no hit uses, which the
 same ``cl_req_ready`` drop provides.
 
-Output queue. When the cluster holds ``cl_rsp_ready`` low, ``cl_req_ready``
-falls in the next cycle. The loads already taken, at most four, go into a
-four-entry output queue behind the response register.
+Output queue. Responses that the cluster does not take wait in a four-entry
+output queue behind the response register. ``cl_req_ready`` falls only when
+the loads in flight and the responses already waiting would fill that queue.
 
 Tag write port. The port is shared in this order: sweep, miss allocation, fill
 and grant completion. A completion that loses waits in its ORT entry.
