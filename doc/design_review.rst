@@ -213,8 +213,8 @@ after clock tree synthesis and repair, or the Murphi models themselves.
        first store and waits for its WACK, the second store enters a new WCB
        entry meanwhile, and the load returns 2 instead of 1. A load waiting
        for a way fails the same way.
-     - A STORE is held, with ``cl_req_ready`` low, while an earlier LOAD to
-       its line has not returned its data.
+     - A STORE is held while an earlier LOAD to its line has not returned its
+       data, with ``cl_req_ready`` low from the fourth cycle after it.
      - collide (store, load, store to one line, and with the load waiting for
        a way), pipeline model
    * - R2-6

@@ -44,12 +44,13 @@ cl_req_wdata[255:0] in  STORE data; byte ``i`` of the half is ``wdata[8i+7:8i]``
 cl_req_wstrb[31:0]  in  STORE byte enables, one per byte of the half
 =================== === ========================================================
 
-``cl_req_ready`` is low during start-up, a sweep and BIST, while a fence or a
-held STORE waits, in the ``k - 1`` cycles after a STORE of ``k`` words, while a
-fill beat waits for its banks or a waiting load is replayed, and when the
-response queue or the store queue has no room. A full request table does not
-lower it: a miss that finds no free entry waits inside the partition like one
-whose set has four busy ways, and replays when an entry frees.
+``cl_req_ready`` is low during start-up, a sweep and BIST, while a fence waits,
+while a held STORE waits from the fourth cycle after it was taken (section
+STORE), in the ``k - 1`` cycles after a STORE of ``k`` words, while a fill beat
+waits for its banks or a waiting load is replayed, and when the response queue
+or the store queue has no room. A full request table does not lower it: a miss
+that finds no free entry waits inside the partition like one whose set has
+four busy ways, and replays when an entry frees.
 
 Cluster response
 ~~~~~~~~~~~~~~~~
@@ -300,9 +301,11 @@ been acknowledged.
 
 A STORE to a line with an earlier LOAD that has not returned its data is taken,
 but held ahead of the buffer until that LOAD returns, so that the load cannot see
-the younger store. ``cl_req_ready`` falls while a STORE is held, and requests
-taken behind it keep their program order against it. A STORE with no strobe
-takes its cycle and changes nothing.
+the younger store. A STORE taken in cycle ``t`` that is held lowers
+``cl_req_ready`` from cycle ``t + 4``, and it stays low while any held STORE
+waits. Up to three requests can be taken behind a held STORE, and they keep
+their program order against it. A STORE with no strobe takes its cycle and
+changes nothing.
 
 RELEASE
 ~~~~~~~

@@ -109,9 +109,11 @@ Pipeline model
 One partition with one set of two ways and three lines, two ORT entries, two
 WCB entries, two load slots and a four-beat fill buffer. Line 0 starts cached
 in way 0. The cluster issues four requests in any order and mix, one per cycle
-while ``cl_req_ready`` is high. Every cycle also chooses whether L2 answers a
-request, whether a response beat arrives and whether a timer event happens (a
-lease expires, one rollover, or an entry reaches ``DRAIN_LIMIT``).
+while ``cl_req_ready`` is high. Requests taken while a STORE is held in front of
+the lookup stage queue behind it, up to three of them. Every cycle also chooses
+whether L2 answers a request, whether a response beat arrives and whether a
+timer event happens (a lease expires, one rollover, or an entry reaches
+``DRAIN_LIMIT``).
 
 A cycle is ordered as in the hardware: the bank read of last cycle's hit, the
 fill beat into the banks or the buffer, one write on the tag port (sweep, then
@@ -133,7 +135,7 @@ run                 states    time   memory  result
 ccu_messages        2,188,814 103 s  350 MB  no error
 ccu_messages_reset  1,894,204 71 s   309 MB  no error
 ccu_messages_chain  2,018,984 111 s  494 MB  no error
-ccu_pipeline        943,056   35 s   61 MB   no error
+ccu_pipeline        1,144,757 37 s   72 MB   no error
 =================== ========= ====== ======= ========
 
 Compiling each message-model verifier takes about 90 s, so ``make model``
@@ -252,8 +254,11 @@ Decisions the specification must state
   ``cl_req_ready`` low while a replay waits, and never while a sweep runs. A
   miss with no free ORT entry waits like one with all ways busy.
 * A load that matches an ORT entry completing in its lookup cycle replays.
-* A STORE that must wait is held in front of the lookup stage, with
-  ``cl_req_ready`` low from the next cycle, and lets replays pass.
+* A STORE that must wait is held in front of the lookup stage and lets
+  replays pass. A held STORE taken in cycle ``t`` lowers ``cl_req_ready`` from
+  cycle ``t+4``, since its hold is known only at the tag compare, and the
+  requests taken in the three cycles before that wait behind it in program
+  order. The ready stays low while any held STORE waits.
 * The WACK's entry free and ``pts`` update are seen together by a lookup.
 * The allocation's valid clear is a tag-port write in the cycle after the
   lookup and waits behind a sweep. Lookups in between do not hit the victim's
@@ -285,5 +290,11 @@ the two orders differ only between lines, and the older entry of one line has
 always been sent before a younger one exists, so the model's checks do not
 depend on it. The L2 link's fields are taken whole at the send, so the model has
 nothing to say about fields held while ``valid`` waits for ``ready``.
+
+In the pipeline model every request taken behind a held STORE waits for it,
+while the RTL lets a load of another line go on. A STORE is held only after an
+earlier load of its line or after two STOREs that fill the buffer, so with four
+requests at most two are taken behind it and the third place of the queue is
+not reached.
 
 Neither model covers the ring, BIST, the ring reset or the spine.

@@ -100,10 +100,15 @@ older entry is always sent first, and the top keeps the order of one
 partition's beats to one slice, so L2 applies them in program order.
 
 A store to a line with a load still outstanding (missing, renewing, or waiting
-for a way or for a WACK) is held ahead of the WCB, and ``cl_req_ready``
-stays low until that load has its data. The load therefore cannot fetch a value
-that includes the younger store. Because ``cl_req_ready`` is registered, the
-store itself is taken and the requests behind it wait.
+for a way or for a WACK) is held in the store queue, ahead of the WCB, until
+that load has its data.
+The load therefore cannot fetch a value that includes the younger store. The
+hold is known only at the tag compare, and ``cl_req_ready`` is registered, so a
+held store taken in cycle ``t`` lowers ``cl_req_ready`` from cycle ``t+4``. Up to
+three requests are taken behind it in cycles ``t+1`` to ``t+3``, and they keep
+their program order against it: a later store waits behind it in the store
+queue, and a later load of its line waits for its WACK. The ready stays low
+while any held store waits, wherever it sits in the store queue.
 
 Release and acquire
 ~~~~~~~~~~~~~~~~~~~

@@ -12,6 +12,11 @@ const
   ROLLOVERS : 1;
   MAX_VERSION : 4;
 
+  -- A held STORE lowers cl_req_ready only from the fourth cycle after it is
+  -- taken, because the hold is known at the tag compare and ready is
+  -- registered behind it. Requests taken in between queue behind it.
+  HOLD_DELAY : 3;
+
   -- Rule switches. The values here are the specified rules, and a false
   -- value brings back an earlier rule whose counterexample is kept.
   VICTIM_SKIPS_BUSY : true;
@@ -31,6 +36,7 @@ type
   Seq : 0..REQUESTS;
   BufferCount : 0..FILL_BUFFER;
   QueueCount : 0..QUEUE_DEPTH;
+  Age : 0..HOLD_DELAY;
 
   Op : enum { NOP, LOAD, STORE, RELEASE, ACQUIRE };
   Tick : enum { QUIET, EXPIRE_0, EXPIRE_1, ROLLOVER, DRAIN };
@@ -51,6 +57,7 @@ type
     op : Op;
     line : LineAddr;
     seq : Seq;
+    age : Age;
   end;
 
   Hit : record
@@ -112,6 +119,8 @@ var
   bank : array[Way] of Bank;
   busy : array[Way] of boolean;
   lookup_stage : Request;
+  behind : array[0..HOLD_DELAY-1] of Request;
+  behind_count : 0..HOLD_DELAY;
   hit_stage : Hit;
   clearing : boolean;
   clear_way : Way;
@@ -183,6 +192,38 @@ begin
            end);
 end;
 
+-- A STORE in front of the lookup stage or queued behind it that must wait,
+-- once it is old enough for the hold to reach cl_req_ready.
+function held_store_seen() : boolean;
+begin
+  return (lookup_stage.full & lookup_stage.op = STORE
+          & lookup_stage.age >= HOLD_DELAY & store_blocked(lookup_stage.line))
+       | (exists k : 0..HOLD_DELAY-1 do
+            k < behind_count & behind[k].op = STORE
+            & behind[k].age >= HOLD_DELAY & store_blocked(behind[k].line)
+          end);
+end;
+
+function fence_taken() : boolean;
+begin
+  return (lookup_stage.full & (lookup_stage.op = RELEASE | lookup_stage.op = ACQUIRE))
+       | (exists k : 0..HOLD_DELAY-1 do
+            k < behind_count & (behind[k].op = RELEASE | behind[k].op = ACQUIRE)
+          end);
+end;
+
+function loads_taken() : 0..HOLD_DELAY+1;
+var
+  count : 0..HOLD_DELAY+1;
+begin
+  count := 0;
+  if lookup_stage.full & lookup_stage.op = LOAD then count := 1; end;
+  for k : 0..HOLD_DELAY-1 do
+    if k < behind_count & behind[k].op = LOAD then count := count + 1; end;
+  end;
+  return count;
+end;
+
 function free_slots() : 0..LOAD_SLOTS;
 var
   count : 0..LOAD_SLOTS;
@@ -206,7 +247,7 @@ end;
 
 function quiet() : boolean;
 begin
-  return !lookup_stage.full & !hit_stage.full & !clearing
+  return !lookup_stage.full & behind_count = 0 & !hit_stage.full & !clearing
        & fill_count = 0 & fence = FENCE_NONE & sweep = SWEEP_NONE
        & req.count = 0 & rsp.count = 0
        & (forall i : LoadIndex do load[i].state = LOAD_FREE end)
@@ -370,6 +411,16 @@ ruleset op : Op; a : LineAddr; tick : Tick; serve : boolean; respond : boolean d
     b := busy;
     o := ort;
     q := wcb;
+
+    -- ages of the STOREs taken earlier
+    if lookup_stage.full & lookup_stage.op = STORE & lookup_stage.age < HOLD_DELAY then
+      lookup_stage.age := lookup_stage.age + 1;
+    end;
+    for k : 0..HOLD_DELAY-1 do
+      if k < behind_count & behind[k].op = STORE & behind[k].age < HOLD_DELAY then
+        behind[k].age := behind[k].age + 1;
+      end;
+    end;
 
     -- bank read of last cycle's hit
     bank_used := false;
@@ -548,13 +599,33 @@ ruleset op : Op; a : LineAddr; tick : Tick; serve : boolean; respond : boolean d
       end;
     end;
 
-    -- accepted request
+    -- the oldest request behind a STORE moves up once the stage is free
+    if !lookup_stage.full & behind_count > 0 then
+      lookup_stage := behind[0];
+      for k := 0 to HOLD_DELAY - 2 do
+        if k + 1 < behind_count then behind[k] := behind[k + 1]; end;
+      end;
+      behind_count := behind_count - 1;
+      undefine behind[behind_count];
+    end;
+
+    -- accepted request, behind any that still wait
     if op != NOP then
-      assert !lookup_stage.full "request accepted while the lookup stage is full";
-      lookup_stage.full := true;
-      lookup_stage.op := op;
-      lookup_stage.line := a;
-      lookup_stage.seq := issued;
+      if lookup_stage.full | behind_count > 0 then
+        assert behind_count < HOLD_DELAY "more requests taken behind a held STORE than can wait";
+        behind[behind_count].full := true;
+        behind[behind_count].op := op;
+        behind[behind_count].line := a;
+        behind[behind_count].seq := issued;
+        if op = STORE then behind[behind_count].age := 0; end;
+        behind_count := behind_count + 1;
+      else
+        lookup_stage.full := true;
+        lookup_stage.op := op;
+        lookup_stage.line := a;
+        lookup_stage.seq := issued;
+        if op = STORE then lookup_stage.age := 0; end;
+      end;
       issued := issued + 1;
     end;
 
@@ -636,13 +707,13 @@ ruleset op : Op; a : LineAddr; tick : Tick; serve : boolean; respond : boolean d
     endswitch;
 
     -- cl_req_ready for the next cycle
-    ready := !(lookup_stage.full & lookup_stage.op = STORE & store_blocked(lookup_stage.line))
-           & !(lookup_stage.full & (lookup_stage.op = RELEASE | lookup_stage.op = ACQUIRE))
+    ready := !held_store_seen()
+           & !fence_taken()
            & !(READY_FALLS_ON_FIRST_WAIT & fill_count > 0)
            & !(!READY_FALLS_ON_FIRST_WAIT & fill_count = FILL_BUFFER)
            & fence = FENCE_NONE & sweep = SWEEP_NONE
            & !replay_waiting()
-           & free_slots() > (lookup_stage.full & lookup_stage.op = LOAD ? 1 : 0);
+           & free_slots() > loads_taken();
   end;
 end;
 
@@ -665,6 +736,7 @@ begin
   undefine req;
   undefine rsp;
   undefine lookup_stage;
+  undefine behind;
   undefine hit_stage;
   undefine clear_way;
   for w : Way do
@@ -687,6 +759,7 @@ begin
     l2_ver[a] := 0;
   end;
   lookup_stage.full := false;
+  behind_count := 0;
   hit_stage.full := false;
   clearing := false;
   fill_count := 0;
