@@ -94,16 +94,21 @@ after the entry taken last. Taking the lowest number first would let a stream
 of young entries at low numbers hold an old one back for as long as it lasts,
 and the drain limit would then bound nothing.
 
-Two entries of one line can exist when a store arrives after the older entry
-has started its write-through. The older entry is always sent first, and the
-top keeps the order of one partition's beats to one slice, so L2 applies them
-in program order.
+Two entries of one line can exist when a store, or the words of a store not
+yet merged, arrive after the older entry has started its write-through. The
+older entry is always sent first, and the top keeps the order of one
+partition's beats to one slice, so L2 applies them in program order.
 
 A store to a line with a load still outstanding (missing, renewing, or waiting
-for a way or for a WACK) is held ahead of the WCB, and ``cl_req_ready``
-stays low until that load has its data. The load therefore cannot fetch a value
-that includes the younger store. Because ``cl_req_ready`` is registered, the
-store itself is taken and the requests behind it wait.
+for a way or for a WACK) is held in the store queue, ahead of the WCB, until
+that load has its data.
+The load therefore cannot fetch a value that includes the younger store. The
+hold is known only at the tag compare, and ``cl_req_ready`` is registered, so a
+held store taken in cycle ``t`` lowers ``cl_req_ready`` from cycle ``t+4``. Up to
+three requests are taken behind it in cycles ``t+1`` to ``t+3``, and they keep
+their program order against it: a later store waits behind it in the store
+queue, and a later load of its line waits for its WACK. The ready stays low
+while any held store waits, wherever it sits in the store queue.
 
 Release and acquire
 ~~~~~~~~~~~~~~~~~~~
@@ -338,9 +343,9 @@ bank reads. Miss data and fence
 completions take the response register in cycles that no hit uses, which the
 same ``cl_req_ready`` drop provides.
 
-Output queue. When the cluster holds ``cl_rsp_ready`` low, ``cl_req_ready``
-falls in the next cycle. The loads already taken, at most four, go into a
-four-entry output queue behind the response register.
+Output queue. Responses that the cluster does not take wait in a four-entry
+output queue behind the response register. ``cl_req_ready`` falls only when
+the loads in flight and the responses already waiting would fill that queue.
 
 Tag write port. The port is shared in this order: sweep, miss allocation, fill
 and grant completion. A completion that loses waits in its ORT entry.
