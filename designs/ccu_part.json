@@ -79,7 +79,6 @@
       "+test=ring_reset",
       "+test=bist",
       "+test=models",
-      "+test=hazards",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -1035,8 +1035,8 @@ ring_reset    ring reset alone during ring accesses, core traffic continues
 bist          BIST of all 72 macros over the ring
 random        random traffic of all request types, two seeds
 collide       the collisions of "Ongaret-CCU interface", section Collisions
-hazards       WRITE beats meeting GETs, held STOREs, STOREs with no strobe, and BIST
-              started while loads are presented
+models        the counterexamples of the protocol models, then WRITE beats meeting
+              GETs, held STOREs and STOREs with no strobe
 ============= ==========================================================================
 
 ``hit_load_pct`` is the slowest cluster's accepted loads per cycle in the hit
@@ -1074,12 +1074,12 @@ stuck read bit in one bank, one tag way and the buffer memory, and
 ``BIST_FAIL`` must name exactly those memories, both idle and when BIST starts
 during traffic. Each partition then runs BIST twice more, the first ending while
 an ACQUIRE response that its cluster holds back still waits, and the second
-started while its cluster streams loads. In hazards partition 0 starts BIST
-while its cluster presents loads, and once ``cl_req_ready`` rises after the test
-it must stay high for 80 cycles, because the loads all miss and the slices
-answer after 100 cycles, so a fall there would be the clearing sweep. Loads
-marked as prompt in that run must be taken in the first cycle that they are
-presented. In workload all eight clusters stream
+started while its cluster streams loads. Last, partition 0 starts BIST while
+idle and its cluster presents loads, and once ``cl_req_ready`` rises after the
+test it must stay high for 80 cycles. The loads all go to slow lines and miss,
+and their replies take 300 cycles, so a fall there would be the clearing sweep.
+In models the loads marked as prompt must be taken in the first cycle that they
+are presented. In workload all eight clusters stream
 whole lines to one slice, and each partition must get 32 +/- 2 of every 256
 beats of a busy link. In
 ring_reset the host holds each response for three ring cycles and checks that

@@ -513,7 +513,7 @@ class Group:
                     for part in self.partitions:
                         part.reset()
                     resetting = False
-                elif number == event and scenario & (S_BIST | S_BIST_LOADS):
+                elif number == event and scenario & S_BIST or number == event + 3 and scenario & S_BIST_LOADS:
                     for part in self.partitions:
                         part.clear_tags()
                 elif number == event and scenario & S_PERIOD:
@@ -1474,7 +1474,7 @@ def bist_after_busy_end(case, c, stagger=500, hold=5600):
 
 def build_bist():
     case = Case("bist", seed=18)
-    case.set(C_SCENARIO, S_BIST | S_BIST_BUSY | S_BIST_FAULT | S_BIST_AGAIN)
+    case.set(C_SCENARIO, S_BIST | S_BIST_BUSY | S_BIST_FAULT | S_BIST_AGAIN | S_BIST_LOADS)
     case.set(C_EVENT_DELAY, 60)
     case.set(C_EVENT_BARRIER, 1)
     for c in range(8):
@@ -1510,6 +1510,13 @@ def build_bist():
             p.end_loop()
         p.barrier(3)
         bist_after_busy_end(case, c)
+        p.barrier(4)
+        if c == 0:
+            # Presented while the host starts BIST on an idle partition, and taken
+            # once the clearing sweep ends. Slow lines, so no reply can lower the
+            # ready in the 80 cycles that the end check watches.
+            for n in range(4):
+                p.load(address(SLOW, ((0x1E0 + n) << 6) | (48 + n)), flags=F_MUST_GET)
         p.end()
     case.finish()
     return case
@@ -1558,50 +1565,6 @@ def empty_stores(case, c, hot, slow):
     for n in range(16):
         p.load(hot[n % len(hot)] | (0x20 if n >= 8 else 0), flags=F_MUST_HIT | F_PROMPT)
     p.wait(0, drain=True)
-
-
-def build_hazards():
-    """Port rules at the partition: the two beats of a WRITE, held STOREs, STOREs
-    with no strobe, and the end of BIST while loads are presented."""
-    case = Case("hazards", seed=24)
-    case.set(C_SCENARIO, S_BIST_LOADS)
-    case.set(C_EVENT_BARRIER, 1)
-    case.set(C_LATENCY_MIN, 100)
-    case.set(C_LATENCY_MAX, 100)
-    case.set(C_LATENCY_SLOW, 400)
-    # pts moves only with WACKs, so cached lines stay valid through each case
-    case.set(C_ADVANCE_PERIOD, 0)
-    case.set(C_WATCHDOG, 20000)
-    for c in range(8):
-        p = case.programs[c]
-        p.barrier(0)
-        if c == 0:
-            hot = [private(c, (n << 6) | (40 + n)) for n in range(4)]
-            p.mark(MARK_CASE, CASE_EMPTY_STORE)
-            empty_stores(case, c, hot, address(SLOW, (c << 14) | 0x2F))
-        if c in (0, 5):
-            p.mark(MARK_CASE, CASE_HELD_STORE)
-            for rnd in range(2):
-                others = [private(c, ((8 + rnd) << 6) | (16 + n)) for n in range(12)]
-                held_stores(case, c, 0x100 + 8 * rnd, others)
-        if c in (0, 3):
-            # Each batch's WRITEs drain while the GETs of the batch before wait for
-            # the port, since its WACKs come back after 100 cycles. Even lines, so
-            # every beat goes to slice 0.
-            p.mark(MARK_CASE, CASE_WRITE_PAIR)
-            for rnd, gap in enumerate((60, 70, 80, 90, 0)):
-                store_pairs(case, c, [private(c, ((12 + rnd) << 6) | 2 * n) for n in range(6)], rnd)
-                p.wait(gap)
-            p.wait(0, drain=True)
-        p.mark(MARK_CASE, 0)
-        p.barrier(1)
-        if c == 0:
-            # the test clears every tag, so each of these misses
-            for n in range(4):
-                p.load(private(c, (n << 6) | (48 + n)), flags=F_MUST_GET)
-        p.end()
-    case.finish()
-    return case
 
 
 def build_random(seed=21, operations=1000):
@@ -1911,7 +1874,8 @@ def acquire_rollover(case, reader, writer, tag):
 
 
 def build_models():
-    """Directed cases from the protocol models' counterexamples."""
+    """Directed cases from the protocol models' counterexamples, then the port rules
+    of STOREs and WRITE beats."""
     case = Case("models", seed=19)
     case.set(C_ADVANCE_PERIOD, 0)
     case.set(C_DRAIN_LIMIT, 0x40)
@@ -2063,6 +2027,31 @@ def build_models():
         crowded_sets(case, c, [8 * c + n for n in range(8)])
     for c in range(8):
         progs[c].release()
+        progs[c].barrier(4)
+
+    # port rules at the partition: STOREs with no strobe, held STOREs, WRITE pairs
+    p = progs[0]
+    hot = [private(0, ((0x20 + n) << 6) | (40 + n)) for n in range(4)]
+    p.mark(MARK_CASE, CASE_EMPTY_STORE)
+    empty_stores(case, 0, hot, address(SLOW, (0x24 << 6) | 0x2F))
+    for c in (0, 5):
+        p = progs[c]
+        p.mark(MARK_CASE, CASE_HELD_STORE)
+        for rnd in range(2):
+            others = [private(c, ((0x28 + rnd) << 6) | (16 + n)) for n in range(12)]
+            held_stores(case, c, (0x2C << 6) + 8 * rnd, others)
+    for c in (0, 3):
+        # Each batch's WRITEs drain while the GETs of the batch before wait for the
+        # port, since its WACKs are still out. Even lines, so every beat goes to
+        # slice 0.
+        p = progs[c]
+        p.mark(MARK_CASE, CASE_WRITE_PAIR)
+        for rnd, gap in enumerate((60, 70, 80, 90, 0)):
+            store_pairs(case, c, [private(c, ((0x30 + rnd) << 6) | 2 * n) for n in range(6)], rnd)
+            p.wait(gap)
+        p.wait(0, drain=True)
+    for c in (0, 3, 5):
+        progs[c].mark(MARK_CASE, 0)
     case.finish()
     return case
 
@@ -2079,7 +2068,6 @@ BUILDERS = {
     "bist": build_bist,
     "random": build_random,
     "models": build_models,
-    "hazards": build_hazards,
 }
 
 
