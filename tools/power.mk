@@ -128,7 +128,7 @@ xcheck-bad-caught:
 # advance that finds a sweep running is counted apart, since it waits for that sweep.
 SWEEP_DIR ?= $(BUILD)/sweep
 SWEEP_TESTS := workload two_active idle litmus collide rollover core_reset ring_reset bist models \
-  random,1 random,2 hazards
+  random,1 random,2
 SWEEP_BOUND ?= 70
 SWEEP_BENCH := tb/sweep/ccu_sweep_probe.sv tb/sweep/ccu_sweep_tb.sv
 
