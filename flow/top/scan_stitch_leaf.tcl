@@ -140,11 +140,51 @@ proc serpentine {insts pitch eastward upward} {
   return $order
 }
 
+# Synchronizers
+# The second stage of a synchronizer follows its first stage in a pass, so that no
+# lockup latch or other flop ever takes its scan input from a first stage, which must
+# feed its second stage alone. Both stages share a leaf tree.
+set by_base [dict create]
+dict for {leaf flops} $leaf_flops {
+  foreach inst $flops {
+    dict set by_base [regsub {\$[^.]*$} [$inst getName] ""] $inst
+  }
+}
+
+proc keep_pairs {order by_base} {
+  set partner [dict create]
+  foreach inst $order {
+    set base [regsub {\$[^.]*$} [$inst getName] ""]
+    if {[regexp {^(.*)\.meta(\\?\[\d+\\?\])?$} $base -> prefix bit]} {
+      set second "$prefix.stable$bit"
+      if {![dict exists $by_base $second]} {
+        error "$base has no second stage $second"
+      }
+      dict set partner $inst [dict get $by_base $second]
+    }
+  }
+  set seconds [dict values $partner]
+  set paired {}
+  foreach inst $order {
+    if {$inst in $seconds} {
+      continue
+    }
+    lappend paired $inst
+    if {[dict exists $partner $inst]} {
+      lappend paired [dict get $partner $inst]
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "a synchronizer's stages fall into different leaf trees"
+  }
+  return $paired
+}
+
 set passes [dict create]
 set pass_ends [dict create]
 dict for {leaf flops} $leaf_flops {
   foreach {eastward upward} {1 1 1 0 0 1 0 0} {
-    set pass [serpentine $flops $column_pitch $eastward $upward]
+    set pass [keep_pairs [serpentine $flops $column_pitch $eastward $upward] $by_base]
     dict lappend passes $leaf $pass
     dict lappend pass_ends $leaf [list [center [lindex $pass 0]] [center [lindex $pass end]]]
   }
