@@ -130,6 +130,22 @@ T20    4a0234f ccu_top  T19 with the ECO's   +10.7    0        +3.5     317 / 44
                         L2 response hold                                edges over         51,301 placed     868.10 x 363.15 um
                         margin; sign-off                                adj.
                         groups
+P16    c6cf0a5 ccu_part the repaired RTL     +50.0    0        +6.5     none         0     44,033 synth      8,733 um2 cells,
+                        from synthesis;                                                                      28,164 um2 die
+                        whole sign-off with
+                        --record, PASS
+T21    c6cf0a5 ccu_top  from synthesis on    0.0      0        +4.1     519 / 1,123  0     18,925 synth,     73.7% of
+                        P16; whole sign-off                             edges over         49,432 placed     868.10 x 363.15 um
+                        with --record, FAIL                             adj.
+                        on one crossings
+                        item
+T22    6a36c70 ccu_top  T21 with each       0.0      0        -2.3     472 / 656    0     18,925 synth,     73.8% of
+                        synchronizer's                                  edges over         49,340 placed     868.10 x 363.15 um
+                        stages together in                              adj.
+                        the scan passes;
+                        whole sign-off with
+                        --record, FAIL on
+                        hold at FF
 ====== ======= ======== ==================== ======== ======== ======== ============ ===== ================= ===================
 
 "--" means the figure was not measured in that run. P5 and P6 ran on the flow
@@ -181,6 +197,16 @@ ends are lockup latches' inputs at 0.0 ps, which borrow into the latches'
 transparent phase. No whole run has judged T18 to T20
 (``top_clock_trunk.rst``).
 
+P16 and T21 are the layouts of the repaired RTL, built from synthesis and judged
+whole by one ``make signoff SIGNOFF_FLAGS=--record`` of c6cf0a5 from a clean clone
+with an empty build folder. T21 failed sign-off's crossings group on one item, a
+lockup latch fed by a synchronizer's first stage. T22 is the top that the flow of
+6a36c70 builds in the same clone on P16's views, with the synchronizers' stages
+kept together in its scan passes, judged whole by ``make signoff-top
+SIGNOFF_FLAGS=--record``. The top's WNS from T21 on is sign-off's, which is 0.0 ps
+at the lockup latches' inputs (they borrow). BW1 is the store and miss bandwidth
+measurement of ``make bandwidth`` on the RTL (``bandwidth.rst``).
+
 Records:
 
 * ``part_first_placement.rst``: P1 and P2, the first synthesis and placement of the partition
@@ -204,10 +230,14 @@ Records:
 * ``scan_shift.rst``, ``xcheck.rst``, ``power.rst`` and ``own_checks.rst``: the
   project's own checks on the final netlists and layouts
 * ``loads.rst``: LD1 and LD2, power and static drop at full, two-of-eight and idle load on P11 and T11 (LD3, of the release run, in ``release.rst``)
+* ``bandwidth.rst``: BW1, the store and miss bandwidth of all eight partitions
+* ``release_1_1.rst``: release 1.1, the five RTL repairs and their tests, the
+  ``make signoff`` of c6cf0a5 (P16, T21 and the own checks) and T22
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
 * ``excerpts/``: the verdict lines of each whole sign-off run
 
-The pictures (``make pictures``) are of the release layout, P13 and T14
+The pictures (``make pictures``) are of release 1.1, P16 and T22
 (``ccu_part_placed.png``, ``ccu_part_routed.png``, ``ccu_top_placed.png``,
-``ccu_top_routed.png``, and ``ccu_top_spine.png``, the east end of the spine).
-The partition's pictures and the placed top's equal those drawn from P11 and T11.
+``ccu_top_routed.png``, ``ccu_top_spine.png``, the east end of the spine, and
+``ccu_top_clock.png``, the top's clock nets). The placed top's picture shows only
+the blocks and rows, and equals the one drawn from T11.
