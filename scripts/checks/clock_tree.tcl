@@ -178,6 +178,19 @@ if {$level in {top group}} {
         }
     }
 }
+
+# The trunk's root, where the top's branch leaves the partitions' trunk
+# Reported, not judged: the delays from it to the top's registers and to each
+# partition's registers, set side by side over the corners, show how the two sides
+# scale. A layout without the designed trunk has no such cell, and gets no line.
+if {$level in {top group}} {
+    set branch [get_cells -quiet clk_top_branch0]
+    if {[llength $branch] == 1} {
+        set branch_in [get_pins -of_objects $branch -filter "direction == input"]
+        puts $stream [format "%-10s %-6s trunk root at %.1f ps (%s)" \
+            $offset_clock $corner [latency [lindex $branch_in 0]] [get_full_name [lindex $branch_in 0]]]
+    }
+}
 close $stream
 
 set stream [open $report]
