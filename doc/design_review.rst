@@ -469,9 +469,11 @@ after clock tree synthesis and repair, or the Murphi models themselves.
      - Below the trunk's root every cell is of the partition's kinds (LVT
        buffers, RVT gates), on the trunk to the pins as on the top branch, and
        the trunk is never padded. The offsets still drift by about 17 to 19 ps
-       from SS to FF (T18, T19), against 30 ps in T16.
+       from SS to FF (T18, T19), against 30 ps in T16, and by 6.3 to 11.4 ps
+       on T25 (C12).
      - The clock checks at three corners on T18 and T19
-       (``runs/top_clock_trunk.rst``).
+       (``runs/top_clock_trunk.rst``), and on T25 (C12,
+       ``runs/top_hold_offsets.rst``).
    * - CR-2
      - serious
      - With the matching delay at each column's tap, a cluster response path

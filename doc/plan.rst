@@ -513,13 +513,22 @@ registers share all of it. On T25 the partitions' registers sit -9.9 to
 +12.6 ps from the top's mean at SS, -1.4 to +18.0 at TT and +1.5 to +19.0 at FF,
 within the 30 ps that the budgets allow for. Below
 the root the top's side scales a little more from SS to FF than the partitions'
-side (0.579 against 0.609 of its SS delay at FF, 0.731 against 0.752 at TT), which
-is the drift of about 17 ps across the corners; release 1.0's tree drifted 30 ps
-the other way. The ratios miss the aim of 0.02 at FF by 0.01.
+side. Measured from the trunk's root (the input of the top branch's first
+buffer, 185.7 ps after the port at SS, 153.2 ps at TT and 135.0 ps at FF), the
+top's side keeps 0.586 of its SS delay at FF and 0.736 at TT, and the
+partitions' side 0.600 to 0.607 at FF (0.604 on average) and 0.747 to 0.751 at
+TT (T25, run C12, ``make clock-top``). Each partition's offset from the top's
+mean therefore grows from SS to FF: by 10.8 to 11.4 ps in the west columns
+(``u_part0``, ``u_part1``, ``u_part4``, ``u_part5``) and by 6.3 to 6.7 ps in the
+east columns. T19 had 0.579 against 0.609 at FF and 0.731 against 0.752 at TT,
+a drift of about 17 ps. Release 1.0's tree drifted 30 ps the other way. At FF
+the two sides' ratios differ by 0.014 to 0.021. Six partitions meet the aim of
+0.02. ``u_part3`` and ``u_part7`` (0.607) miss it by 0.001.
 
-The top's registers sit about 735 ps after the port at SS: about 197 ps of feed,
-205 to 229 ps of trunk to the pins, and the partitions' own 345 ps, which the
-branch repeats for the top's registers. The partitions' own
+The top's registers sit 733.4 ps after the port at SS on T25 (C12): 185.7 ps of
+feed to the root, 193.8 to 215.8 ps of trunk from the root to the pins, and the
+partitions' own 344.0 to 344.5 ps, which the branch repeats for the top's
+registers. The partitions' own
 share is the largest term in every port budget, since the port paths get no
 reconvergence credit (section `Timing budgets`_).
 
@@ -555,16 +564,19 @@ The port classes carry the most pessimism because a port path counts from the
 reference register and gets no credit for the clock it shares with it. Of the
 cluster class's 74 ps at SS, 35 ps come from the partitions' own 350 ps; the
 partition's budgets carry the rest (section `Timing budgets`_) for partitions
-at the top's mean. On T19 the partitions sit 16 to 25 ps after it at FF, which
-the hold budget does not cover, and the cluster ports still take 3,803 of the
-top's 7,555 hold cells. The
+at the top's mean. On T19 the partitions sat 16 to 25 ps after it at FF, which
+the hold budget does not cover, and the cluster ports took 3,803 of the top's
+7,555 hold cells. On T25 they sit +1.5 to +19.0 ps after it at FF, and the
+cluster ports take 1,001 of the top's 7,740 hold cells, the L2 ports 6,037
+(C12, ``make hold-cells``, classed by the worst hold path at SS in function
+mode). The
 worst short paths own 83 to 101 ps, but some short paths still own up to
 310 ps of clock at SS (release 1.1's aim was 60 ps): most spine registers sit
 behind the 16 gates, neighbours are often behind different ones, and two such
 registers part at the builder's distribution to the gates. Since the scan
 chains keep to one leaf tree between latched hops (section `Scan and test`_),
-the short paths take only 271 hold cells (2,136 on T18, which had release 1.0's
-scan order).
+the short paths take only 271 hold cells on T19 and 408 on T25 (2,136 on T18,
+which had release 1.0's scan order).
 
 After routing, both levels pass a scripted ECO stage (``flow/part/eco.tcl``,
 ``flow/top/eco.tcl``). It reads the final SPEF at each corner, gives each hold
@@ -576,7 +588,12 @@ a violation on, and keeps the result only if no end count, TNS or margin got
 worse. The partition's margin is 3 ps at SS and FF. The top's ECO also times
 TT, at which sign-off judges hold as well, and keeps 8 ps at all three, since
 sign-off read the cluster request inputs up to 2.5 ps worse than the flow's
-extraction (records ``runs/top_trunk.rst``). Its record
+extraction (records ``runs/top_trunk.rst``). On top of that margin it times the
+L2 response registers with 7 ps and the partitions' clock pins with 12 ps more
+hold uncertainty, since sign-off's timer reads those clock pins later than the
+flow's at the ends of the trunk's long wires, and it first repairs every net
+over a slew or capacitance limit on the extracted wires, with 5% of the limit
+in hand (``runs/top_hold_offsets.rst``). Its record
 (``12_final_eco.txt``, ``11_final_eco.txt``) lists every change.
 
 Resets. ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous to

@@ -243,6 +243,11 @@ top's floorplan; its placement and routes equal T23's, and the same two groups
 passed. P17 and T25 are one ``make signoff SIGNOFF_FLAGS=--record`` of 0ffd846
 from a clean clone with an empty build folder: both levels built from
 synthesis, P17 with P16's figures and T25 with T24's (``top_hold_offsets.rst``).
+C12 is the top's clock check (``make clock-top``, and the flat ``make
+clock-group``) of cdf089c, which also reports the arrival at the trunk's root,
+with ``make hold-cells``, on T25 as the flow of 0ffd846 rebuilt it from
+synthesis in an empty build folder; its ECO record, hold cells and clock
+offsets equal T25's, and the partition's netlist equals P17's.
 
 Records:
 
@@ -271,8 +276,8 @@ Records:
 * ``release_1_1.rst``: release 1.1, the five RTL repairs and their tests, the
   ``make signoff`` of c6cf0a5 (P16, T21 and the own checks) and T22
 * ``top_hold_offsets.rst``: T23 to T25, the mends of T22's hold at FF and clock
-  offsets, and the ``make signoff`` of 0ffd846 (P17, T25 and the own checks
-  C11, PW12 and LD7)
+  offsets, the ``make signoff`` of 0ffd846 (P17, T25 and the own checks
+  C11, PW12 and LD7), and C12, T25's clock measured from the trunk's root
 * ``signoff.csv``: the figures of the last recorded whole sign-off run of each level
 * ``excerpts/``: the verdict lines of each whole sign-off run
 

@@ -105,3 +105,51 @@ from synthesis and judged them whole, then ran the own checks; it ended
   and 1.791% (VSS), 2.028% and 2.133% with the partition's 0.342%.
 - PW12: full load 235.15 mW, idle 7.74%, two of eight 32.05%. LD7: 2.187%
   (VDD) and 1.613% (VSS) at 1.25 times full load. Both pass.
+
+C12: T25's clock from the trunk's root
+--------------------------------------
+
+The plan's figures for how the top's branch and the partitions' side scale over
+the corners (0.579 against 0.609 at FF, a drift of about 17 ps) were T19's. To
+measure them on T25, cdf089c lets the top's clock check also report the arrival
+at the trunk's root, the input of the top branch's first buffer
+(``clk_top_branch0``). The check judges nothing new. The machine had been
+replaced, so ``make top-gds top-eco`` rebuilt the partition and the top from
+synthesis in an empty build folder by the flow of 0ffd846, which has not
+changed since. The rebuilt layouts are T25's:
+
+- the partition's final netlist has P17's md5, 4fe9b921a504;
+- the top's ECO record equals T24's and T25's (6 cells sized, 1,068 added;
+  hold in the flow's extraction -6.0 to +4.5 ps);
+- ``make hold-cells`` counts 7,740 hold and delay cells (605.9 um2) and
+  49,489 placed cells, with 274 / 391 overflowing edges;
+- the clock offsets below equal C11's at all three corners;
+- ``make pictures`` drew the six committed pictures from the rebuilt layouts
+  byte for byte.
+
+``make clock-top`` then ran at SS, TT and FF; it passed at all three
+(``excerpts/c12_clock_top.txt``). Each side's delay is counted from the
+root. The top's side ends at the mean of its registers. A partition's side
+ends at its pin's arrival plus the view's clock tree path.
+
+====== ======= ========= =========== =================== ===================
+corner root ps top's     top's side  partitions' side    partitions' side
+               mean ps   from root   from root, ps       ratio to SS
+====== ======= ========= =========== =================== ===================
+SS     185.7   733.4     547.7       537.8 to 560.3      1
+TT     153.2   556.2     403.0       401.6 to 420.9      0.747 to 0.751
+FF     135.0   456.2     321.2       322.7 to 340.1      0.600 to 0.607
+====== ======= ========= =========== =================== ===================
+
+The top's side keeps 0.736 of its SS delay at TT and 0.586 at FF. At FF the
+two sides' ratios differ by 0.014 to 0.021: ``u_part0``, ``u_part1``,
+``u_part4`` and ``u_part5`` (0.600 to 0.601) and ``u_part2`` and ``u_part6``
+(0.606) meet the plan's aim of 0.02; ``u_part3`` and ``u_part7`` (0.607,
+0.0206 from the top's side) miss it by 0.001. From SS to FF each partition's
+offset from the top's mean grows by 10.8 to 11.4 ps in the west columns and by
+6.3 to 6.7 ps in the east columns, against about 17 ps on T19.
+
+The same run counted the hold cells by class (``make hold-cells``, worst hold
+path at SS in function mode): the cluster ports take 1,001 of the 7,740, the
+L2 ports 6,037, the short spine paths and scan hops 408. ``make clock-group``,
+the flat clock check of the group, reports the same root arrivals.

@@ -11,7 +11,7 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![routed top](runs/ccu_top_routed.png)
 
-The picture is the routed top of release 1.1 (T22), drawn by `make pictures`.
+The picture is the routed top T25 (commit 0ffd846), drawn by `make pictures`.
 It shows the eight partitions in two rows facing the spine, the clusters
 abutting north and south, and the L2 links leaving the east edge. The spine's
 wiring at its east end is in [runs/ccu_top_spine.png](runs/ccu_top_spine.png),
@@ -28,6 +28,10 @@ The top is not signed off: T25's whole run ends `SIGNOFF OPEN ccu_top`, 28 group
 commit 6a36c70 (tag `v1.1`), release 1.0 is 7347792 (tag `v1.0`).
 `runs/signoff.csv` holds P17's and T25's figures, and
 [runs/top_hold_offsets.rst](runs/top_hold_offsets.rst) the record of the run.
+The clock figures measured from the trunk's root come from C12, the top's own
+clock check (`make clock-top`) of commit cdf089c at SS, TT and FF, on T25 as
+the unchanged flow rebuilt it in an empty build folder: the rebuilt top's ECO
+record and clock offsets equal T25's.
 
 Release 1.1's top (T22) failed hold at FF by up to 2.3 ps on seven cluster
 request inputs, and its east columns' partitions sat up to 37.8 ps from the
@@ -107,9 +111,16 @@ bandwidth items are rows of `signoff/pending`):
   one node a strap at the partition's centre. The own check with each
   partition's current along its straps stands in (1.685% (VDD) and 1.791% (VSS), 2.028% and 2.133% with the partition's). The top
   therefore ends no better than SIGNOFF OPEN, and `--release` was not run on it.
-- The replica branch's FF ratio misses its aim by 0.01 (0.579 against 0.609),
-  and the partitions' offsets drift by about 17 ps from SS to FF, which squeezes
-  the cluster request inputs' hold ([runs/top_clock_trunk.rst](runs/top_clock_trunk.rst)).
+- The replica branch still scales a little more from SS to FF than the
+  partitions' side, and misses the aim of 0.02 between the two ratios on two
+  partitions. From the trunk's root, the top's side keeps 0.586 of its SS delay
+  at FF and the partitions' side 0.600 to 0.607, so `u_part3` and `u_part7`
+  (0.607) lie 0.021 apart, 0.001 over the aim; the other six meet it (T25,
+  measured by C12; T19 had 0.579 against 0.609). Each partition's offset from
+  the top's mean grows by 6.3 to 11.4 ps from SS to FF (-9.9 to +12.6 ps at SS,
+  +1.5 to +19.0 ps at FF), within the plan's 30 ps. A partition later than the
+  top's mean at FF lowers hold on its cluster request inputs, which the top's
+  ECO covers ([runs/top_hold_offsets.rst](runs/top_hold_offsets.rst)).
 
 Known weaknesses:
 
