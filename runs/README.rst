@@ -247,7 +247,10 @@ C12 is the top's clock check (``make clock-top``, and the flat ``make
 clock-group``) of cdf089c, which also reports the arrival at the trunk's root,
 with ``make hold-cells``, on T25 as the flow of 0ffd846 rebuilt it from
 synthesis in an empty build folder; its ECO record, hold cells and clock
-offsets equal T25's, and the partition's netlist equals P17's.
+offsets equal T25's, and the partition's netlist equals P17's. On the same
+rebuild, a whole sign-off run of the partition passed (without ``--record``;
+its record group found P17's figures) and the top's drop group, run alone,
+gave T25's two 'tool:' figures again.
 
 Records:
 

@@ -153,3 +153,14 @@ The same run counted the hold cells by class (``make hold-cells``, worst hold
 path at SS in function mode): the cluster ports take 1,001 of the 7,740, the
 L2 ports 6,037, the short spine paths and scan hops 408. ``make clock-group``,
 the flat clock check of the group, reports the same root arrivals.
+
+Sign-off's drop rows were tried again on the rebuilt layouts with the same
+sign-off version (1.6d), since the top's drop group takes each partition's
+power from the partition's own run. ``signoff run signoff/ccu_part.toml``
+judged the rebuilt partition whole, without ``--record``: ``SIGNOFF PASS
+ccu_part``, 29 passed, its record group among them (36 of 36 figures within 2%
+of P17's row). ``signoff run signoff/ccu_top.toml --only ir`` (63 min) then read
+2.6934% (VDD, 18.9 mV at ``u_part4``) and 2.6111% (VSS, 18.3 mV at
+``u_part3``), T25's figures to the digit, and left both rows open as 'tool:'
+rows (``excerpts/c12_rebuilt_ir_and_part.txt``). No other group of the top was
+run on the rebuild.
