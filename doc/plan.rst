@@ -520,7 +520,8 @@ partitions' side 0.600 to 0.607 at FF (0.604 on average) and 0.747 to 0.751 at
 TT (T25, run C12, ``make clock-top``). Each partition's offset from the top's
 mean therefore grows from SS to FF: by 10.8 to 11.4 ps in the west columns
 (``u_part0``, ``u_part1``, ``u_part4``, ``u_part5``) and by 6.3 to 6.7 ps in the
-east columns. T19 had 0.579 against 0.609 at FF and 0.731 against 0.752 at TT,
+east columns. T19 had 0.579 against 0.609 at FF and 0.731 against 0.752 at TT
+(measured without this check, from a point that its record does not name), and
 a drift of about 17 ps. Release 1.0's tree drifted 30 ps the other way. At FF
 the two sides' ratios differ by 0.014 to 0.021. Six partitions meet the aim of
 0.02. ``u_part3`` and ``u_part7`` (0.607) miss it by 0.001.

@@ -148,6 +148,9 @@ two sides' ratios differ by 0.014 to 0.021: ``u_part0``, ``u_part1``,
 0.0206 from the top's side) miss it by 0.001. From SS to FF each partition's
 offset from the top's mean grows by 10.8 to 11.4 ps in the west columns and by
 6.3 to 6.7 ps in the east columns, against about 17 ps on T19.
+T19's ratios were not made by a committed script, and their record does not
+say from which point they were counted, so they compare with these only
+roughly; the offsets' drift is the clock check's on both.
 
 The same run counted the hold cells by class (``make hold-cells``, worst hold
 path at SS in function mode): the cluster ports take 1,001 of the 7,740, the
