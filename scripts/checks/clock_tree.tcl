@@ -177,18 +177,17 @@ if {$level in {top group}} {
                 $offset_clock $corner $instance $offset $offset_limit]
         }
     }
-}
 
-# The trunk's root, where the top's branch leaves the partitions' trunk
-# Reported, not judged: the delays from it to the top's registers and to each
-# partition's registers, set side by side over the corners, show how the two sides
-# scale. A layout without the designed trunk has no such cell, and gets no line.
-if {$level in {top group}} {
+    # The trunk's root, where the top's branch leaves the partitions' trunk
+    # Reported, not judged: the delays from it to the top's registers and to each
+    # partition's registers, set side by side over the corners, show how the two
+    # sides scale. A layout without the designed trunk has no such cell, and gets
+    # no line.
     set branch [get_cells -quiet clk_top_branch0]
     if {[llength $branch] == 1} {
-        set branch_in [get_pins -of_objects $branch -filter "direction == input"]
+        set branch_in [lindex [get_pins -of_objects $branch -filter "direction == input"] 0]
         puts $stream [format "%-10s %-6s trunk root at %.1f ps (%s)" \
-            $offset_clock $corner [latency [lindex $branch_in 0]] [get_full_name [lindex $branch_in 0]]]
+            $offset_clock $corner [latency $branch_in] [get_full_name $branch_in]]
     }
 }
 close $stream
