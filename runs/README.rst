@@ -246,8 +246,8 @@ synthesis, P17 with P16's figures and T25 with T24's (``top_hold_offsets.rst``).
 C12 is the top's clock check (``make clock-top``, and the flat ``make
 clock-group``) of cdf089c, which also reports the arrival at the trunk's root,
 with ``make hold-cells``, on T25 as the flow of 0ffd846 rebuilt it from
-synthesis in an empty build folder; its ECO record, hold cells and clock
-offsets equal T25's, and the partition's netlist equals P17's. On the same
+synthesis in an empty build folder; its ECO record, hold cells and the ranges
+of its clock offsets equal T25's, and the partition's netlist equals P17's. On the same
 rebuild, a whole sign-off run of the partition passed (without ``--record``;
 its record group found P17's figures) and the top's drop group, run alone,
 gave T25's two 'tool:' figures again.

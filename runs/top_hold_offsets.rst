@@ -116,14 +116,16 @@ at the trunk's root, the input of the top branch's first buffer
 (``clk_top_branch0``). The check judges nothing new. The machine had been
 replaced, so ``make top-gds top-eco`` rebuilt the partition and the top from
 synthesis in an empty build folder by the flow of 0ffd846, which has not
-changed since. The rebuilt layouts are T25's:
+changed since. The rebuilt layouts match T25 in every figure compared (the
+top's database was not compared byte for byte, since T25's was not kept):
 
 - the partition's final netlist has P17's md5, 4fe9b921a504;
 - the top's ECO record equals T24's and T25's (6 cells sized, 1,068 added;
   hold in the flow's extraction -6.0 to +4.5 ps);
 - ``make hold-cells`` counts 7,740 hold and delay cells (605.9 um2) and
   49,489 placed cells, with 274 / 391 overflowing edges;
-- the clock offsets below equal C11's at all three corners;
+- the ranges of the clock offsets below equal C11's at all three corners (C11
+  recorded only the ranges);
 - ``make pictures`` drew the six committed pictures from the rebuilt layouts
   byte for byte.
 
@@ -131,6 +133,8 @@ changed since. The rebuilt layouts are T25's:
 (``excerpts/c12_clock_top.txt``). Each side's delay is counted from the
 root. The top's side ends at the mean of its registers. A partition's side
 ends at its pin's arrival plus the view's clock tree path.
+The sides and ratios in the table and below are worked out by hand from the
+excerpt's lines; no committed script computes them.
 
 ====== ======= ========= =========== =================== ===================
 corner root ps top's     top's side  partitions' side    partitions' side

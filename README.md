@@ -31,7 +31,7 @@ commit 6a36c70 (tag `v1.1`), release 1.0 is 7347792 (tag `v1.0`).
 The clock figures measured from the trunk's root come from C12, the top's own
 clock check (`make clock-top`) of commit cdf089c at SS, TT and FF, on T25 as
 the unchanged flow rebuilt it in an empty build folder: the rebuilt top's ECO
-record and clock offsets equal T25's. On that rebuild the partition passed a
+record and the ranges of its clock offsets equal T25's. On that rebuild the partition passed a
 whole sign-off run again, and the top's drop group, tried again alone, gave
 T25's two 'tool:' figures to the digit
 ([runs/top_hold_offsets.rst](runs/top_hold_offsets.rst), C12).
