@@ -242,8 +242,10 @@ On 0ffd846 (the flow of T25) it took 26.6 minutes beside T25's sign-off run and 
 On 3312882, on another machine with nothing else running, it took 38.5 minutes
 and ended `12 passed, 0 failed`, over the aim of 20 minutes: the two benches
 took 852 s and 742 s of it. Why this machine is slower at them was not traced.
-After 0ffd846 only the clock checks' script changed (cdf089c, one reported line
-that CI does not run), beside records, documents and the pending list's text.
+On dc04ad4 it took 30.7 minutes and ended `12 passed, 0 failed`, also over the
+aim.
+After 0ffd846 only the clock checks' script changed (cdf089c and 88d8797, one
+reported line, in checks that CI does not run), beside records, documents and the pending list's text.
 
 `make signoff` is the full sign-off, outside CI: it builds both levels to GDS
 (`make part-gds`, `make views`, `make top-gds`, each level ending in its scripted
